@@ -1,0 +1,43 @@
+{
+  "top": "mdp_slice",
+  "files": [
+    "rtl/mdp_slice.v",
+    "rtl/ingest_buffer.v",
+    "rtl/conflation.v",
+    "rtl/calendar_wheel.v",
+    "rtl/sweeper.v",
+    "rtl/depth_store.v",
+    "rtl/egress.v",
+    "rtl/control_regs.v",
+    "rtl/ring_bridge.v",
+    "rtl/ring_node.v",
+    "rtl/sram_256x64.v",
+    "rtl/sram_256x34.v",
+    "rtl/regfile_64x64.v",
+    "rtl/clock_gate.v",
+    "rtl/sync_2ff.v",
+    "rtl/reset_sync.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mdp_slice_tb",
+    "files": ["model/mdp_model.v", "tb/mdp_slice_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mdp_model.v",
+  "macros": ["fakeram_256x64", "fakeram7_256x34", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mdp_slice_func.sdc"]},
+  "goal": {"figure": "bench_updates_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
