@@ -1,0 +1,251 @@
+=============
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements alone.
+The review worked concrete cases through the plan step by step (area and pins
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards) and reported only faults it
+could show with a failing case. R1 to R14 came from the first review. R15 to
+R17 came from a second review of the fixed plan. Every fix below is part of the
+plan and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pending flags read in U1 were stale in U2. Two back-to-back updates to
+       one instrument both saw the flag clear, so the second appended a second
+       entry, wrote a link row pointing at itself and broke the slot's list. In
+       the reverse case a publication cleared the flag while an update held its
+       stale copy, and the update was neither published nor queued again.
+     - serious
+     - The test-and-set is made in U2 on the live flag flops, and again in every
+       cycle that U2 is held.
+     - |hazards|: back-to-back updates to one instrument, and an update meeting
+       a publication of its instrument in each of the three cycles around the
+       publish point
+   * - R2
+     - The cursor could leave a tick while an entry for it was still being
+       appended. An update in U3 got release T, the time base stepped to T+1
+       and the cursor left the empty slot as U4 appended, so the entry waited a
+       lap or a whole tick wrap. A pop followed by a head refill had the same
+       gap.
+     - serious
+     - The cursor holds while an append of its class with a release at the
+       cursor tick is in U3 or U4, or a head refill is outstanding.
+     - |hazards|: the time base steps in each cycle of an append to an idle
+       slot, and a slot holding two or more entries is popped across a tick
+       edge
+   * - R3
+     - Clock gates blocked the synchronous reset of gated banks. A flag group
+       whose gate stayed closed during reset kept a pending flag, and that
+       instrument was never published again in that class. Gated slot and
+       configuration registers failed alike.
+     - serious
+     - Every clock gate in front of a bank with a reset value is also enabled
+       while the synchronized reset is asserted.
+     - |core-reset|: core reset with entries pending in every class, then one
+       update to each, each of which must be published again
+   * - R4
+     - The bridge's toggle handshake lost or invented accesses when one side was
+       reset. A core reset between the ring's request and the core's response
+       made the ring see the access as done although it was never performed. A
+       ring reset alone flipped the request toggle and the core performed an
+       access nobody asked for.
+     - serious
+     - A four-phase level handshake. Each reset is synchronized into the other
+       domain, both halves stay in reset while either domain is, and a cut
+       access is answered with the error status and never repeated.
+     - |core-reset| and |ring-reset|: each reset in each phase of a ring write
+       and a ring read, then an access in the first cycle after the reset ends,
+       and |bridge| for the split access itself
+   * - R5
+     - Clock insertion exceeded 350 ps where one gate served a bank spread
+       over the die. With about 420 um from the southwest pin to a leaf, a
+       compact gated group reached about 305 ps at SS, and a capture register
+       gated as one bank over its eight channel mouths about 390 ps.
+     - serious
+     - One gate per capture slice at its channel mouth, local gate groups for
+       egress and configuration, an LVT BUFx12f trunk on M6 and M7, at most one
+       buffer level below a gate, and an insertion budget derived level by
+       level in the plan.
+     - the clock script after clock tree synthesis, over every register and
+       macro clock pin, in |run-clock|
+   * - R6
+     - The capture register could be overwritten under back-pressure, or the
+       five-cycle spacing lost. With ``egress_ready`` low as the next snapshot
+       was read, its data landed over a beat that had not left.
+     - moderate
+     - The pop waits until the capture register will hold at most the previous
+       snapshot's last beat and the skid buffer is empty.
+     - |backpressure| with ``egress_ready`` toggling and held low at each
+       beat, and the throughput figures of |workload|
+   * - R7
+     - U3 lost the last-publish word while held. When an append waited for the
+       link SRAM, the word was on the SRAM output for one cycle only, and the
+       release was computed from another row.
+     - moderate
+     - U3 registers the word in the cycle it arrives.
+     - |hazards|: a publication of the appending class in the cycle of an
+       append, with the interval check on the headers
+   * - R8
+     - The kit models of the two fakerams OR each write into the old word. A
+       level updated from 100 to 99 read 103, and link rows pointed at the
+       wrong instruments.
+     - moderate
+     - Our own models of all three macros, with a plain overwrite, in every
+       simulation.
+     - |hazards|: one level written twice with values whose OR differs from the
+       second
+   * - R9
+     - Stream ports could complete a transfer as core reset began, and a cut
+       snapshot was not marked. The registered ready stayed high for the edge
+       at which the reset started, and after a cut snapshot the framer
+       miscounted beats.
+     - moderate
+     - ``ingest_ready`` and ``egress_valid`` are gated by the reset, and
+       ``egress_first`` marks header beats. (R16 changed how the gating is
+       timed.)
+     - |core-reset| and |port-gating|: core reset with ``ingest_valid`` high
+       and in the middle of a snapshot, then the next snapshot must start with
+       ``egress_first``
+   * - R10
+     - Back-pressure longer than 2^15 ticks froze the cursor and could release
+       an entry early. The modular comparison read a far-behind cursor as
+       ahead of now, and a head 30 ticks in the future as due.
+     - moderate
+     - A head is due unless its release lies 1 to ``WHEEL_SLOTS-1`` ticks after
+       now, and the cursor advances whenever it differs from now.
+     - |long-stall|: ``egress_ready`` held low across more than 2^15 ticks of a
+       fast time base
+   * - R11
+     - The bank rows and pin channels did not fit. Eight banks in the east two
+       thirds left under 6 um per channel for 278 pins and their hold buffers,
+       and the south row's link SRAMs sat in the southwest corner region.
+     - moderate
+     - Bank rows of 179.76 um at the east end with 10 um channels, link SRAMs
+       in the north row with 6 um channels, the last-publish SRAM and ingest
+       buffer at the west edge, and 54.7 um of the south row left for the
+       corner region.
+     - the floorplan run with its congestion map and layout picture in
+       |run-floorplan|, and the floorplan check in CI
+   * - R12
+     - A last-publish tick of zero after the clear pass delayed first
+       publications. With the timer starting with the slice, a first update at
+       tick 5 with an interval of 40 was released at 40.
+     - minor
+     - The clear pass writes the time base minus 2^15, and the modular release
+       rule is stated in the interface document and followed by the model.
+     - |intervals|: a first update right after the clear pass with a long
+       interval, and |wrap| for the rule across the tick wrap
+   * - R13
+     - An interval check at the port failed a correct design. Back-pressure
+       bunched snapshots at the port, and an interval raised after queueing did
+       not move a queued entry.
+     - minor
+     - The interval is checked between the headers' release and publish
+       ticks, against the interval in force when the later entry was queued.
+     - the testbench's interval check, run in |backpressure| and with an
+       interval change mid-traffic in |intervals|
+   * - R14
+     - The 80 ps skew target did not bound the port registers. Egress flops
+       75 ps late passed the skew check but sat outside sign-off's window round
+       the mean.
+     - minor
+     - Port-path registers are held within 30 ps of the mean arrival.
+     - the clock script's port-register offsets in |run-clock|
+   * - R15
+     - A reset of one domain was asserted asynchronously into the other
+       domain's running logic, whose flops take reset through D for scan. The
+       receiving synchronizer asserted asynchronously, so strobe and address
+       flops of the bridge could change inside their setup window, a clock gate
+       enabled by the reset could give a short pulse, and a wrong interval or
+       subscription could be written in a core that was never reset.
+     - serious
+     - Every reset synchronizer synchronizes assertion as well as release, so
+       each domain and each bridge half sees the other domain's reset only as a
+       flop output of its own clock. Held address and data registers have no
+       reset.
+     - |ring-reset| during a core-register write, with read-back, and
+       sign-off's crossing check
+   * - R16
+     - Gating ``egress_valid`` and ``ingest_ready`` with the asynchronous reset
+       violated setup in the running neighbours and could let a transfer
+       complete into a block in reset.
+     - serious
+     - The assertion of ``core_rst_n`` is synchronized too. That one
+       synchronized reset resets the core logic and gates ``ingest_ready`` and
+       ``egress_valid``, each the AND of two ``core_clk`` flops and so a timed
+       path inside its output budget.
+     - |port-gating| and sign-off's output-budget timing checks
+   * - R17
+     - Last-publish stalls were never recovered. With bursty traffic (the first
+       32 frames of a 640-cycle round all to idle instruments, then 96 frames
+       only to pending ones) the last-publish SRAM needed 192 accesses in 160
+       cycles while the depth banks had no spare cycle later, so the ingest
+       buffer filled and the rate settled near 762 per 1,000 cycles.
+     - serious
+     - An append queue after U2 holds {instrument, class mask}. Its
+       last-publish reads use the cycles that publications leave free, so they
+       never hold the depth writes unless the queue is full. The queue has 88
+       entries, from the longest all-append burst at the rated load (85
+       frames), and U3 has a skid register so that a pop read holding U4 costs
+       no last-publish cycle. The derivation is in the plan.
+     - |bursty|
+
+Runs named above
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Name
+   * - sustained workload
+     - |workload|
+   * - bursty load
+     - |bursty|
+   * - core reset
+     - |core-reset|
+   * - ring reset
+     - |ring-reset|
+   * - bridge
+     - |bridge|
+   * - port gating
+     - |port-gating|
+   * - back-pressure
+     - |backpressure|
+   * - long stall
+     - |long-stall|
+   * - intervals and subscriptions
+     - |intervals|
+   * - hazards
+     - |hazards|
+   * - tick and sequence wrap
+     - |wrap|
+   * - floorplan run with congestion map
+     - |run-floorplan|
+   * - clock script after clock tree synthesis
+     - |run-clock|
+
+.. |workload| replace:: ``+test=workload``
+.. |bursty| replace:: ``+test=bursty_load``
+.. |core-reset| replace:: ``+test=core_reset``
+.. |ring-reset| replace:: ``+test=ring_reset``
+.. |bridge| replace:: ``+test=bridge``
+.. |port-gating| replace:: ``+test=port_gating``
+.. |backpressure| replace:: ``+test=back_pressure``
+.. |long-stall| replace:: ``+test=long_stall``
+.. |intervals| replace:: ``+test=intervals``
+.. |hazards| replace:: ``+test=hazards``
+.. |wrap| replace:: ``+test=wrap``
+.. |run-floorplan| replace:: ``runs/floorplan.rst``
+.. |run-clock| replace:: ``runs/clock_tree.rst``

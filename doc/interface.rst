@@ -1,0 +1,723 @@
+=====================
+mdp_slice interface
+=====================
+
+The slice takes price-level updates on a 64-bit valid/ready stream, keeps the
+depth of its 256 instruments, and sends throttled snapshots of them on a 256-bit
+valid/ready stream to the session framer. Each snapshot is one header beat and
+four data beats. Which instruments are published to which of the four
+subscriber classes, and how often, is set through registers reached over a
+daisy-chained control ring. Everything here is seen at the slice's ports, and
+every rule that a testbench needs is stated once.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 8 11 10 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget outside the slice
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south, at the southwest corner
+     - 1.176 ns period
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - 10 ns period, asynchronous to ``core_clk``
+   * - ``core_rst_n``, ``ring_rst_n``
+     - in
+     - 1
+     - none
+     - south
+     - asynchronous, active low
+   * - ``ingest_valid``, ``ingest_data``
+     - in
+     - 1, 64
+     - ``core_clk``
+     - west
+     - 470 ps input delay
+   * - ``ingest_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - 470 ps output delay
+   * - ``egress_valid``, ``egress_first``, ``egress_last``, ``egress_data``
+     - out
+     - 1, 1, 1, 256
+     - ``core_clk``
+     - east
+     - 590 ps output delay
+   * - ``egress_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - east
+     - 590 ps input delay
+   * - ``time_base``
+     - in
+     - 16
+     - ``core_clk``
+     - south
+     - 650 ps input delay
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 40
+     - ``ring_clk``
+     - south
+     - 4.5 ns input delay
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 40
+     - ``ring_clk``
+     - south
+     - 4.5 ns output delay
+   * - ``scan_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 1, 1, 16
+     - shift clock
+     - north
+     - 20% of the period
+   * - ``scan_out``
+     - out
+     - 16
+     - shift clock
+     - north
+     - 20% of the period
+
+All data ports are sampled and launched on the rising edge of their clock. Every
+port is driven by BUFx2_ASAP7_75t_L and every output sees 4 fF, except the two
+clock ports, which are driven by BUFx4_ASAP7_75t_L. In functional operation
+``scan_mode`` and ``scan_en`` must be 0. ``scan_in`` is then ignored and
+``scan_out`` is 0 in the RTL (the chains are stitched in the netlist).
+
+The slice has one parameter, ``WHEEL_SLOTS`` (a power of two from 32 to 128,
+64 in this design). ``SLOT_BITS`` is its base-2 logarithm.
+
+Streams
+=======
+
+A transfer happens at a rising edge of ``core_clk`` at which valid and ready are
+both high.
+
+On ingest, the slice samples ``ingest_data`` only at a transfer.
+``ingest_ready`` never depends on ``ingest_valid`` in the same cycle, and the
+slice does not require ``ingest_valid`` to stay high until a transfer.
+
+On egress, once ``egress_valid`` is high it stays high, with ``egress_first``,
+``egress_last`` and ``egress_data`` unchanged, until the transfer. A core reset
+is the only exception. ``egress_ready`` may change in any cycle. After a reset
+has acted, ``egress_first`` and ``egress_last`` are always 0 or 1, and they and
+``egress_data`` have a meaning only while ``egress_valid`` is high. Beats of one
+snapshot may be separated by idle cycles.
+
+Formats
+=======
+
+Update
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - ``ingest_data``
+     - Meaning
+   * - instrument
+     - [63:56]
+     - 0 to 255
+   * - side
+     - [55]
+     - 0 bid, 1 ask
+   * - level
+     - [54:52]
+     - 0 to 7
+   * - price
+     - [51:20]
+     - 32 bits, not interpreted
+   * - quantity
+     - [19:0]
+     - 20 bits, not interpreted
+
+Every 64-bit value is a valid update.
+
+Depth word
+----------
+
+The depth state holds one 64-bit word for each instrument, side and level. An
+update replaces the word of its instrument, side and level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits
+     - Content
+   * - price
+     - [63:32]
+     - the update's price
+   * - quantity
+     - [31:12]
+     - the update's quantity
+   * - time
+     - [11:0]
+     - bits [11:0] of the tick at the update's apply point
+
+A word that no update has written since the last core reset is zero.
+
+Snapshot
+--------
+
+A snapshot is a header beat followed by data beats 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Header field
+     - ``egress_data``
+     - Content
+   * - instrument
+     - [7:0]
+     -
+   * - class
+     - [9:8]
+     - 0 to 3
+   * - zero
+     - [15:10]
+     -
+   * - release tick
+     - [31:16]
+     - the tick at which the entry became due
+   * - publish tick
+     - [47:32]
+     - the tick at the publish point
+   * - sequence
+     - [63:48]
+     - per class, 0 for the class's first snapshot after core reset, then
+       one more for each snapshot, wrapping at 2^16
+   * - zero
+     - [255:64]
+     -
+
+Data beat ``k`` carries depth words of banks ``4k`` to ``4k+3``, where bank
+``b`` is ``side * 8 + level``. Bank ``4k + j`` is in
+``egress_data[64j+63:64j]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Beat
+     - Banks
+     - Content
+   * - data 0
+     - 0 to 3
+     - bid, levels 0 to 3
+   * - data 1
+     - 4 to 7
+     - bid, levels 4 to 7
+   * - data 2
+     - 8 to 11
+     - ask, levels 0 to 3
+   * - data 3
+     - 12 to 15
+     - ask, levels 4 to 7
+
+``egress_first`` is 1 on the header beat only and ``egress_last`` on data beat 3
+only. A snapshot cut by a core reset is never finished, so the framer finds the
+next snapshot by ``egress_first``.
+
+Publication
+===========
+
+Ticks
+-----
+
+The slice registers ``time_base`` every cycle, and that value, ``now``, is the
+tick used inside. All tick arithmetic is modulo 2^16, and "T lies 1 to N ticks
+after U" means ``1 <= (T - U) mod 2^16 <= N``. ``time_base`` is expected to
+count up. It may step by any amount, but it must never step back except when it
+wraps from 0xFFFF to 0x0000.
+
+Apply point and depth state
+---------------------------
+
+Accepted updates are applied in the order of acceptance, one per cycle at most.
+The apply point of an update is the cycle in which it writes its depth word. It
+comes a few cycles after the update's acceptance, and later while updates wait
+in the 64-entry buffer.
+
+Conflation
+----------
+
+At its apply point, an update to instrument ``i`` is tested for every class
+``c``. If ``i`` is subscribed in ``c`` and no entry for (``i``, ``c``) is
+pending, a new entry is queued for (``i``, ``c``) and becomes pending.
+Otherwise nothing is queued for that class, and the update is carried by the
+snapshot of the entry that is already pending. An entry stops being pending at
+its publish point. So there is never more than one pending entry per
+instrument and class, and every update to a subscribed instrument is contained
+in the next snapshot of that instrument in each class that was subscribed at
+its apply point.
+
+Release tick
+------------
+
+A new entry gets its release tick a few cycles after its apply point, or later
+when other new entries are waiting ahead of it. With ``last`` the publish
+tick of the previous snapshot of (``i``, ``c``), ``interval`` the value of
+``INTERVAL[c]`` and ``now`` the tick, all at that moment::
+
+    next    = last + interval
+    release = next   if next lies 1 to interval ticks after now
+    release = now    otherwise
+
+After a core reset every instrument counts as published at ``now - 2^15`` of the
+clear pass, so its first entry is released at ``now``. An instrument that has
+not been published for a multiple of 65,536 ticks can wait up to one interval,
+as the formula says.
+
+Due and publish
+---------------
+
+An entry is due unless its release lies 1 to ``WHEEL_SLOTS-1`` ticks after
+``now``. Due entries are published one at a time. At the publish point the
+instrument's 16 depth words are read, the entry stops being pending, and the
+header's publish tick is ``now``. The snapshot holds the depth state at the
+publish point, that is, the effect of exactly those updates whose apply point
+came before it.
+
+Order
+-----
+
+Within one class, entries are published in order of release tick, and entries
+with equal release ticks in the order they were queued. This holds while the
+class keeps up. When a class falls behind ``now`` by ``WHEEL_SLOTS`` ticks or
+more (egress held off), entries of later laps of one slot can leave together
+with the earlier ones, and the order among due entries of that class is then
+free. Across classes, when several have a due entry, the class after the last
+one served is taken first, in the order 0, 1, 2, 3, 0.
+
+Latency
+-------
+
+Take an entry already queued with release tick T, no other entry due,
+``egress_ready`` high and ``time_base`` counting up by one tick at a time. The
+entry is popped at most 3 cycles after ``time_base`` first presents T (the
+time-base register, the cursor step and the offer register), and the header
+beat is presented at most 8 cycles after the pop, so at most 11 cycles after
+``time_base`` first presents T. The depth read takes one cycle.
+
+Throughput
+----------
+
+With updates offered in every cycle, ``egress_ready`` high and an entry due at
+every opportunity, the slice accepts four updates and publishes one snapshot
+every five cycles, sustained. The testbench's workload run prints
+``FIGURE updates_per_kcycle`` and ``FIGURE snapshots_per_kcycle``, which must
+reach 800 and 200. The same holds for bursts of updates to idle instruments
+while snapshots go out every five cycles, as long as the subscriptions do not
+change during the burst.
+
+Control ring
+============
+
+Frame
+-----
+
+The ring carries one 40-bit frame per ``ring_clk`` cycle on ``ring_in_data``
+and ``ring_out_data``, qualified by ``ring_in_valid`` and ``ring_out_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits
+     - Values
+   * - hop
+     - [39:35]
+     - nodes still to pass before the target
+   * - op
+     - [34:33]
+     - 0 idle, 1 read, 2 write, 3 reserved
+   * - status
+     - [32:31]
+     - 0 none, 1 done, 2 busy, 3 error
+   * - address
+     - [30:16]
+     - register address
+   * - data
+     - [15:0]
+     - write data, or read data in the answer
+
+Node behaviour
+--------------
+
+The node registers its output. A frame sampled with ``ring_in_valid`` high at
+one ``ring_clk`` edge is presented with ``ring_out_valid`` high after the next
+edge, and every valid frame is forwarded exactly once. When ``ring_in_valid``
+is low, ``ring_out_valid`` is low one cycle later, and ``ring_out_data`` then
+has no meaning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Incoming frame
+     - Outgoing frame
+   * - hop not 0
+     - the same frame with hop reduced by one
+   * - hop 0, and op idle or status not none
+     - unchanged
+   * - hop 0, op not idle, status none
+     - served: hop stays 0, status is set, and a read's data field carries the
+       register value while a write keeps its data field
+   * - served, op 3
+     - status error, no effect
+
+Ring-local registers are answered in the same pass with status done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 64
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``ID``
+     - read
+     - 0x4D44
+   * - 0x0001
+     - ``PARAMS``
+     - read
+     - [7:0] ``WHEEL_SLOTS``, [15:8] zero
+   * - 0x0002
+     - ``STATUS``
+     - read
+     - [0] core available (the core is not in reset, as seen on ``ring_clk``),
+       [1] core clearing (the clear pass runs, as seen on ``ring_clk``),
+       [2] a core-register access is in flight, [3] a core-register result is
+       held, [15:4] zero
+
+A write to a ring-local register, and any access to an address from 0x0003 to
+0x0FFF or from 0x2000 to 0x7FFF, is answered with status error and has no
+effect.
+
+Core registers
+--------------
+
+Addresses 0x1000 to 0x1FFF are core registers. They live on ``core_clk`` and are
+reached through the bridge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x1000 + c (c 0 to 3)
+     - ``INTERVAL[c]``
+     - read, write
+     - [SLOT_BITS-1:0] minimum interval of class c in ticks, reset 0. Higher
+       bits are ignored on write and read as zero.
+   * - 0x1100 + 16c + w (c 0 to 3, w 0 to 15)
+     - ``SUBSCRIBE[c][w]``
+     - read, write
+     - bit j set means instrument 16w + j is subscribed in class c, reset 0
+   * - 0x1200 + c (c 0 to 3)
+     - ``SEQUENCE[c]``
+     - read
+     - the sequence number that class c's next snapshot will carry
+
+Any other address from 0x1000 to 0x1FFF, and a write to ``SEQUENCE``, is
+answered with status error and has no effect. During core reset and the clear
+pass after it, every core-register access is answered with status error and has
+no effect.
+
+A write to ``INTERVAL[c]`` changes the release of entries computed after it and
+never moves an entry already released. Clearing a ``SUBSCRIBE`` bit does not
+remove an entry that is already pending, so that snapshot is still published.
+
+Split access
+------------
+
+A core register cannot be answered in the same pass, so the node starts the
+access and the requester sends the same frame again until the answer is done
+or error. The node keeps at most one access in flight and at most one held
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Node state when a core-register frame is served
+     - Answer
+   * - core not available
+     - error, no effect
+   * - nothing in flight and no result held, or a result held for a different
+       access
+     - busy. The held result is dropped and the access starts.
+   * - an access in flight (any address)
+     - busy, no effect
+   * - a result held for the same access (same op and address, and for a write
+       the same data)
+     - the held result (done or error, with the read data for a read), and the
+       result is dropped
+
+For example, a requester writes 5 to ``INTERVAL[2]``. Its first frame (op 2,
+address 0x1002, data 5) comes back busy. A few ``ring_clk`` cycles later the
+core has performed the write and the node holds the result. The next identical
+frame comes back done and the node is idle again.
+
+The node cannot tell requesters apart. A frame from another requester that
+matches the held access takes its result, and the first requester's retry then
+starts the access again.
+
+Bridge
+======
+
+The bridge carries one access at a time between the ring node (``ring_clk``)
+and the core registers (``core_clk``) by a four-phase level handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Step
+     - Action
+   * - 1
+     - The ring half registers op, address and data (held, no reset) and raises
+       the request level.
+   * - 2
+     - The core half sees the request rise through two flops, performs the
+       access once (a write takes effect at that ``core_clk`` edge), registers
+       the status and read data (held, no reset) and raises the acknowledge
+       level.
+   * - 3
+     - The ring half sees the acknowledge through two flops, takes the held
+       result for the node and lowers the request.
+   * - 4
+     - The core half sees the request low and lowers the acknowledge. The ring
+       half sees it low and is idle.
+
+Each half is held in reset while its own domain or the other domain is in
+reset, and it sees the other domain's reset only through a synchronizer of its
+own clock. A reset during an access therefore never makes the core perform an
+access twice, perform one that was not requested, or use an address or data
+other than the requested ones. A write cut by a reset has taken effect
+completely or not at all. The ring node answers a cut access with status error
+and never repeats it on its own.
+
+Resets
+======
+
+Each reset is asynchronous at its pin and reaches every domain through a
+two-flop synchronizer of that domain, for assertion and release alike. A reset
+pin must be held low for at least 4 ``ring_clk`` cycles (40 ns) so that both
+domains see it. At power-up both resets are asserted together. Nothing at the
+ports has a meaning before the first reset has acted.
+
+In the tables, edge A is the first ``core_clk`` edge at which ``core_rst_n`` is
+sampled low and edge B the first at which it is sampled high again. Edges R and
+Q are the same for ``ring_rst_n`` on ``ring_clk``. Because the first stage of a
+synchronizer can resolve either way when the pin changes close to an edge, each
+of these edges is the first or second edge after the pin changes.
+
+Core reset alone
+----------------
+
+The core logic is in reset at every ``core_clk`` edge from A+2 to B+1, the
+clear pass writes rows at edges B+2 to B+257, and the ring keeps running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - During core reset
+     - After core reset
+   * - ``ingest_ready``
+     - low after edge A+1. A transfer can still complete at edges A and A+1.
+       Those updates, and all updates in the buffer, are discarded.
+     - low through the clear pass. No transfer completes before edge B+256, and
+       with ``ingest_valid`` high a transfer completes at edge B+262 at the
+       latest. An update offered in the first cycle that ``ingest_ready`` is high
+       is accepted at that edge and is the first update applied.
+   * - ``egress_valid``
+     - low after edge A+1. A beat can still be taken at edges A and A+1. A
+       snapshot in progress is cut and never finished.
+     - low until an entry is due. The first beat is a header with
+       ``egress_first`` high and sequence 0 for its class.
+   * - ``egress_first``, ``egress_last``, ``egress_data``
+     - no meaning
+     - no meaning while ``egress_valid`` is low
+   * - ``time_base``
+     - sampled, unused
+     - sampled. The clear pass writes ``now - 2^15`` as every last-publish
+       tick.
+   * - ``ring_out_valid``, ``ring_out_data``
+     - frames are forwarded as usual. Once the ring half sees the reset (at the
+       latest 3 ``ring_clk`` edges after ``core_rst_n`` falls), core-register
+       frames are answered error and an access in flight is cut with result
+       error. Before that, they follow the split-access rules. Ring-local
+       registers answer as usual, with ``STATUS[0]`` 0.
+     - ``STATUS[0]`` rises at the latest 3 ``ring_clk`` edges after
+       ``core_rst_n`` rises. A core-register access started during the clear
+       pass (``STATUS[1]`` 1) completes with error. After it, all core
+       registers read their reset values (``INTERVAL`` 0, ``SUBSCRIBE`` 0,
+       ``SEQUENCE`` 0).
+
+After a core reset nothing is subscribed, so updates change the depth state
+but queue nothing until ``SUBSCRIBE`` is written. A result that the ring node
+held when the core reset began may be answered after the reset or dropped. In
+both cases its access took place before the reset, whose clearing then
+applies.
+
+Ring reset alone
+----------------
+
+The ring node and both halves of the bridge are in reset. The core keeps
+accepting updates and publishing snapshots, and its registers keep their
+values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - During ring reset
+     - After ring reset
+   * - ``ring_out_valid``
+     - low after edge R+2. Frames sampled at edges up to R+1 are forwarded, and
+       frames sampled at edges from R+2 until the reset ends are dropped.
+     - a frame sampled at edge Q+2 or later is handled normally, so a frame
+       presented in the first cycle after the reset ends is served or
+       forwarded
+   * - ``ring_out_data``
+     - no meaning
+     - as for any frame
+   * - core registers through the ring
+     - an access in flight is cut. A write cut this way has taken effect
+       completely or not at all, and no other register has changed.
+     - the node holds no access and no result. ``STATUS[2]`` and ``STATUS[3]``
+       are 0, and a retried frame starts a new access.
+   * - ``ingest_*``, ``egress_*``, ``time_base``
+     - unaffected
+     - unaffected
+
+Both resets
+-----------
+
+When both resets are asserted, each domain behaves as in its own table, and
+the bridge stays in reset until both have ended. A ring reset during a core
+reset, or the other way round, changes nothing beyond that.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome or freedom
+   * - update to instrument ``i`` applied before the publish point of (``i``,
+       ``c``)
+     - contained in that snapshot, with no new entry for class ``c``
+   * - update whose apply would fall in the publish point's cycle
+     - the banks serve the snapshot read first and the update applies one cycle
+       later, so it counts as after
+   * - update applied after the publish point of (``i``, ``c``)
+     - not in that snapshot. A new entry for (``i``, ``c``) is queued if ``i``
+       is still subscribed, with a release at least ``INTERVAL[c]`` after the
+       publish tick, and the update is in that next snapshot.
+   * - which updates fall before a publish point
+     - free within the pipeline delay, but the snapshot always shows the effect
+       of a prefix of the accepted updates in acceptance order, and that prefix
+       never shrinks from one snapshot to the next
+   * - two updates to one instrument, back to back
+     - at most one pending entry per class. The second is conflated into the
+       first's snapshot or, if the publish point falls between them, queues a
+       new entry.
+   * - two updates to one level before one publish point
+     - the snapshot shows the later word
+   * - append and pop on one slot in one cycle
+     - the pop leaves first and the append sees the slot as the pop left it.
+       Popping the only entry and appending to that slot leaves the new entry as
+       head. Neither entry is lost or published twice.
+   * - publication and append on the last-publish SRAM
+     - the publication's read and write go first. An append that follows a
+       publish point of the same instrument computes its release from that
+       publish tick, also when the tick is not yet written (forwarded).
+   * - pop read and append write on one link SRAM
+     - the append waits one cycle. Only latency is affected.
+   * - ``time_base`` steps while an entry is being appended
+     - the wheel does not move past a tick for which an append is under way, so
+       the entry is never left behind for a lap
+   * - snapshot read and next snapshot under back-pressure
+     - the next publish point waits until the previous snapshot's beats can no
+       longer be overwritten. No beat is lost or reordered.
+   * - ``egress_ready`` held low for more than 2^15 ticks
+     - no entry is published before it is due, and publication resumes in order
+       of release when ``egress_ready`` rises (order free as described under
+       Order)
+   * - ``INTERVAL[c]`` written while an entry of class ``c`` waits for its
+       release to be computed
+     - either value may be used. The write takes effect at one ``core_clk`` edge
+       between the frame that starts the access and the frame that is answered
+       done.
+   * - ``SUBSCRIBE`` written while updates to the instrument are in flight
+     - an update uses the value in force at its apply point. An update accepted
+       after the write's done frame uses the new value, and one accepted earlier
+       may use either.
+   * - ``SEQUENCE[c]`` read while class ``c`` publishes
+     - the value before or after that snapshot
+   * - core-register frame to a node with an access in flight
+     - busy, no effect
+   * - two requesters sending the same access
+     - the first matching frame after the result arrives takes it
+   * - reset during a ring access or a stream transfer
+     - as in the reset tables
+
+Checking from the ports
+=======================
+
+A self-checking testbench can hold the slice to these rules with a reference
+model of the depth state, the flags and the registers.
+
+* In every header the zero fields are zero, and the release tick does not lie 1
+  to ``WHEEL_SLOTS-1`` ticks after the publish tick.
+* Sequence numbers of each class count up by one from 0 after each core reset.
+* The data beats of each snapshot equal the model's depth state of the
+  instrument after some prefix of the accepted updates, which never shrinks. The
+  time field of each word lies between the ticks presented at the update's
+  acceptance and at the header beat.
+* For consecutive snapshots of one instrument and class, the later release tick
+  lies at least the interval after the earlier publish tick, with the interval
+  in force when the later entry was queued (either value if it changed in that
+  window).
+* Every update to an instrument that stays subscribed in class ``c`` is
+  contained in a snapshot of (instrument, ``c``). After the traffic stops and ``time_base``
+  has passed every release, the last snapshot of every instrument in every
+  subscribed class equals the model's depth state.
+* The port and reset timing in the tables above, the ring node's answers, and
+  the register values read back.

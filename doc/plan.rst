@@ -1,0 +1,972 @@
+=======================
+Narrows-MDP slice plan
+=======================
+
+The slice keeps the depth of its 256 instruments and publishes throttled
+top-of-book snapshots of them to four subscriber classes. An update from the
+order-book neighbour writes one price level into the depth banks. For every
+class that subscribes to the instrument and has nothing pending for it, the
+update also queues the instrument on that class's calendar wheel at a release
+tick, which keeps publications of one instrument at least the class's minimum
+interval apart. A sweeper pops due entries from the four wheels in turn, reads
+the instrument's whole 1,024-bit depth in one access and sends a header beat and
+four data beats to the session framer. Everything runs on ``core_clk`` (850 MHz)
+except the control ring node and its half of the bridge, which run on
+``ring_clk`` (100 MHz, asynchronous).
+
+The slice is one flat level on ASAP7 with 22 SRAM macros, implemented on the
+rebanked memories. The depth state sits in sixteen ``fakeram_256x64`` banks, one
+level of one side per bank. The withdrawn ``fakeram_256x128`` is used nowhere.
+The flow's setup step copies the installed platform under ``build/`` and deletes
+the withdrawn views from the copy, and a project check shows that no withdrawn
+name appears in the netlist or the floorplan DEF.
+
+What is seen at the ports and registers is specified in the interface
+document. This plan covers how the slice is built and derives its sizes and
+margins.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - ``core_clk``
+     - 1.176 ns (850 MHz) at SS, 0.63 V and 100 C with 5% OCV, hold also at
+       FF, with 35 ps of setup and 8 ps of hold uncertainty
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+   * - Modes
+     - functional, and scan shift at 100 MHz with 16 chains balanced within 5%
+   * - Throughput
+     - four updates and one snapshot every five cycles, sustained
+   * - Latency
+     - at most 8 cycles from a due pop to the first egress beat without
+       contention, with a one-cycle snapshot read
+   * - Clock
+     - enters at the southwest corner, with at most 350 ps of insertion and
+       80 ps of skew, and port registers within 30 ps of the mean arrival
+   * - Vt mix
+     - SLVT on at most 25% of cells, LVT unrestricted
+   * - Outline
+     - rectangle, 1.3:1 landscape, 53% starting utilization, fixed at RTL freeze
+   * - Layers
+     - signals on M1 to M7, power grid on M8 and M9
+   * - Static IR drop
+     - within 2.5% per rail, for 2 mW per depth or last-publish macro and
+       1 mW per other macro
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Module
+     - Function
+     - Main state
+   * - ``ingest_buffer``
+     - ingest port and the 64-entry update buffer (U0, U1)
+     - pointers, ready flop, ``fakeregfile_64x64``
+   * - ``conflation``
+     - apply point (U2), subscription and pending flags, append queue,
+       last-publish SRAM, release ticks (U3, U4), clear pass
+     - 2 x 4 x 256 flag flops, append queue, ``fakeram_256x64``
+   * - ``calendar_wheel`` (x4)
+     - slots, cursor, append and pop for one class
+     - per slot head, tail, head release and nonempty flag in flops,
+       ``fakeram7_256x34``
+   * - ``sweeper``
+     - due heads, round robin over classes (S1), publish point (S2), sequence
+       numbers
+     - publication register, four sequence counters
+   * - ``depth_store``
+     - 16 banks, write and clear, 1,024-bit capture register (S3)
+     - 16 x ``fakeram_256x64``, capture register in 8 slices
+   * - ``egress``
+     - header and data beats, 256-bit output register, skid buffer
+     - output and skid registers, beat counter
+   * - ``control_regs``
+     - interval registers, register decode for subscriptions and sequence
+       numbers
+     - four intervals
+   * - ``ring_bridge``
+     - four-phase handshake between the ring node and ``control_regs``
+     - held request and response, synchronizers
+   * - ``ring_node``
+     - ring frames, ring-local registers, split access with retry
+     - frame registers, access and result state
+   * - wrappers
+     - ``sram_256x64``, ``sram_256x34``, ``regfile_64x64``, ``clock_gate``
+       (ICG, test enable on ``scan_en``), ``sync_2ff``, ``reset_sync``
+     -
+
+``WHEEL_SLOTS`` is the top's only parameter (a power of two, 64 here, accepted
+32 to 128). ``SLOT_BITS`` is its base-2 logarithm and is passed down, as is
+``WHEEL_SLOTS`` itself. Ticks are the 16-bit ``time_base`` registered once in the
+top (``now``) and are compared modulo 2^16.
+
+The kit's models of the two fakerams OR each write into the old word, and the
+shipped model of ``fakeregfile_64x64`` has other pin names than its LEF. We
+therefore use our own models of all three, written from the LEF and Liberty,
+with a plain overwrite, in every simulation.
+
+Update path
+===========
+
+The update path takes one update per cycle while the depth banks are free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work
+   * - U0
+     - The buffer's read port is addressed with the read pointer.
+   * - U1
+     - The update is registered from the buffer and decoded (bank
+       ``side*8 + level``, row = instrument).
+   * - U2
+     - Apply point. In a cycle with no publication (the banks are single-port
+       and the snapshot read has priority) and with room in the append queue,
+       the depth word is written, and for each class the live flags are tested
+       and set: ``append[c] = subscribed[c][i] & !pending[c][i]``, then
+       ``pending[c][i] <= 1`` for those classes. If any class appends,
+       {instrument, class mask} is pushed into the append queue. A held update
+       tests the live flags again in every cycle.
+   * - queue
+     - The append queue holds {instrument, class mask} in U2 order. Its head
+       reads the last-publish row of its instrument in a cycle that
+       publications leave free.
+   * - U3
+     - The last-publish word is registered in the cycle it leaves the SRAM.
+       U3 has a second (skid) register, so that a read already under way can
+       land while U4 is held. The release tick of each class in the mask is
+       computed in U3 from the registered word.
+   * - U4
+     - The entry is offered to the wheel of every class in its mask and held
+       until each has taken it.
+
+The release tick of class ``c`` is computed with ``now`` and ``INTERVAL[c]`` of
+the U3 cycle::
+
+    next    = last[c] + interval[c]
+    d       = (next - now) mod 2^16
+    release = (1 <= d <= interval[c]) ? next : now
+
+A wheel appends to slot ``release mod WHEEL_SLOTS``. An empty slot takes the
+entry as head and tail with no link write. Otherwise the link row of the old
+tail is written with {next instrument, release} and the tail moves.
+
+Snapshot path
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work
+   * - S0
+     - Each wheel offers the head of slot ``cursor mod WHEEL_SLOTS`` from flops,
+       when it is present, not being refilled and due.
+   * - S1
+     - When egress can take a snapshot and no clear pass runs, the sweeper
+       picks one offering class by round robin (the class after the last one
+       served first) and pops it. If the slot holds more entries, the popped
+       head's link row is read and the next entry becomes head when the data
+       arrives.
+   * - S2
+     - Publish point. All 16 banks read the instrument's row, the pending flag
+       of (instrument, class) is cleared, the publication's last-publish
+       read-modify-write is queued with tick ``now``, and the header is formed
+       with the class's sequence number.
+   * - S3
+     - The read data is registered in the 1,024-bit capture register, one
+       cycle after the read.
+
+S1 waits until the capture register will hold at most the previous snapshot's
+last beat when the new read lands, and the skid buffer is empty. A read
+therefore never overwrites a beat that has not left, and with ``egress_ready``
+high a snapshot can still follow every five cycles. The header goes out as soon
+as it is formed and the four data beats follow from the capture register. The
+first egress beat leaves within 8 cycles of the pop when there is no
+contention.
+
+A head is due unless its release lies 1 to ``WHEEL_SLOTS-1`` ticks after
+``now``. The cursor pops its slot's head while it is due and advances by one
+tick when all of these hold: it differs from ``now``, its slot's head is absent
+or not due, no head refill is outstanding, no pop happens in the cycle, and no
+entry of its class in U3 or U4 has a release equal to the cursor. The cursor is
+set to ``now`` during reset and the clear pass.
+
+Five-cycle frame
+----------------
+
+At the rated load one frame of five cycles carries one publication and four
+updates. A typical steady-state frame, with the publication's read-modify-write
+made right after the publish point:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Cycle
+     - Depth banks
+     - Last-publish SRAM
+     - Link SRAM of the popped class
+   * - 0
+     - read (S2 of snapshot n)
+     - publication read
+     - append write
+   * - 1
+     - write (update A)
+     - publication write
+     - append write
+   * - 2
+     - write (update B)
+     - append read (queue head)
+     - append write
+   * - 3
+     - write (update C)
+     - append read
+     - free
+   * - 4
+     - write (update D)
+     - append read
+     - pop read (S1 of snapshot n+1)
+
+Ordering rules
+==============
+
+1. An update's pending test-and-set happens in its depth write cycle, and a
+   publication clears the flag in its depth read cycle. The banks are
+   single-port, so the two never share a cycle, and every update is either in
+   the next snapshot of each subscribing class or queued again.
+2. A last-publish read that follows a publish point of the same instrument sees
+   that publish tick, forwarded if it has not yet been written. Publications
+   take the SRAM before queued append reads.
+3. The append queue keeps U2 order, and entries leave U4 in that order.
+4. The release rule is the formula above. The interval register is
+   ``SLOT_BITS`` wide, so an entry is never more than ``WHEEL_SLOTS-1`` ticks
+   after the ``now`` at which its release was computed. Each slot's list
+   therefore stays sorted by release tick, even while the cursor lags ``now``
+   and even though an entry can wait in the append queue, because the release
+   is computed after the queue.
+5. The slot head and tail read-modify-write is one cycle, with a bypass for an
+   append and a pop on the same slot in the same cycle. The append sees the
+   slot as the pop leaves it.
+6. A pop read and an append write to the same link SRAM never share a cycle.
+   The append waits one cycle, which the U3 skid register absorbs.
+7. After core reset a clear pass writes every depth row to zero and every
+   last-publish field to ``now - 2^15`` in 256 cycles, with ``ingest_ready``
+   low and no pops, so every instrument starts as long since published.
+
+Memory port budgets
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 22 24 26
+
+   * - Memory
+     - Count
+     - Per update
+     - Per snapshot
+     - Use per five-cycle frame
+   * - ingest buffer, ``fakeregfile_64x64`` (1R1W, both ports on ``core_clk``)
+     - 1
+     - 1 write, 1 read
+     - none
+     - 4 of 5 on each port
+   * - depth banks, ``fakeram_256x64``
+     - 16
+     - 1 write to one bank
+     - 1 read of all 16
+     - 5 of 5 (4 writes, 1 read)
+   * - last publish, ``fakeram_256x64``
+     - 1
+     - 1 read if some class appends
+     - 1 read and 1 write
+     - 3 of 5 steady, 6 of 5 in a burst (queued)
+   * - wheel links, ``fakeram7_256x34``
+     - 4
+     - 1 write per appending class with a nonempty slot
+     - 1 read of the popped class if its slot holds more entries
+     - at most 4 of 5 with a publication, 5 of 5 without
+
+The depth banks have no spare cycle at the rated load. Any stall on the update
+path is therefore lost for good. The ingest buffer fills and the rate at the
+port drops. Only the publication's own cycle and a full append queue may hold
+U2.
+
+The buffer never reads an entry in the cycle it is written, because the read
+pointer only reaches entries written in earlier cycles.
+
+A link SRAM takes one append per cycle at most, since U4 holds one entry. In a
+frame with a publication the last-publish SRAM lets at most three appends
+through, so a link SRAM sees at most three writes and one pop read. In a frame
+without a publication it sees at most five writes.
+
+Last-publish SRAM and the append queue
+--------------------------------------
+
+Each publication takes two SRAM cycles, so a frame with a publication leaves
+three cycles for append reads. Each pending entry conflates later updates, so
+over a long run appends cannot outrun publications, and in steady state the
+SRAM is busy three cycles of five. A burst is different. If all four updates of
+a frame append, the frame needs six cycles and the append queue grows by one
+entry.
+
+A cycle-level count of that schedule (publication read-modify-write first,
+queue reads in the free cycles, a push visible to the SRAM one cycle later)
+gives a peak of ``b + 1`` entries after ``b`` such frames. The longest such
+burst is bounded by the flags. Every append needs an instrument that has some
+subscribed class not pending. At most 256 instruments qualify when a burst
+starts, each append uses one up, and each publication during the burst can
+make one more qualify. Four appends a frame for ``b`` frames therefore need
+``4b <= 256 + b``, so ``b <= 85``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Traffic at the rated load
+     - All-append frames
+     - Peak queue entries
+   * - bursty load (in each 640-cycle round, 32 frames to idle instruments and
+       then 96 frames to pending ones)
+     - 32
+     - 33
+   * - worst case: 256 idle instruments at the start of the burst
+     - 85
+     - 86
+
+U2 tests for room against the count before the same cycle's queue read, which
+costs one more entry. That gives 87, rounded up to 88 entries
+(``APPEND_QUEUE_DEPTH``) of 12 bits. With them no traffic at the rated load
+stalls U2 while the subscriptions stay unchanged. A queue of 32 would stall U2 once per round of
+the bursty load, and since the banks have no spare cycle that slot is lost
+(511 of 512 updates, 798 per 1,000 cycles).
+
+The U3 skid register matters here. Without it, each pop read that holds U4
+(rule 6) would also cost a last-publish cycle, the queue would grow by two
+entries in such frames, and the depth would double.
+
+A ``SUBSCRIBE`` write during a burst can make up to 16 more instruments
+qualify. Beyond the queue, U2 then holds and the ingest buffer absorbs the
+rest, which lowers the rate only while it lasts.
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
+Each goes through a ``reset_sync`` in every domain that needs it, and both its
+assertion and its release pass two flops there. No flop in the design has an
+asynchronous reset, so every domain, and each half of the bridge, sees a reset
+only as a flop output of its own clock. ``scan_mode`` bypasses the
+synchronizers for the tester.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Signal
+     - Clock
+     - Resets
+   * - ``core_rst_sync_n``
+     - ``core_clk``
+     - all core logic, and it gates ``ingest_ready`` and ``egress_valid``
+   * - ``ring_rst_sync_n``
+     - ``ring_clk``
+     - ``ring_node`` and the ring half of the bridge
+   * - ``ring_rst_core_n``
+     - ``core_clk``
+     - only the core half of the bridge
+   * - ``core_rst_ring_n``
+     - ``ring_clk``
+     - only the ring half of the bridge
+
+A reset of one domain clears that domain and both halves of the bridge,
+nothing else. The configuration lives in the core domain and is cleared with
+it.
+
+Functional flops use synchronous resets, and flops without a needed reset value
+(data, held crossing data, pipelines qualified by a valid) have none. A clock
+gate in front of a bank with a reset value is enabled while its reset is
+asserted (``enable = load | !rst_n``), so a synchronous reset reaches gated
+state.
+
+``ingest_ready`` and ``egress_valid`` are each the AND of a functional flop and
+``core_rst_sync_n``. They drop at the first ``core_clk`` edge at which the
+synchronized reset is low and change only at ``core_clk`` edges, so they are
+ordinary timed paths inside their output budgets. The second stage of the core
+reset synchronizer is a port-path register for that reason.
+
+The bridge uses a four-phase level handshake. Held request and response
+registers have no reset and change only when a new access starts, so a reset
+cuts an access cleanly. The core performs it once or not at all, and the ring
+node answers the cut access with the error status. The interface document gives
+every case.
+
+Size
+====
+
+``WHEEL_SLOTS`` moves the size most. Each slot of each wheel holds 33 flops
+(head 8, tail 8, head release 16, nonempty 1) and needs about 55 more cells for
+its share of the slot read multiplexers, the head write multiplexers and the
+slot decode. The rest of the design does not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Unit
+     - Flops
+     - Main contributors
+   * - four wheels of 64 slots
+     - 8,720
+     - 4 x 64 x 33 slot flops, cursors, offers
+   * - conflation
+     - 3,480
+     - 2,048 flags, 1,056 append queue, U2 to U4
+   * - depth_store
+     - 1,064
+     - 1,024 capture register
+   * - egress
+     - 590
+     - output and skid registers, header
+   * - sweeper, control, ring node, bridge, ingest, top
+     - 500
+     -
+   * - total
+     - 14,350
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - ``WHEEL_SLOTS``
+     - Cells
+     - Cell area
+     - Core (um)
+     - Pin to far corner
+   * - 32
+     - 40,800
+     - 6,870 um2
+     - 225.2 x 172.3
+     - 398 um
+   * - 64 (planned)
+     - 52,000
+     - 9,000 um2
+     - 236.5 x 180.9
+     - 417 um
+   * - 128
+     - 74,600
+     - 13,270 um2
+     - 257.5 x 197.1
+     - 455 um
+   * - measured, first synthesis
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+
+The estimate is ``29,500 + 352 * WHEEL_SLOTS`` cells and
+``4,740 + 66.6 * WHEEL_SLOTS`` um2, with flops at 0.29 um2 before scan and the
+other cells at about 0.128 um2. It is an estimate until the first synthesis.
+
+We keep 64 slots. With 32 the core is too narrow for the north macro row at
+53% (see the floorplan below), and the saving is small against the macros.
+With 128 the path from the clock pin to the far corner grows by about 37 um,
+which costs about 17 ps of insertion and leaves almost none of the clock
+margin, and each slot read multiplexer gains a level in the one-cycle slot
+loop.
+
+Scan replacement adds about 0.073 um2 per flop (about 1,050 um2) after the
+outline is fixed, and placement, hold and timing repair add more. The cells
+then fill about 40% of the area left beside the macros, which leaves room for
+the channels' hold buffers.
+
+Vt mix
+------
+
+Flops, clock buffers, clock gates and hold buffers are LVT. SLVT may be used by
+timing repair on the paths that need it, mainly the slot read-modify-write loop
+of each wheel (about 20 cells per slot on the critical cone, about 5,100 cells
+at 64 slots) and the flag test-and-set at U2. The limit is 25% of all cells,
+13,000 at the planned count. We plan for at most 15% after synthesis and keep
+the remaining 10 points for repair after the clock tree and after routing. The
+flow reports the SLVT share at each of those stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Planned SLVT share
+     - Measured
+   * - synthesis
+     - at most 15%
+     - not yet run
+   * - after clock tree and repair
+     - at most 22%
+     - not yet run
+   * - routed
+     - at most 25%
+     - not yet run
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is counted as synthesized standard-cell area plus macro area over
+core area. The macros take 13,672 um2: seventeen ``fakeram_256x64`` of
+16.72 x 42 um, four ``fakeram7_256x34`` of 8.93 x 42 um and one
+``fakeregfile_64x64`` of 8.36 x 28 um. The die has a margin of 2.16 um round the
+core and is 1.3:1. With ``A`` the measured cell area in um2:
+
+* core area ``C = (A + 13,672) / 0.53``,
+* core width ``W = 1.3 * H + 1.296``, from ``W + 4.32 = 1.3 * (H + 4.32)``,
+* core height ``H`` from ``W * H = C``, rounded to the nearest row of 0.27 um,
+  and ``W`` then rounded to the nearest site of 0.054 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cell area
+     - Core
+     - Die
+     - Core area
+     - Utilization
+   * - planned, 9,000 um2 at 52,000 cells
+     - 236.466 x 180.900 um (670 rows)
+     - 240.786 x 185.220 um
+     - 42,776 um2
+     - 53.0%
+   * - measured, first synthesis
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+
+The outline is fixed at RTL freeze from the measured row.
+
+Macros and channels
+-------------------
+
+The macros have all their pins on one vertical edge on M4 and block M1 to M4,
+so they are placed in R0 (pins west) or MY (pins east) only, and wires cross
+them on M5 to M7. On ``fakeram_256x64`` the read data pins run from 0.05 to
+18.2 um up that edge and the write data from 19.1 to 37.2 um, followed by the
+address, ``we_in``, ``ce_in`` and ``clk`` (at 41.7 um).
+
+The depth banks are placed along the north and south core edges at the east
+end, ask side (banks 8 to 15) to the north and bid side (banks 0 to 7) to the
+south. Each row holds four facing pairs. The west bank of a pair is MY and the
+east bank R0, so their pins face a 10 um channel between them, and the backs of
+neighbouring pairs are 2 um apart. A row is ``4 * (16.72 + 10 + 16.72) + 3 * 2``
+= 179.76 um long and flush with the east core edge. In the north row the read
+pins sit next to the channel mouth. In the south row they sit at the die edge
+end, so the read data runs about 30 um up the channel to the capture flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Macros (planned core)
+     - x (um)
+     - y (um)
+     - Orientation
+   * - pair 3 (banks 0 and 1 south, 8 and 9 north)
+     - 193.026
+     - 0 and 138.900
+     - MY west, R0 east
+   * - pair 2 (banks 2, 3, 10, 11)
+     - 147.586
+     - 0 and 138.900
+     - MY west, R0 east
+   * - pair 1 (banks 4, 5, 12, 13)
+     - 102.146
+     - 0 and 138.900
+     - MY west, R0 east
+   * - pair 0 (banks 6, 7, 14, 15)
+     - 56.706
+     - 0 and 138.900
+     - MY west, R0 east
+   * - link SRAMs, classes 0 and 1
+     - 0 and 14.930
+     - 138.900
+     - MY, R0 (6 um channel)
+   * - link SRAMs, classes 2 and 3
+     - 25.860 and 40.790
+     - 138.900
+     - MY, R0 (6 um channel)
+   * - last-publish SRAM
+     - 0
+     - 46.000
+     - MY (pins east)
+   * - ingest buffer
+     - 0
+     - 92.000
+     - MY (pins east)
+
+The x column gives the lower left corner of the west macro of each pair. The
+east bank of pair ``q`` starts 26.72 um further east.
+
+The channels are sized from their pins. A depth pair has 280 pins, which carry
+about 205 distinct nets through the channel mouth (128 read bits, the 64 shared
+write-data bits, 8 address bits, ``we_in`` and ``ce_in`` per bank and two clock
+pins). A 10 um channel has 277 vertical tracks on M3, 208 on M5 and 156 on M7,
+641 in all, so the nets take about a third. The macros need 50 ps of hold on
+their inputs (55 ps with the derate for their typical-only view), which can take
+up to five hold buffers per input, 740 per pair at most, about 54 um2. The
+channel's capture slice (128 flops and its clock gate) adds about 47 um2, so the
+cells fill about a quarter of the 420 um2 of channel. A 6 um channel would put
+the same cells and nets into 385 tracks and 252 um2, the case that failed in
+the design review (R11). The link SRAMs have 81 pins each, so their pairs get
+6 um channels.
+
+The north row must hold the bank row and the link group:
+``179.76 + 2 + 2 * (8.93 + 6 + 8.93) + 2`` = 231.48 um. The planned core is
+236.466 um wide, which leaves 4.99 um. That sets a floor on the cell area.
+Below about 8,050 um2 of cells the north row no longer fits at 53%. The link channels
+could then shrink to 4 um (floor about 7,300 um2), and below that the link SRAMs
+would move to the west column.
+
+The middle band between the rows is ``180.900 - 84`` = 96.9 um high. The west
+column of the last-publish SRAM (42 um) and the ingest buffer (28 um) with their
+halos takes y 46 to 120 um of it, and the ingest pins use the 19 um above.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Region
+     - Content
+   * - bank rows, east end of the north and south edges
+     - depth banks in facing pairs
+   * - channel mouths
+     - capture slice of the pair (128 flops) with its clock gate, hold buffers
+       of the bank inputs inside the channel
+   * - north row, west end
+     - the four link SRAMs in two facing pairs, above their wheels
+   * - west edge, middle
+     - last-publish SRAM and ingest buffer with pins east, and the ingest input
+       and ready flops between the buffer and the north row
+   * - middle band, west
+     - ingest decode, conflation with its flags and append queue, the four
+       wheels, sweeper
+   * - middle band, east end
+     - beat multiplexers, output and skid registers, ahead of the egress pins
+   * - south row, west end (54.7 um)
+     - clock entry, reset synchronizers, time-base register, ring node, bridge
+       and ``control_regs``, under the south pins
+
+The 1,024 capture outputs converge on the beat multiplexers at the east end of
+the middle band. They run east on M4 and M6 in the band (about 2,000 and 1,500
+tracks) and on M6 over the rows. The floorplan run's congestion map checks this
+region and the channel mouths.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Edge
+     - Ports
+     - Placement
+   * - west
+     - ``ingest_valid``, ``ingest_data[63:0]``, ``ingest_ready``
+     - y 122 to 136 um, between the ingest buffer and the north row, on M4 and
+       M6
+   * - east
+     - ``egress_*`` (260 ports)
+     - y 50 to 131 um, middle band, on M4 and M6
+   * - south
+     - ``core_clk`` at the southwest corner, then ``core_rst_n``,
+       ``ring_rst_n``, ``ring_clk``, ``time_base[15:0]``, ``ring_in_*``,
+       ``ring_out_*``
+     - x 1 to 52 um, west of the bank row, on M5 and M7
+   * - north
+     - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x 60 to 180 um on M5, routed over the macros
+
+Clocking
+========
+
+``core_clk`` tree
+-----------------
+
+The clock enters at the southwest corner, while the farthest sinks (the north
+bank row and capture slices at the east end, the egress registers) lie about
+417 um of Manhattan path away. Every sink of a balanced tree sees about that
+path. A buffered LVT trunk of BUFx12f on M6 and M7 runs from the pin to the
+centre of the core, and two branch levels of BUFx12f split it to 16 regions.
+Below them, leaf buffers feed the clock gates and the macros' clock pins. The
+budget below is an estimate from the kit's SS LVT Liberty, with wires at
+12 ohm/um and 0.16 fF/um on M6 and M7 and 19 ohm/um and 0.17 fF/um on M5, and
+without derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 12 15 15
+
+   * - Level
+     - Cells and wires
+     - Path
+     - Estimate
+     - Allowance
+   * - root
+     - BUFx12f at the pin, 70 um on M7
+     - 70 um
+     - 30 ps
+     - 32 ps
+   * - trunk
+     - two BUFx12f, 70 um each on M6, to the core centre
+     - 140 um
+     - 67 ps
+     - 70 ps
+   * - branch
+     - BUFx12f driving 104 um on M6 to the quadrants, BUFx12f driving 52 um on
+       M5 to the 16 regions
+     - 156 um
+     - 83 ps
+     - 85 ps
+   * - leaf
+     - BUFx12f and BUFx6f, 26 um each on M5, to groups of about six gates or to
+       a macro
+     - 52 um
+     - 66 ps
+     - 70 ps
+   * - gate
+     - a clock gate (ICGx1 up to ICGx4) driving at most 16 flops, or one
+       BUFx6f below it per 32 flops, or one BUFx12f per macro clock pin
+     - up to 25 um
+     - 41 to 78 ps
+     - 80 ps
+   * - total
+     -
+     - 418 um
+     - 287 to 324 ps
+     - 337 ps
+
+The allowances leave 13 ps of the 350 ps limit. A 5% late derate on the
+estimate gives 301 to 340 ps. This is why no gate may drive flops spread across
+the die. A capture register gated as one bank over eight channel mouths would
+add a long leaf after the gate and reach about 390 ps. We therefore use one
+gate per capture slice at its channel mouth, local gate groups for the wheel
+slots, the flag groups, the egress registers and the configuration, and no
+more than one buffer level below a gate.
+
+An ICGx1 reaches the 60 ps clock-pin slew limit at typical with about 12 flops,
+so larger directly driven groups need the gate upsized to ICGx2 or ICGx4 or a
+buffer below it. A macro clock pin loads 25 fF and gets its own BUFx12f (45 ps).
+
+The 80 ps skew is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Source of skew
+     - Allowance
+   * - gate level: direct groups, buffered groups, ungated registers and macro
+       pins, after balancing
+     - 35 ps
+   * - wire and placement differences between regions
+     - 25 ps
+   * - 5% OCV on the non-common path (about 250 ps)
+     - 13 ps
+   * - reserve
+     - 7 ps
+
+Registers on port paths must sit within 30 ps of the mean arrival. The mean is
+set by the gated groups that hold most of the flops. The egress output register
+uses the same gate-and-buffer structure and lands near it. The time-base
+register and the second stage of the core reset synchronizer sit beside the
+clock entry, so the tree must delay their clock to the mean. The ingest input
+and ready flops lie at the west edge in the middle band.
+
+The project's clock script measures insertion and skew over every register
+and macro clock pin after clock tree synthesis and reports each port
+register's offset from the mean.
+
+``ring_clk`` and shift mode
+---------------------------
+
+``ring_clk`` serves about 200 flops in the southwest corner region (the ring
+node, the ring half of the bridge and the synchronizers in that domain). Its
+tree is one BUFx12f and a few leaf buffers, about 80 ps of insertion (estimate).
+
+In shift mode both clock ports carry the 100 MHz tester clock in phase and are
+timed together. Their trees differ by about 220 ps, so a DLLx1 lockup latch
+sits wherever a chain changes clock domain.
+
+Crossings
+---------
+
+The two clocks meet only in the bridge and the reset synchronizers. Each
+crossing (the request and acknowledge levels into ``sync_2ff``, the held
+address, data and write flag, the held response, the ``clear_busy`` level and
+the resets into ``reset_sync``) is bounded by a ``set_max_delay
+-ignore_clock_latency`` of one ``core_clk`` period (1,176 ps) with
+``set_false_path -hold``, and there are no clock groups. The bound is one ``core_clk`` period because held data is stable
+for at least one ``ring_clk`` period before its qualifying level changes, and
+the receiving side samples the level two edges after it arrives.
+
+Port timing budgets
+===================
+
+The port budgets count from the mean clock arrival at the registers. What is
+left inside the slice for an input is the period, less the external delay, the
+setup uncertainty (35 ps), the port-register offset (30 ps), the clock path OCV
+(5% of 350 ps, 18 ps) and the capture flop's setup. For an output the launch
+flop's clock-to-output takes the place of the setup. The rest is divided by
+1.05 for the 5% data-path derate. Flop figures are for SDFHx1 LVT at SS, with
+25 ps of setup and 75 ps of clock-to-output at a short port load. The ring ports
+have 5 ps of clock path OCV on their short tree, and the scan ports are timed in
+shift mode at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 20 26
+
+   * - Interface
+     - Clock
+     - External
+     - Left inside
+     - Path inside
+   * - ``ingest_valid``, ``ingest_data``
+     - ``core_clk``
+     - 470 ps
+     - 569 ps
+     - pin to input flop at the west edge
+   * - ``ingest_ready``
+     - ``core_clk``
+     - 470 ps
+     - 522 ps
+     - ready flop AND core reset flop to pin
+   * - ``egress_ready``
+     - ``core_clk``
+     - 590 ps
+     - 455 ps
+     - pin to output and skid register selects
+   * - ``egress_valid``, ``egress_first``, ``egress_last``, ``egress_data``
+     - ``core_clk``
+     - 590 ps
+     - 408 ps
+     - output register to pin, and for ``egress_valid`` also the core reset
+       flop
+   * - ``time_base``
+     - ``core_clk``
+     - 650 ps
+     - 398 ps
+     - pin to time-base register
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - 4.5 ns
+     - 5.15 ns
+     - pin to ring node input register
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - 4.5 ns
+     - 5.10 ns
+     - ring node output register to pin
+   * - scan ports
+     - shift clock
+     - 2 ns (20%)
+     - about 7.5 ns
+     - pin to first or from last chain flop
+
+Two paths need care. The core reset flop sits in the southwest corner and
+``egress_valid`` leaves on the east edge, about 290 um away. A buffered M6
+route with a multiplexer (the ``scan_mode`` bypass) and the AND takes about
+210 ps (estimate), inside the 408 ps. If the ingest buffer's regfile captured
+the port directly, its setup of 50 ps, 55 ps with the 10% derate for its
+typical-only view, would leave 541 ps, so the ingest budget holds either way.
+
+For hold, inputs have a minimum external delay of 0 ps. Each input path needs
+about 53 ps at FF (hold uncertainty 8 ps, port offset 30 ps, OCV 10 ps, flop
+hold 5 ps), which takes two to four hold buffers.
+
+Power grid and IR drop
+======================
+
+Rails run on M1 and M2 with the cell rows. The grid's straps are on M8
+(horizontal) and M9 (vertical), 1.6 um wide. M8 straps of each net repeat every
+14 um, so every macro has at least two straps of each net over its M4 power
+rails (which run across the macro every 0.768 um), and via stacks through M5
+to M7 join them. M9 straps of each net repeat every 20 um over the full height,
+crossing both macro rows and every channel, and via stacks join them to the
+rails at each crossing. The stacks take a column of tracks on M3 to M7 under
+each M9 strap, about 5% of the vertical tracks.
+
+The analysis assumes 2 mW for each of the seventeen ``fakeram_256x64`` (depth
+banks and last-publish SRAM) and 1 mW for each of the other five macros, 39 mW
+in all. The cells are estimated at 20 mW until the workload's activity gives
+their figure, so the slice draws about 59 mW, 1.3 W/mm2 on average and about
+2.9 W/mm2 over a depth bank. At the 0.7 V of the typical corner, 2.5% is
+17.5 mV per rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the drop (one rail, estimate)
+     - Drop
+     - Share
+   * - M8 and M9 mesh from the feed points (sheet solve)
+     - 3.3 mV
+     - 0.47%
+   * - via stack from M9 to the rails, about 11 uA through 81 ohm
+     - 0.9 mV
+     - 0.13%
+   * - M1 and M2 rails between M9 straps (20 um, 28 ohm/um, about 0.5 uA/um)
+     - 0.7 to 1.5 mV
+     - up to 0.21%
+   * - total
+     - about 6 mV
+     - about 0.8%
+
+The mesh figure comes from a sheet solve of the M8 and M9 straps with the
+macro and cell currents above, fed from 16 um bump pads on a 50 um grid of each
+net. The feed model matters. Fed at single points, the same grid reads about
+2% on the mesh alone, because the current crowds round each point. The
+analysis therefore feeds each bump over its pad.
+
+The slice is one level, so its whole 2.5% is its own share here. In the chip
+the drop of the top-level grid and bumps above the slice adds to ours, and the
+top-level owner budgets that part. We plan for under 1% so that half the
+slice's share stays in reserve.
+
+Scan
+====
+
+Every flop except those of the reset synchronizers becomes a scan flop, about
+14,350 at 64 slots, stitched into 16 chains of about 900 flops balanced within
+5%. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en``
+on their test enable, and ``scan_mode`` bypasses the reset synchronizers.
+
+Sources of the figures
+======================
+
+The figures in this plan are derived by hand from the kit's LEF and its SS, TT
+and FF Liberty for the cells, and from cycle counts of the memory schedules.
+Every figure that rests on the SRAMs' timing or power uses their typical-only
+views and is an estimate. The rows marked "not yet run" are filled from the run
+records as the runs are made.
