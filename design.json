@@ -31,7 +31,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=bursty +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset +seed=4",
+      "+test=bridge_reset +seed=5",
+      "+test=port_gating +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=long_stall +seed=8",
+      "+test=intervals +seed=9",
+      "+test=hazards +seed=10",
+      "+test=wrap +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mdp_model.v",

@@ -1,0 +1,1585 @@
+`timescale 1ns/1ps
+// Self-checking testbench of the slice, one scenario per +test=NAME
+module mdp_slice_tb;
+
+  localparam [31:0] TICK_BASE = 32'h0010_0000;
+
+  localparam [1:0] OP_IDLE = 2'd0;
+  localparam [1:0] OP_READ = 2'd1;
+  localparam [1:0] OP_WRITE = 2'd2;
+  localparam [1:0] OP_RESERVED = 2'd3;
+  localparam [1:0] STATUS_NONE = 2'd0;
+  localparam [1:0] STATUS_DONE = 2'd1;
+  localparam [1:0] STATUS_BUSY = 2'd2;
+  localparam [1:0] STATUS_ERROR = 2'd3;
+
+  localparam [14:0] ADDRESS_ID = 15'h0000;
+  localparam [14:0] ADDRESS_PARAMS = 15'h0001;
+  localparam [14:0] ADDRESS_STATUS = 15'h0002;
+  localparam [14:0] ADDRESS_INTERVAL = 15'h1000;
+  localparam [14:0] ADDRESS_SUBSCRIBE = 15'h1100;
+  localparam [14:0] ADDRESS_SEQUENCE = 15'h1200;
+
+  localparam [255:0] ALL_INSTRUMENTS = {256{1'b1}};
+
+  // Ports
+  reg          core_clk = 1'b0;
+  reg          ring_clk = 1'b0;
+  reg          core_rst_n = 1'b0;
+  reg          ring_rst_n = 1'b0;
+  reg          ingest_valid = 1'b0;
+  reg  [63:0]  ingest_data = 64'd0;
+  wire         ingest_ready;
+  wire         egress_valid;
+  wire         egress_first;
+  wire         egress_last;
+  wire [255:0] egress_data;
+  reg          egress_ready = 1'b0;
+  wire [15:0]  time_base;
+  reg          ring_in_valid = 1'b0;
+  reg  [39:0]  ring_in_data = 40'd0;
+  wire         ring_out_valid;
+  wire [39:0]  ring_out_data;
+  wire [15:0]  scan_out;
+
+  mdp_slice dut (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .ingest_valid   (ingest_valid),
+    .ingest_data    (ingest_data),
+    .ingest_ready   (ingest_ready),
+    .egress_valid   (egress_valid),
+    .egress_first   (egress_first),
+    .egress_last    (egress_last),
+    .egress_data    (egress_data),
+    .egress_ready   (egress_ready),
+    .time_base      (time_base),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  mdp_model model ();
+
+  string  test_name = "workload";
+  integer seed = 1;
+  real    core_period = 1.176;
+  real    core_skew = 0.294;
+  integer errors = 0;
+  integer wheel_slots = 64;
+  integer interval_mask = 63;
+  reg [31:0] cycle = 32'd0;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 32'd1;
+
+  task automatic check_failed(input string message);
+    errors = errors + 1;
+    if (errors <= 25)
+      $display("check failed at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.176;
+    core_skew = core_period / 4.0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #2.3;
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Every input of the slice changes a quarter period after the clock
+  // edge. Flops behind clock gates see their clock a delta later than the
+  // bench, and an input driven at the edge itself would race them.
+
+  // Time base, one tick every tick_period core cycles (0 holds it). Steps
+  // and loads are requested through counters so that one process drives it.
+  reg [31:0] tick = TICK_BASE;
+  reg [31:0] tick_load = TICK_BASE;
+  integer    tick_period = 0;
+  integer    tick_count = 0;
+  integer    steps_requested = 0;
+  integer    steps_done = 0;
+  integer    loads_requested = 0;
+  integer    loads_done = 0;
+
+  assign time_base = tick[15:0];
+
+  always @(posedge core_clk) begin
+    if (loads_requested != loads_done) begin
+      tick <= #(core_skew) tick_load;
+      loads_done <= loads_requested;
+      tick_count <= 0;
+    end
+    else if (steps_requested != steps_done) begin
+      tick <= #(core_skew) tick + 32'd1;
+      steps_done <= steps_done + 1;
+    end
+    else if (tick_period > 0) begin
+      if (tick_count + 1 >= tick_period) begin
+        tick <= #(core_skew) tick + 32'd1;
+        tick_count <= 0;
+      end
+      else
+        tick_count <= tick_count + 1;
+    end
+  end
+
+  // Ingest source
+  integer      source_mode = 0;          // 0 hold, 1 four in five cycles, 2 every cycle, 3 one in source_gap
+  integer      source_gap = 20;
+  integer      source_credit = 0;
+  integer      source_phase = 0;
+  integer      generator = 0;            // 0 queue only, 1 random, 2 bursty
+  integer      traffic_low = 0;
+  integer      traffic_high = 255;
+  logic [63:0] update_queue [$];
+  reg   [31:0] price_serial = 32'd1;
+  integer      accepted_updates = 0;
+  reg   [31:0] last_accept_cycle = 32'd0;
+  reg   [31:0] last_accept_tick = 32'd0;
+
+  function automatic [63:0] make_update(input integer instrument, input integer bank,
+                                        input [31:0] price, input [19:0] quantity);
+    make_update = {instrument[7:0], bank[3:0], price, quantity};
+  endfunction
+
+  task automatic random_update(output reg [63:0] data);
+    integer instrument;
+    instrument = traffic_low + ($urandom % (traffic_high - traffic_low + 1));
+    data = make_update(instrument, $urandom % 16, price_serial, $urandom);
+    price_serial = price_serial + 32'd1;
+  endtask
+
+  // Bursty load. Each 640-cycle round first sends 128 updates to idle
+  // instruments and then only to instruments of that burst still owed.
+  integer bursty_origin = 0;
+  integer bursty_round = -1;
+  integer burst_taken = 0;
+  integer burst_list [0:127];
+  integer burst_not_idle = 0;
+  integer pending_misses = 0;
+
+  task automatic bursty_update(output reg [63:0] data);
+    integer elapsed;
+    integer round;
+    integer frame;
+    integer found;
+    integer start;
+    integer j;
+    integer low;
+    integer instrument;
+    reg     listed [0:255];
+    elapsed = cycle - bursty_origin;
+    round = elapsed / 640;
+    frame = (elapsed % 640) / 5;
+    if (round != bursty_round) begin
+      bursty_round = round;
+      burst_taken = 0;
+      found = 0;
+      start = (round % 2) * 128;
+      for (j = 0; j < 256; j = j + 1)
+        listed[j] = 1'b0;
+      for (j = 0; j < 256 && found < 128; j = j + 1) begin
+        instrument = (start + j) % 256;
+        if (!model.owed(instrument, 1)) begin
+          burst_list[found] = instrument;
+          listed[instrument] = 1'b1;
+          found = found + 1;
+        end
+      end
+      for (j = 0; found < 128; j = j + 1) begin
+        instrument = (start + j) % 256;
+        if (!listed[instrument]) begin
+          burst_list[found] = instrument;
+          listed[instrument] = 1'b1;
+          found = found + 1;
+          if (round > 0)
+            burst_not_idle = burst_not_idle + 1;
+        end
+      end
+    end
+    if (burst_taken < 128) begin
+      instrument = burst_list[burst_taken];
+      burst_taken = burst_taken + 1;
+    end
+    else begin
+      found = -1;
+      low = (frame < 120) ? frame : 120;
+      for (j = 0; j < 6 && found < 0; j = j + 1) begin
+        instrument = burst_list[low + ($urandom % (128 - low))];
+        if (model.owed(instrument, 1))
+          found = instrument;
+      end
+      start = $urandom % 256;
+      for (j = 0; j < 256 && found < 0; j = j + 1)
+        if (model.owed((start + j) % 256, 1))
+          found = (start + j) % 256;
+      if (found < 0) begin
+        found = burst_list[127];
+        pending_misses = pending_misses + 1;
+      end
+      instrument = found;
+    end
+    data = make_update(instrument, $urandom % 16, price_serial, $urandom);
+    price_serial = price_serial + 32'd1;
+  endtask
+
+  task automatic next_update(output reg have, output reg [63:0] data);
+    have = 1'b0;
+    data = 64'd0;
+    if (update_queue.size() != 0) begin
+      data = update_queue.pop_front();
+      have = 1'b1;
+    end
+    else if (generator == 1) begin
+      random_update(data);
+      have = 1'b1;
+    end
+    else if (generator == 2) begin
+      bursty_update(data);
+      have = 1'b1;
+    end
+  endtask
+
+  always @(posedge core_clk) begin : ingest_source
+    reg        have;
+    reg [63:0] data;
+    if (ingest_valid && ingest_ready) begin
+      model.apply_update(ingest_data, tick, cycle);
+      accepted_updates = accepted_updates + 1;
+      last_accept_cycle = cycle;
+      last_accept_tick = tick;
+    end
+
+    case (source_mode)
+      1: begin
+        if (source_phase != 4 && source_credit < 8)
+          source_credit = source_credit + 1;
+        source_phase = (source_phase + 1) % 5;
+      end
+      2: source_credit = 1;
+      3: begin
+        if (source_phase == 0)
+          source_credit = 1;
+        source_phase = (source_phase + 1) % source_gap;
+      end
+      default: source_credit = 0;
+    endcase
+
+    // A presented update stays until it is taken
+    if (!ingest_valid || ingest_ready) begin
+      have = 1'b0;
+      data = 64'd0;
+      if (source_credit > 0)
+        next_update(have, data);
+      if (have) begin
+        ingest_valid <= #(core_skew) 1'b1;
+        ingest_data <= #(core_skew) data;
+        source_credit = source_credit - 1;
+      end
+      else
+        ingest_valid <= #(core_skew) 1'b0;
+    end
+  end
+
+  // Egress monitor and egress_ready
+  integer       ready_mode = 0;          // 0 high, 1 random, 2 low, 3 hold plan
+  integer       ready_percent = 100;
+  integer       hold_beat [0:63];
+  integer       hold_length [0:63];
+  integer       hold_size = 0;
+  integer       hold_next = 0;
+  integer       hold_left = 0;
+  integer       beat_index = 0;
+  integer       beats_seen = 0;
+  integer       snapshots_seen = 0;
+  integer       cut_snapshots = 0;
+  integer       egress_reset_edges = 0;
+  reg [255:0]   snapshot_header = 256'd0;
+  reg [1023:0]  snapshot_data = 1024'd0;
+  reg [31:0]    header_cycle = 32'd0;
+  reg           previous_valid = 1'b0;
+  reg           previous_ready = 1'b0;
+  reg           previous_first = 1'b0;
+  reg           previous_last = 1'b0;
+  reg [255:0]   previous_data = 256'd0;
+  reg           previous_reset = 1'b1;
+  integer       pair_snapshots [0:1023];
+  reg [15:0]    pair_release [0:1023];
+  reg [15:0]    pair_publish [0:1023];
+  reg [31:0]    pair_cycle [0:1023];
+
+  initial begin : clear_pairs
+    integer pair;
+    for (pair = 0; pair < 1024; pair = pair + 1)
+      pair_snapshots[pair] = 0;
+  end
+
+  always @(posedge core_clk) begin : egress_side
+    integer pair;
+    reg     transfer;
+    transfer = egress_valid && egress_ready;
+
+    if (!core_rst_n)
+      egress_reset_edges = egress_reset_edges + 1;
+    else
+      egress_reset_edges = 0;
+
+    // A beat that was not taken stays, unchanged
+    if (previous_valid && !previous_ready && !previous_reset && core_rst_n) begin
+      if (!egress_valid)
+        check_failed("egress_valid fell before its beat was taken");
+      else if (egress_data != previous_data || egress_first != previous_first ||
+               egress_last != previous_last)
+        check_failed("egress beat changed while egress_ready was low");
+    end
+    previous_valid = egress_valid;
+    previous_ready = egress_ready;
+    previous_first = egress_first;
+    previous_last = egress_last;
+    previous_data = egress_data;
+    previous_reset = !core_rst_n;
+
+    if (transfer) begin
+      beats_seen = beats_seen + 1;
+      if (beat_index != 0 && egress_first) begin
+        check_failed($sformatf("egress_first on data beat %0d", beat_index - 1));
+        beat_index = 0;
+      end
+      if (beat_index == 0) begin
+        if (!egress_first)
+          check_failed("first beat of a snapshot without egress_first");
+        if (egress_last)
+          check_failed("egress_last on a header beat");
+        snapshot_header = egress_data;
+        header_cycle = cycle;
+        beat_index = 1;
+      end
+      else begin
+        if (egress_last != (beat_index == 4))
+          check_failed($sformatf("egress_last is %0d on data beat %0d", egress_last, beat_index - 1));
+        snapshot_data[256 * (beat_index - 1) +: 256] = egress_data;
+        if (beat_index == 4) begin
+          model.note_snapshot(snapshot_header, snapshot_data, tick, cycle);
+          snapshots_seen = snapshots_seen + 1;
+          pair = snapshot_header[7:0] * 4 + snapshot_header[9:8];
+          pair_snapshots[pair] = pair_snapshots[pair] + 1;
+          pair_release[pair] = snapshot_header[31:16];
+          pair_publish[pair] = snapshot_header[47:32];
+          pair_cycle[pair] = header_cycle;
+          beat_index = 0;
+        end
+        else
+          beat_index = beat_index + 1;
+      end
+    end
+
+    // A snapshot cut by core reset is never finished
+    if (egress_reset_edges >= 3 && beat_index != 0) begin
+      cut_snapshots = cut_snapshots + 1;
+      beat_index = 0;
+    end
+
+    case (ready_mode)
+      1: egress_ready <= #(core_skew) ($urandom % 100) < ready_percent;
+      2: egress_ready <= #(core_skew) 1'b0;
+      3: begin
+        if (hold_left > 0) begin
+          hold_left = hold_left - 1;
+          egress_ready <= #(core_skew) 1'b0;
+        end
+        else if (hold_next < hold_size && beat_index == hold_beat[hold_next]) begin
+          hold_left = hold_length[hold_next] - 1;
+          hold_next = hold_next + 1;
+          egress_ready <= #(core_skew) 1'b0;
+        end
+        else
+          egress_ready <= #(core_skew) 1'b1;
+      end
+      default: egress_ready <= #(core_skew) 1'b1;
+    endcase
+  end
+
+  // No transfer while the core is in reset or clear pass. With edge A the
+  // first edge that samples core_rst_n low, the ports may still transfer at
+  // A and A+1, and with B the first that samples it high, none before B+256.
+  integer core_low_edges = 0;
+  integer core_high_edges = 1000000;
+
+  always @(posedge core_clk) begin : core_reset_watch
+    if (!core_rst_n) begin
+      core_low_edges = core_low_edges + 1;
+      core_high_edges = 0;
+    end
+    else begin
+      core_low_edges = 0;
+      if (core_high_edges < 1000000)
+        core_high_edges = core_high_edges + 1;
+    end
+    if ((!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 256)) begin
+      if (ingest_ready)
+        check_failed("ingest_ready high during core reset or clear pass");
+      if (egress_valid)
+        check_failed("egress_valid high during core reset or clear pass");
+    end
+    if (core_rst_n && core_high_edges == 263 && !ingest_ready)
+      check_failed("ingest_ready still low 262 edges after core reset");
+  end
+
+  // Ring monitor. A frame sampled by the node at one edge leaves at the
+  // next. Edge R is the first edge with ring_rst_n low and Q the first with
+  // it high again. Frames sampled up to R+1 and from Q+2 on are forwarded.
+  integer     ring_low_edges = 0;
+  integer     ring_high_edges = 1000000;
+  reg         sampled_valid = 1'b0;
+  reg         sampled_required = 1'b0;
+  reg [39:0]  sampled_frame = 40'd0;
+  integer     frames_forwarded = 0;
+
+  function automatic string frame_text(input [39:0] frame);
+    frame_text = $sformatf("hop %0d op %0d status %0d address %h data %h",
+                           frame[39:35], frame[34:33], frame[32:31], frame[30:16], frame[15:0]);
+  endfunction
+
+  task automatic check_forward(input [39:0] frame, input [39:0] response);
+    if (frame[39:35] != 5'd0) begin
+      if (response != {frame[39:35] - 5'd1, frame[34:0]})
+        check_failed({"frame for a later node: ", frame_text(frame), " came back as ", frame_text(response)});
+    end
+    else if (frame[34:33] == OP_IDLE || frame[32:31] != STATUS_NONE) begin
+      if (response != frame)
+        check_failed({"frame not for this node: ", frame_text(frame), " came back as ", frame_text(response)});
+    end
+    else begin
+      if (response[39:35] != 5'd0 || response[34:33] != frame[34:33] ||
+          response[30:16] != frame[30:16] || response[32:31] == STATUS_NONE)
+        check_failed({"served frame ", frame_text(frame), " came back as ", frame_text(response)});
+      if (frame[34:33] == OP_WRITE && response[15:0] != frame[15:0])
+        check_failed({"write changed its data field: ", frame_text(response)});
+      if (frame[34:33] == OP_RESERVED && response[32:31] != STATUS_ERROR)
+        check_failed({"reserved operation not answered with error: ", frame_text(response)});
+    end
+  endtask
+
+  always @(posedge ring_clk) begin : ring_watch
+    if (!ring_rst_n) begin
+      ring_low_edges = ring_low_edges + 1;
+      ring_high_edges = 0;
+    end
+    else begin
+      ring_low_edges = 0;
+      if (ring_high_edges < 1000000)
+        ring_high_edges = ring_high_edges + 1;
+    end
+
+    if (ring_out_valid) begin
+      frames_forwarded = frames_forwarded + 1;
+      if (!sampled_valid)
+        check_failed({"ring_out_valid with no frame to forward: ", frame_text(ring_out_data)});
+      else
+        check_forward(sampled_frame, ring_out_data);
+      if ((!ring_rst_n && ring_low_edges >= 4) || (ring_rst_n && ring_high_edges <= 2))
+        check_failed("ring_out_valid high during ring reset");
+    end
+    else if (sampled_valid && sampled_required)
+      check_failed({"frame not forwarded: ", frame_text(sampled_frame)});
+
+    sampled_valid = ring_in_valid;
+    sampled_frame = ring_in_data;
+    sampled_required = ring_rst_n ? ring_high_edges >= 3 : ring_low_edges <= 2;
+  end
+
+  // Ring master, one frame at a time and the same frame again while busy
+  reg     ring_master_abort = 1'b0;
+  integer ring_drops = 0;
+
+  task automatic ring_access(input [1:0] op, input [14:0] address, input [15:0] data,
+                             output reg [1:0] status, output reg [15:0] value);
+    integer tries;
+    reg     finished;
+    tries = 0;
+    finished = 1'b0;
+    status = STATUS_NONE;
+    value = 16'd0;
+    @(posedge ring_clk);
+    while (!finished) begin
+      ring_in_valid <= #1.0 1'b1;
+      ring_in_data <= #1.0 {5'd0, op, STATUS_NONE, address, data};
+      @(posedge ring_clk);
+      ring_in_valid <= #1.0 1'b0;
+      @(posedge ring_clk);
+      tries = tries + 1;
+      if (ring_out_valid) begin
+        status = ring_out_data[32:31];
+        value = ring_out_data[15:0];
+        if (status != STATUS_BUSY)
+          finished = 1'b1;
+      end
+      else
+        ring_drops = ring_drops + 1;
+      if (ring_master_abort && !finished) begin
+        status = STATUS_NONE;
+        finished = 1'b1;
+      end
+      else if (!finished && tries >= 500) begin
+        check_failed($sformatf("ring access to %h still busy after %0d frames", address, tries));
+        status = STATUS_NONE;
+        finished = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic ring_send(input [39:0] frame, output reg answered, output reg [39:0] response);
+    @(posedge ring_clk);
+    ring_in_valid <= #1.0 1'b1;
+    ring_in_data <= #1.0 frame;
+    @(posedge ring_clk);
+    ring_in_valid <= #1.0 1'b0;
+    @(posedge ring_clk);
+    answered = ring_out_valid;
+    response = ring_out_data;
+  endtask
+
+  task automatic expect_status(input [1:0] op, input [14:0] address, input [15:0] data,
+                               input [1:0] expected, input string what);
+    reg [1:0]  status;
+    reg [15:0] value;
+    ring_access(op, address, data, status, value);
+    if (status != expected)
+      check_failed($sformatf("%s: access to %h answered status %0d, expected %0d", what, address, status, expected));
+  endtask
+
+  task automatic read_register(input [14:0] address, output reg [15:0] value);
+    reg [1:0] status;
+    ring_access(OP_READ, address, 16'd0, status, value);
+    if (status != STATUS_DONE)
+      check_failed($sformatf("read of %h answered status %0d", address, status));
+  endtask
+
+  // Configuration registers as written. Entry c holds INTERVAL[c] and entry
+  // 4 + 16c + w holds SUBSCRIBE[c][w].
+  reg [15:0] config_value [0:67];
+
+  function automatic [14:0] config_address(input integer entry);
+    if (entry < 4)
+      config_address = ADDRESS_INTERVAL + entry[14:0];
+    else
+      config_address = ADDRESS_SUBSCRIBE + entry[14:0] - 15'd4;
+  endfunction
+
+  function automatic integer config_entry(input [14:0] address);
+    if (address >= ADDRESS_INTERVAL && address < ADDRESS_INTERVAL + 15'd4)
+      config_entry = address - ADDRESS_INTERVAL;
+    else if (address >= ADDRESS_SUBSCRIBE && address < ADDRESS_SUBSCRIBE + 15'd64)
+      config_entry = address - ADDRESS_SUBSCRIBE + 4;
+    else
+      config_entry = -1;
+  endfunction
+
+  function automatic [15:0] config_mask(input integer entry);
+    config_mask = (entry < 4) ? interval_mask[15:0] : 16'hFFFF;
+  endfunction
+
+  task automatic clear_config;
+    integer entry;
+    for (entry = 0; entry < 68; entry = entry + 1)
+      config_value[entry] = 16'd0;
+  endtask
+
+  task automatic config_begin(input [14:0] address, input [15:0] value);
+    integer entry;
+    entry = config_entry(address);
+    if (entry >= 0 && entry < 4)
+      model.interval_begin(entry, value & config_mask(entry), tick);
+    else if (entry >= 4)
+      model.subscribe_begin((entry - 4) / 16, (entry - 4) % 16, value, cycle);
+  endtask
+
+  task automatic config_end(input [14:0] address, input [15:0] value);
+    integer entry;
+    entry = config_entry(address);
+    if (entry >= 0 && entry < 4)
+      model.interval_end(entry, value & config_mask(entry), tick);
+    else if (entry >= 4)
+      model.subscribe_end((entry - 4) / 16, (entry - 4) % 16, value, cycle);
+    if (entry >= 0)
+      config_value[entry] = value & config_mask(entry);
+  endtask
+
+  task automatic write_config(input [14:0] address, input [15:0] value);
+    reg [1:0]  status;
+    reg [15:0] echo;
+    config_begin(address, value);
+    ring_access(OP_WRITE, address, value, status, echo);
+    if (status != STATUS_DONE)
+      check_failed($sformatf("write of %h to %h answered status %0d", value, address, status));
+    config_end(address, value);
+  endtask
+
+  task automatic set_interval(input integer class_number, input integer value);
+    write_config(ADDRESS_INTERVAL + class_number[14:0], value[15:0] & interval_mask[15:0]);
+  endtask
+
+  task automatic subscribe(input integer class_number, input [255:0] mask);
+    integer group;
+    integer entry;
+    for (group = 0; group < 16; group = group + 1) begin
+      entry = 4 + 16 * class_number + group;
+      if (mask[16 * group +: 16] != config_value[entry])
+        write_config(config_address(entry), mask[16 * group +: 16]);
+    end
+  endtask
+
+  task automatic check_config(input string label);
+    integer    entry;
+    reg [15:0] value;
+    for (entry = 0; entry < 68; entry = entry + 1) begin
+      read_register(config_address(entry), value);
+      if (value != config_value[entry])
+        check_failed($sformatf("%s: register %h reads %h, expected %h", label, config_address(entry), value, config_value[entry]));
+    end
+  endtask
+
+  function automatic [255:0] instrument_range(input integer first, input integer last);
+    integer i;
+    instrument_range = 256'd0;
+    for (i = first; i <= last; i = i + 1)
+      instrument_range[i] = 1'b1;
+  endfunction
+
+  // Resets
+  task automatic core_reset_release(input real phase);
+    @(posedge core_clk);
+    #(phase * core_period);
+    core_rst_n = 1'b1;
+    model.reset_core(tick);
+    clear_config;
+  endtask
+
+  task automatic wait_clear;
+    integer waited;
+    waited = 0;
+    @(negedge core_clk);
+    while (!(core_rst_n && ingest_ready) && waited < 1000) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (!ingest_ready)
+      check_failed("ingest_ready still low 1,000 cycles after core reset");
+    model.clear_done(tick);
+  endtask
+
+  task automatic start_up(input [15:0] first_tick, input integer period);
+    reg [15:0] value;
+    tick_load = TICK_BASE + {16'd0, first_tick};
+    loads_requested = loads_requested + 1;
+    tick_period = period;
+    clear_config;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (40) @(posedge core_clk);
+    #(0.3 * core_period);
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    model.reset_core(tick);
+    wait_clear;
+
+    read_register(ADDRESS_ID, value);
+    if (value != 16'h4D44)
+      check_failed($sformatf("ID reads %h", value));
+    read_register(ADDRESS_PARAMS, value);
+    wheel_slots = value[7:0];
+    if (wheel_slots != 32 && wheel_slots != 64 && wheel_slots != 128) begin
+      check_failed($sformatf("PARAMS gives %0d wheel slots", wheel_slots));
+      wheel_slots = 64;
+    end
+    interval_mask = wheel_slots - 1;
+    model.set_wheel_slots(wheel_slots);
+    $display("%s: %0d wheel slots, core_clk period %0.3f ns, seed %0d", test_name, wheel_slots, core_period, seed);
+  endtask
+
+  // Waiting for the traffic to drain
+  task automatic wait_idle(input integer limit, input string what);
+    integer waited;
+    waited = 0;
+    @(negedge core_clk);
+    while ((model.owed_total != 0 || ingest_valid || update_queue.size() != 0 || beat_index != 0) &&
+           waited < limit) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit)
+      check_failed($sformatf("%s: %0d instrument-class pairs still owed a snapshot after %0d cycles", what, model.owed_total, limit));
+  endtask
+
+  task automatic drain(input integer limit);
+    integer    compared;
+    integer    c;
+    reg [15:0] value;
+    generator = 0;
+    source_mode = 2;
+    ready_mode = 0;
+    if (tick_period == 0)
+      tick_period = 4;
+    wait_idle(limit, "drain");
+    repeat (wheel_slots * tick_period + 300) @(negedge core_clk);
+    model.check_drained(compared);
+    for (c = 0; c < 4; c = c + 1) begin
+      read_register(ADDRESS_SEQUENCE + c[14:0], value);
+      if (value != model.sequence_next[c])
+        check_failed($sformatf("SEQUENCE[%0d] reads %0d, %0d snapshots seen", c, value, model.sequence_next[c]));
+    end
+    $display("%s: drained, %0d instrument-class pairs equal the depth state", test_name, compared);
+  endtask
+
+  task automatic finish_run;
+    model.report;
+    $display("%s: %0d updates accepted, %0d snapshots, %0d cut by reset, %0d ring frames, %0d dropped",
+             test_name, accepted_updates, snapshots_seen, cut_snapshots, frames_forwarded, ring_drops);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0 && model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d bench and %0d model checks failed", test_name, errors, model.errors);
+    $finish;
+  endtask
+
+  // Sustained load of four updates and one snapshot every five cycles
+  task automatic run_workload;
+    integer c;
+    integer first_updates;
+    integer first_beats;
+    integer window;
+    real    updates_rate;
+    real    snapshots_rate;
+    start_up(16'h0100, 4);
+    for (c = 0; c < 4; c = c + 1)
+      subscribe(c, ALL_INSTRUMENTS);
+    set_interval(1, 2);
+    set_interval(2, 5);
+    set_interval(3, 11);
+
+    generator = 1;
+    traffic_low = 0;
+    traffic_high = 255;
+    ready_mode = 0;
+    source_mode = 1;
+    repeat (3000) @(negedge core_clk);
+
+    while (cycle % 5 != 0)
+      @(negedge core_clk);
+    window = 10000;
+    first_updates = accepted_updates;
+    first_beats = beats_seen;
+    repeat (window) @(negedge core_clk);
+    updates_rate = (accepted_updates - first_updates) * 1000.0 / window;
+    snapshots_rate = (beats_seen - first_beats) * 1000.0 / (5.0 * window);
+    $display("FIGURE updates_per_kcycle %0.1f", updates_rate);
+    $display("FIGURE snapshots_per_kcycle %0.1f", snapshots_rate);
+    if (updates_rate < 800.0)
+      check_failed($sformatf("%0.1f updates per 1,000 cycles, at least 800 required", updates_rate));
+    if (snapshots_rate < 200.0)
+      check_failed($sformatf("%0.1f snapshots per 1,000 cycles, at least 200 required", snapshots_rate));
+    drain(40000);
+  endtask
+
+  // Bursts of new entries that load the last-publish SRAM
+  task automatic run_bursty;
+    integer first_updates;
+    integer round_updates;
+    integer round;
+    real    rate;
+    start_up(16'h0200, 4);
+    subscribe(1, ALL_INSTRUMENTS);
+
+    // The first round starts with egress held, which leaves a backlog so
+    // that later rounds always have owed instruments to conflate into
+    @(negedge core_clk);
+    bursty_origin = cycle;
+    generator = 2;
+    ready_mode = 2;
+    source_mode = 1;
+    repeat (320) @(negedge core_clk);
+    ready_mode = 0;
+    repeat (320) @(negedge core_clk);
+
+    first_updates = accepted_updates;
+    for (round = 2; round <= 6; round = round + 1) begin
+      round_updates = accepted_updates;
+      repeat (640) @(negedge core_clk);
+      $display("%s: round %0d, %0d updates", test_name, round, accepted_updates - round_updates);
+    end
+    rate = (accepted_updates - first_updates) * 1000.0 / (5 * 640);
+    $display("%s: %0.1f updates per 1,000 cycles over rounds 2 to 6, %0d burst targets not idle, %0d updates with no owed target",
+             test_name, rate, burst_not_idle, pending_misses);
+    if (rate < 800.0)
+      check_failed($sformatf("bursty load: %0.1f updates per 1,000 cycles, at least 800 required", rate));
+    drain(40000);
+  endtask
+
+  // Core reset alone, in mid-traffic and in the middle of a snapshot
+  task automatic run_core_reset;
+    integer    c;
+    integer    i;
+    integer    waited;
+    integer    owed_before [0:3];
+    integer    snapshots_before;
+    integer    cut_before;
+    reg [15:0] value;
+    reg [1:0]  status;
+    reg        seen_clearing;
+    start_up(16'h0300, 3);
+    for (c = 0; c < 4; c = c + 1)
+      subscribe(c, ALL_INSTRUMENTS);
+    set_interval(1, 4);
+    set_interval(2, 9);
+    set_interval(3, 2);
+
+    generator = 1;
+    source_mode = 1;
+    ready_mode = 1;
+    ready_percent = 70;
+    repeat (2500) @(negedge core_clk);
+
+    for (c = 0; c < 4; c = c + 1) begin
+      owed_before[c] = 0;
+      for (i = 0; i < 256; i = i + 1)
+        if (model.owed(i, c))
+          owed_before[c] = owed_before[c] + 1;
+    end
+    $display("%s: owed before the reset per class: %0d %0d %0d %0d", test_name,
+             owed_before[0], owed_before[1], owed_before[2], owed_before[3]);
+
+    // Fall in the middle of a snapshot, with an update presented
+    waited = 0;
+    while (!(beat_index == 2 && egress_valid && ingest_valid) && waited < 3000) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (waited >= 3000)
+      check_failed("no snapshot in progress to cut");
+    cut_before = cut_snapshots;
+    #(0.13 * core_period);
+    core_rst_n = 1'b0;
+    if (!ingest_valid)
+      check_failed("bench: ingest_valid low when core reset fell");
+
+    // Core registers answer error during reset, ring-local ones still work
+    repeat (30) @(posedge core_clk);
+    expect_status(OP_READ, ADDRESS_INTERVAL, 16'd0, STATUS_ERROR, "core register during core reset");
+    expect_status(OP_WRITE, ADDRESS_INTERVAL + 15'd1, 16'd3, STATUS_ERROR, "core register write during core reset");
+    read_register(ADDRESS_STATUS, value);
+    if (value[0])
+      check_failed("STATUS shows the core available during core reset");
+    read_register(ADDRESS_ID, value);
+    if (cut_snapshots != cut_before + 1)
+      check_failed("bench: core reset did not cut the snapshot in progress");
+
+    // Access in the first ring cycle after the reset ends
+    @(posedge ring_clk);
+    #3.1;
+    core_rst_n = 1'b1;
+    model.reset_core(tick);
+    clear_config;
+    expect_status(OP_READ, ADDRESS_INTERVAL + 15'd1, 16'd0, STATUS_ERROR, "first access after core reset");
+
+    seen_clearing = 1'b0;
+    waited = 0;
+    while (!ingest_ready && waited < 40) begin
+      ring_access(OP_READ, ADDRESS_STATUS, 16'd0, status, value);
+      if (value[1]) begin
+        seen_clearing = 1'b1;
+        if (!value[0])
+          check_failed("STATUS shows clearing without the core available");
+      end
+      waited = waited + 1;
+    end
+    if (!seen_clearing)
+      check_failed("STATUS never showed the clear pass");
+    wait_clear;
+    check_config("after core reset");
+    for (c = 0; c < 4; c = c + 1) begin
+      read_register(ADDRESS_SEQUENCE + c[14:0], value);
+      if (value != 16'd0)
+        check_failed($sformatf("SEQUENCE[%0d] reads %0d after core reset", c, value));
+    end
+
+    // One update per instrument publishes it again in every class
+    generator = 0;
+    source_mode = 0;
+    ready_mode = 0;
+    wait_idle(2000, "update held over the reset");
+    for (c = 0; c < 4; c = c + 1)
+      subscribe(c, ALL_INSTRUMENTS);
+    snapshots_before = snapshots_seen;
+    for (i = 0; i < 256; i = i + 1)
+      update_queue.push_back(make_update(i, $urandom % 16, 32'h4000_0000 + i, $urandom));
+    source_mode = 2;
+    drain(20000);
+    if (snapshots_seen - snapshots_before != 1024)
+      check_failed($sformatf("%0d snapshots after one update per instrument, expected 1,024", snapshots_seen - snapshots_before));
+  endtask
+
+  // Ring node behaviour and ring reset alone in mid-traffic
+  task automatic ring_protocol;
+    reg        answered;
+    reg [39:0] response;
+    reg [15:0] value;
+    reg [1:0]  status;
+    read_register(ADDRESS_STATUS, value);
+    if (value != 16'h0001)
+      check_failed($sformatf("idle STATUS reads %h", value));
+    read_register(ADDRESS_PARAMS, value);
+    if (value[15:8] != 8'd0)
+      check_failed($sformatf("PARAMS reads %h", value));
+    expect_status(OP_READ, 15'h0003, 16'h0000, STATUS_ERROR, "unmapped ring-local address");
+    expect_status(OP_READ, 15'h0FFF, 16'h0000, STATUS_ERROR, "unmapped ring-local address");
+    expect_status(OP_READ, 15'h2000, 16'h0000, STATUS_ERROR, "address above the core registers");
+    expect_status(OP_WRITE, 15'h7FFF, 16'h0001, STATUS_ERROR, "address above the core registers");
+    expect_status(OP_WRITE, ADDRESS_ID, 16'h1234, STATUS_ERROR, "write to ID");
+    expect_status(OP_WRITE, ADDRESS_PARAMS, 16'h0001, STATUS_ERROR, "write to PARAMS");
+    expect_status(OP_WRITE, ADDRESS_STATUS, 16'h0001, STATUS_ERROR, "write to STATUS");
+    expect_status(OP_RESERVED, ADDRESS_ID, 16'h0000, STATUS_ERROR, "reserved operation on ID");
+    expect_status(OP_RESERVED, ADDRESS_INTERVAL, 16'h0000, STATUS_ERROR, "reserved operation on INTERVAL");
+    expect_status(OP_READ, ADDRESS_INTERVAL + 15'd4, 16'h0000, STATUS_ERROR, "unmapped interval");
+    expect_status(OP_READ, ADDRESS_SUBSCRIBE + 15'd64, 16'h0000, STATUS_ERROR, "unmapped subscription");
+    expect_status(OP_READ, ADDRESS_SEQUENCE + 15'd4, 16'h0000, STATUS_ERROR, "unmapped sequence");
+    expect_status(OP_READ, 15'h1FFF, 16'h0000, STATUS_ERROR, "unmapped core address");
+    expect_status(OP_WRITE, ADDRESS_SEQUENCE + 15'd1, 16'h0005, STATUS_ERROR, "write to SEQUENCE");
+
+    // Frames for other nodes and frames already answered pass through
+    ring_send({5'd5, OP_READ, STATUS_NONE, ADDRESS_ID, 16'h0000}, answered, response);
+    if (!answered)
+      check_failed("frame with hop 5 not forwarded");
+    ring_send({5'd31, OP_WRITE, STATUS_NONE, ADDRESS_INTERVAL, 16'h0007}, answered, response);
+    ring_send({5'd0, OP_IDLE, STATUS_NONE, ADDRESS_INTERVAL, 16'h0007}, answered, response);
+    ring_send({5'd0, OP_WRITE, STATUS_DONE, ADDRESS_INTERVAL, 16'h0007}, answered, response);
+    ring_send({5'd0, OP_READ, STATUS_ERROR, ADDRESS_ID, 16'h0000}, answered, response);
+    read_register(ADDRESS_INTERVAL, value);
+    if (value != config_value[0])
+      check_failed($sformatf("INTERVAL[0] reads %h after frames not for this node", value));
+
+    // Interval bits above SLOT_BITS are dropped
+    write_config(ADDRESS_INTERVAL + 15'd3, 16'hFFC5);
+    read_register(ADDRESS_INTERVAL + 15'd3, value);
+    if (value != (16'hFFC5 & interval_mask[15:0]))
+      check_failed($sformatf("INTERVAL[3] reads %h after a write of FFC5", value));
+
+    // A held result goes to the same access only
+    write_config(ADDRESS_INTERVAL + 15'd1, 16'd7);
+    ring_send({5'd0, OP_READ, STATUS_NONE, ADDRESS_INTERVAL + 15'd1, 16'h0000}, answered, response);
+    if (!answered || response[32:31] != STATUS_BUSY)
+      check_failed("first frame of a core access not answered busy");
+    repeat (30) @(posedge ring_clk);
+    read_register(ADDRESS_STATUS, value);
+    if (value[3:2] != 2'b10)
+      check_failed($sformatf("STATUS reads %h with a result held", value));
+    ring_send({5'd0, OP_READ, STATUS_NONE, ADDRESS_INTERVAL, 16'h0000}, answered, response);
+    if (!answered || response[32:31] != STATUS_BUSY)
+      check_failed("different access while a result is held not answered busy");
+    ring_access(OP_READ, ADDRESS_INTERVAL, 16'd0, status, value);
+    if (status != STATUS_DONE || value != config_value[0])
+      check_failed($sformatf("INTERVAL[0] read after a discarded result: status %0d value %h", status, value));
+    ring_access(OP_READ, ADDRESS_INTERVAL + 15'd1, 16'd0, status, value);
+    if (status != STATUS_DONE || value != 16'd7)
+      check_failed($sformatf("INTERVAL[1] read: status %0d value %h", status, value));
+
+    // A write with other data is another access
+    config_begin(ADDRESS_INTERVAL + 15'd1, 16'd5);
+    ring_send({5'd0, OP_WRITE, STATUS_NONE, ADDRESS_INTERVAL + 15'd1, 16'd5}, answered, response);
+    repeat (30) @(posedge ring_clk);
+    config_end(ADDRESS_INTERVAL + 15'd1, 16'd5);
+    write_config(ADDRESS_INTERVAL + 15'd1, 16'd6);
+    read_register(ADDRESS_STATUS, value);
+    if (value[3:2] != 2'b00)
+      check_failed($sformatf("STATUS reads %h after the last access", value));
+    check_config("after the ring protocol checks");
+  endtask
+
+  task automatic run_ring_reset;
+    integer    snapshots_before;
+    integer    updates_before;
+    reg        answered;
+    reg [39:0] response;
+    reg [15:0] value;
+    reg [1:0]  status;
+    start_up(16'h0400, 4);
+    ring_protocol;
+    subscribe(0, ALL_INSTRUMENTS);
+    subscribe(2, ALL_INSTRUMENTS);
+    set_interval(0, 3);
+    set_interval(2, 6);
+
+    generator = 1;
+    source_mode = 1;
+    ready_mode = 0;
+    repeat (1500) @(negedge core_clk);
+
+    @(posedge ring_clk);
+    #4.4;
+    ring_rst_n = 1'b0;
+    snapshots_before = snapshots_seen;
+    updates_before = accepted_updates;
+
+    // Frames sent during ring reset are dropped and have no effect
+    repeat (4) @(posedge ring_clk);
+    ring_send({5'd0, OP_WRITE, STATUS_NONE, ADDRESS_INTERVAL + 15'd2, 16'd9}, answered, response);
+    if (answered)
+      check_failed("frame answered during ring reset");
+    ring_send({5'd0, OP_READ, STATUS_NONE, ADDRESS_ID, 16'd0}, answered, response);
+    if (answered)
+      check_failed("frame answered during ring reset");
+    repeat (20) @(posedge ring_clk);
+    if (snapshots_seen == snapshots_before || accepted_updates == updates_before)
+      check_failed("core stopped publishing or taking updates during ring reset");
+
+    // Access in the first ring cycle after the reset ends
+    @(posedge ring_clk);
+    #6.2;
+    ring_rst_n = 1'b1;
+    ring_access(OP_READ, ADDRESS_INTERVAL + 15'd2, 16'd0, status, value);
+    if (status != STATUS_DONE || value != 16'd6)
+      check_failed($sformatf("first access after ring reset: status %0d, INTERVAL[2] %h", status, value));
+    read_register(ADDRESS_STATUS, value);
+    if (!value[0])
+      check_failed("STATUS shows the core unavailable after ring reset");
+    check_config("after ring reset");
+
+    repeat (1500) @(negedge core_clk);
+    drain(20000);
+  endtask
+
+  // Core and ring reset against each phase of a ring write and a ring read.
+  // The reset falls at a swept delay after the first frame of the access.
+  task automatic bridge_trial(input integer core_side, input [1:0] op, input integer entry,
+                              input [15:0] value, input real delay);
+    reg [1:0]  status;
+    reg [1:0]  status_after;
+    reg [15:0] read_value;
+    reg [15:0] value_after;
+    reg [15:0] old;
+    reg [14:0] address;
+    address = config_address(entry);
+    old = config_value[entry];
+    if (op == OP_WRITE)
+      config_begin(address, value);
+    ring_master_abort = 1'b0;
+    fork
+      ring_access(op, address, value, status, read_value);
+      begin
+        @(posedge ring_clk);
+        #(delay);
+        if (core_side != 0)
+          core_rst_n = 1'b0;
+        else begin
+          ring_master_abort = 1'b1;
+          ring_rst_n = 1'b0;
+        end
+      end
+    join
+
+    if (core_side == 0) begin
+      repeat (5) @(posedge ring_clk);
+      #2.7;
+      ring_rst_n = 1'b1;
+      ring_master_abort = 1'b0;
+      ring_access(OP_READ, address, 16'd0, status_after, value_after);
+      if (status_after != STATUS_DONE)
+        check_failed($sformatf("first access after ring reset answered %0d", status_after));
+      if (op == OP_WRITE) begin
+        if (value_after != old && value_after != (value & config_mask(entry)))
+          check_failed($sformatf("ring reset %0.1f ns into a write of %h to %h left %h (was %h)", delay, value, address, value_after, old));
+        if (status == STATUS_DONE && value_after != (value & config_mask(entry)))
+          check_failed($sformatf("write to %h answered done but reads %h", address, value_after));
+        config_end(address, value_after);
+      end
+      else if (value_after != old)
+        check_failed($sformatf("ring reset %0.1f ns into a read of %h changed it to %h", delay, address, value_after));
+    end
+    else begin
+      if (status != STATUS_DONE && status != STATUS_ERROR)
+        check_failed($sformatf("access cut by core reset answered %0d", status));
+      repeat (50) @(posedge core_clk);
+      core_reset_release(0.41);
+      expect_status(OP_READ, address, 16'd0, STATUS_ERROR, "first access after core reset");
+      wait_clear;
+
+      // The cut access keeps its error result until a frame of the same
+      // access collects it, which the frames answered while the core was
+      // unavailable did not do
+      ring_access(OP_READ, address, 16'd0, status_after, value_after);
+      if (status_after == STATUS_ERROR && op == OP_READ)
+        ring_access(OP_READ, address, 16'd0, status_after, value_after);
+      if (status_after != STATUS_DONE)
+        check_failed($sformatf("read of %h after the clear pass answered %0d", address, status_after));
+      if (value_after != 16'd0)
+        check_failed($sformatf("core reset %0.1f ns into an access to %h: reads %h after the clear pass", delay, address, value_after));
+    end
+  endtask
+
+  task automatic run_bridge_reset;
+    integer    entry;
+    integer    core_side;
+    integer    k;
+    integer    operation;
+    reg [15:0] value;
+    reg [1:0]  op;
+    start_up(16'h0500, 4);
+    for (entry = 0; entry < 68; entry = entry + 1)
+      write_config(config_address(entry), (entry < 4) ? entry + 1 : 16'h1111 * entry[3:0] ^ {entry[7:0], 8'h5A});
+
+    for (core_side = 0; core_side < 2; core_side = core_side + 1) begin
+      for (operation = 0; operation < 2; operation = operation + 1) begin
+        op = (operation == 0) ? OP_WRITE : OP_READ;
+        for (k = 0; k < 48; k = k + 1) begin
+          entry = (k * 7 + operation * 3) % 68;
+          value = $urandom;
+          if ((value & config_mask(entry)) == config_value[entry])
+            value = value ^ 16'h0001;
+          bridge_trial(core_side, op, entry, value, 0.7 + 1.9 * k);
+        end
+      end
+      check_config(core_side == 0 ? "after the ring reset trials" : "after the core reset trials");
+    end
+  endtask
+
+  // core_rst_n falling at any point inside a core_clk cycle
+  task automatic run_port_gating;
+    integer k;
+    integer waited;
+    real    phase;
+    reg     ready_before;
+    reg     valid_before;
+    start_up(16'h0600, 2);
+    for (k = 0; k < 10; k = k + 1) begin
+      subscribe(0, instrument_range(0, 63));
+      subscribe(3, instrument_range(0, 63));
+      generator = 1;
+      traffic_low = 0;
+      traffic_high = 63;
+      source_mode = 1;
+      ready_mode = 1;
+      ready_percent = 50;
+      repeat (200) @(negedge core_clk);
+      if (k % 2 == 0)
+        ready_mode = 2;
+      repeat (40) @(negedge core_clk);
+      waited = 0;
+      while (!(ingest_valid && ingest_ready && (k % 2 == 1 || egress_valid)) && waited < 500) begin
+        @(negedge core_clk);
+        waited = waited + 1;
+      end
+      if (waited >= 500)
+        check_failed("bench: ports not active before the reset");
+
+      phase = 0.05 + 0.09 * k;
+      @(posedge core_clk);
+      #(phase * core_period);
+      ready_before = ingest_ready;
+      valid_before = egress_valid;
+      core_rst_n = 1'b0;
+      #0.001;
+      if (ingest_ready != ready_before || egress_valid != valid_before)
+        check_failed($sformatf("ports changed as core_rst_n fell %0.2f into the cycle", phase));
+      #((1.0 - phase) * core_period - 0.021);
+      if (ingest_ready != ready_before || egress_valid != valid_before)
+        check_failed($sformatf("ports changed before the core_clk edge after core_rst_n fell %0.2f into the cycle", phase));
+
+      repeat (50) @(posedge core_clk);
+      core_reset_release(0.5);
+      expect_status(OP_READ, ADDRESS_INTERVAL, 16'd0, STATUS_ERROR, "first access after core reset");
+      wait_clear;
+    end
+    subscribe(0, instrument_range(0, 63));
+    subscribe(3, instrument_range(0, 63));
+    ready_mode = 0;
+    repeat (500) @(negedge core_clk);
+    drain(20000);
+  endtask
+
+  // Egress back-pressure, random and held at each beat
+  task automatic run_backpressure;
+    integer   c;
+    integer   i;
+    integer   k;
+    integer   length;
+    integer   waited;
+    reg [255:0] mask;
+    start_up(16'h0700, 2);
+    for (c = 0; c < 4; c = c + 1) begin
+      mask = 256'd0;
+      for (i = 0; i < 128; i = i + 1)
+        mask[i] = ($urandom % 10) < 7;
+      subscribe(c, mask);
+    end
+    set_interval(1, 3);
+    set_interval(2, 7);
+    set_interval(3, wheel_slots - 1);
+
+    generator = 1;
+    traffic_low = 0;
+    traffic_high = 127;
+    source_mode = 1;
+    ready_mode = 1;
+    ready_percent = 50;
+    repeat (1500) @(negedge core_clk);
+    set_interval(1, 12);
+    set_interval(3, 1);
+    repeat (1500) @(negedge core_clk);
+
+    hold_size = 0;
+    for (k = 0; k < 5; k = k + 1)
+      for (length = 0; length < 5; length = length + 1) begin
+        hold_beat[hold_size] = k;
+        hold_length[hold_size] = (length == 0) ? 1 : (length == 1) ? 2 : (length == 2) ? 5 : (length == 3) ? 17 : 60;
+        hold_size = hold_size + 1;
+      end
+    hold_next = 0;
+    hold_left = 0;
+    ready_mode = 3;
+    waited = 0;
+    while ((hold_next < hold_size || hold_left > 0) && waited < 20000) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (waited >= 20000)
+      check_failed($sformatf("bench: hold plan stuck at step %0d", hold_next));
+
+    ready_mode = 1;
+    ready_percent = 15;
+    repeat (2000) @(negedge core_clk);
+    drain(40000);
+  endtask
+
+  // egress_ready low across more than 2^15 ticks of a fast time base
+  task automatic run_long_stall;
+    integer c;
+    start_up(16'h7F00, 0);
+    for (c = 0; c < 4; c = c + 1)
+      subscribe(c, ALL_INSTRUMENTS);
+    set_interval(1, 5);
+    set_interval(2, 20);
+    set_interval(3, wheel_slots - 1);
+
+    tick_period = 2;
+    generator = 1;
+    source_mode = 1;
+    ready_mode = 0;
+    repeat (2000) @(negedge core_clk);
+
+    ready_mode = 2;
+    tick_period = 1;
+    source_mode = 3;
+    source_gap = 40;
+    repeat (40000) @(negedge core_clk);
+    $display("%s: egress held for 40,000 ticks, %0d instrument-class pairs owed", test_name, model.owed_total);
+
+    ready_mode = 0;
+    tick_period = 4;
+    source_mode = 1;
+    repeat (1000) @(negedge core_clk);
+    drain(60000);
+  endtask
+
+  // Release rule after the clear pass, interval and subscription changes
+  task automatic wait_pair_snapshots(input integer instrument, input integer count, input integer limit);
+    integer waited;
+    integer c;
+    reg     complete;
+    waited = 0;
+    complete = 1'b0;
+    while (!complete && waited < limit) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+      complete = 1'b1;
+      for (c = 0; c < 4; c = c + 1)
+        if (pair_snapshots[instrument * 4 + c] < count)
+          complete = 1'b0;
+    end
+    if (!complete)
+      check_failed($sformatf("instrument %0d not published %0d times in every class within %0d cycles", instrument, count, limit));
+  endtask
+
+  task automatic run_intervals;
+    integer    c;
+    integer    k;
+    integer    longest;
+    reg [15:0] accepted_tick;
+    integer    waited;
+    reg [15:0] due_tick;
+    reg [31:0] due_cycle;
+    reg [31:0] first_header;
+    reg [15:0] earlier_publish [0:3];
+    reg [15:0] expected;
+    reg [15:0] value;
+
+    // First update after the clear pass, with the longest interval and the
+    // time base held just above zero, is released at once
+    start_up(16'h0003, 0);
+    longest = wheel_slots - 1;
+    for (c = 0; c < 4; c = c + 1) begin
+      set_interval(c, longest);
+      write_config(ADDRESS_SUBSCRIBE + 16 * c, 16'h0060);
+    end
+    source_mode = 2;
+    update_queue.push_back(make_update(5, 2, 32'h0100_0001, 20'h00011));
+    wait_idle(400, "first update after the clear pass");
+    accepted_tick = last_accept_tick[15:0];
+    tick_period = 8;
+    wait_pair_snapshots(5, 1, 600);
+    for (c = 0; c < 4; c = c + 1) begin
+      if (pair_release[5 * 4 + c] - accepted_tick > 16'd1)
+        check_failed($sformatf("first update after the clear pass, class %0d: release %h for an update accepted at tick %h", c, pair_release[5 * 4 + c], accepted_tick));
+      $display("%s: class %0d released at %h, published at %h, header %0d cycles after acceptance", test_name, c,
+               pair_release[5 * 4 + c], pair_publish[5 * 4 + c], pair_cycle[5 * 4 + c] - last_accept_cycle);
+      earlier_publish[c] = pair_publish[5 * 4 + c];
+    end
+
+    // The next update waits for last publish plus the interval, and its
+    // header follows within 11 cycles of time_base reaching the release
+    update_queue.push_back(make_update(5, 4, 32'h0100_0002, 20'h00022));
+    due_tick = earlier_publish[0] + longest[15:0];
+    for (c = 1; c < 4; c = c + 1)
+      if (earlier_publish[c] + longest[15:0] - due_tick > 16'h8000)
+        due_tick = earlier_publish[c] + longest[15:0];
+    waited = 0;
+    while (tick[15:0] != due_tick && waited < longest * 8 + 100) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    due_cycle = cycle;
+    wait_pair_snapshots(5, 2, longest * 8 + 600);
+    first_header = pair_cycle[5 * 4];
+    for (c = 1; c < 4; c = c + 1)
+      if (pair_cycle[5 * 4 + c] < first_header)
+        first_header = pair_cycle[5 * 4 + c];
+    $display("%s: header %0d cycles after time_base reached the release tick", test_name, first_header - due_cycle);
+    if (first_header - due_cycle > 11)
+      check_failed($sformatf("header %0d cycles after time_base reached the release tick, at most 11", first_header - due_cycle));
+    for (c = 0; c < 4; c = c + 1) begin
+      expected = model.release_rule(earlier_publish[c], longest, last_accept_tick[15:0]);
+      if (pair_release[5 * 4 + c] != expected && pair_release[5 * 4 + c] != earlier_publish[c] + longest)
+        check_failed($sformatf("second update, class %0d: release %h, expected %h", c, pair_release[5 * 4 + c], expected));
+    end
+    update_queue.push_back(make_update(6, 9, 32'h0100_0003, 20'h00033));
+    wait_pair_snapshots(6, 1, 600);
+    for (c = 0; c < 4; c = c + 1)
+      if (pair_release[6 * 4 + c] - last_accept_tick[15:0] > 16'd1)
+        check_failed($sformatf("first update of instrument 6, class %0d: release %h, accepted at tick %h", c, pair_release[6 * 4 + c], last_accept_tick[15:0]));
+
+    // Hot instruments of one class, where publications meet appends
+    tick_period = 2;
+    set_interval(2, 20);
+    subscribe(2, instrument_range(16, 23) | instrument_range(5, 6));
+    generator = 1;
+    traffic_low = 16;
+    traffic_high = 23;
+    source_mode = 1;
+    ready_mode = 0;
+    repeat (3000) @(negedge core_clk);
+
+    // Interval changes under traffic and back-pressure
+    for (c = 0; c < 4; c = c + 1)
+      subscribe(c, instrument_range(0, 127));
+    traffic_low = 0;
+    traffic_high = 127;
+    ready_mode = 1;
+    ready_percent = 60;
+    for (k = 0; k < 8; k = k + 1) begin
+      repeat (700) @(negedge core_clk);
+      set_interval($urandom % 4, $urandom % wheel_slots);
+    end
+
+    // Subscription changes under traffic
+    ready_mode = 0;
+    for (k = 0; k < 10; k = k + 1) begin
+      repeat (400) @(negedge core_clk);
+      c = $urandom % 4;
+      value = $urandom;
+      write_config(ADDRESS_SUBSCRIBE + 16 * c + ($urandom % 8), value);
+    end
+    repeat (1000) @(negedge core_clk);
+    drain(40000);
+  endtask
+
+  // Pipeline hazards around one instrument, tick steps during appends and
+  // pops, and one level written twice
+  task automatic step_ticks(input integer count, input integer spacing);
+    integer j;
+    for (j = 0; j < count; j = j + 1) begin
+      steps_requested = steps_requested + 1;
+      repeat (spacing) @(negedge core_clk);
+    end
+  endtask
+
+  task automatic run_hazards;
+    integer    c;
+    integer    x;
+    integer    g;
+    integer    d;
+    integer    j;
+    integer    accepted_before;
+    reg [63:0] word;
+    start_up(16'h0800, 4);
+    for (c = 0; c < 4; c = c + 1)
+      subscribe(c, ALL_INSTRUMENTS);
+    source_mode = 2;
+    generator = 0;
+
+    // Back to back to one instrument
+    for (x = 0; x < 8; x = x + 1) begin
+      update_queue.push_back(make_update(40 + x, 0, price_serial, 20'h1));
+      update_queue.push_back(make_update(40 + x, 0, price_serial + 1, 20'h2));
+      update_queue.push_back(make_update(40 + x, 5, price_serial + 2, 20'h3));
+      update_queue.push_back(make_update(40 + x, 9, price_serial + 3, 20'h4));
+      update_queue.push_back(make_update(40 + x, 9, price_serial + 4, 20'h5));
+      update_queue.push_back(make_update(40 + x, 15, price_serial + 5, 20'h6));
+      price_serial = price_serial + 6;
+      repeat (x) @(negedge core_clk);
+      update_queue.push_back(make_update(40 + x, 5, price_serial, 20'h7));
+      price_serial = price_serial + 1;
+      wait_idle(3000, "back-to-back updates");
+    end
+
+    // A second and third update swept across the publications of the first
+    for (g = 0; g < 40; g = g + 1) begin
+      accepted_before = accepted_updates;
+      update_queue.push_back(make_update(64 + g, g % 16, price_serial, 20'h10));
+      while (accepted_updates == accepted_before)
+        @(negedge core_clk);
+      repeat (g) @(negedge core_clk);
+      update_queue.push_back(make_update(64 + g, (g + 3) % 16, price_serial + 1, 20'h11));
+      @(negedge core_clk);
+      update_queue.push_back(make_update(64 + g, g % 16, price_serial + 2, 20'h12));
+      price_serial = price_serial + 3;
+      wait_idle(3000, "update meeting a publication");
+    end
+
+    // Time base steps in each cycle of an append to an idle slot
+    tick_period = 0;
+    for (d = 0; d < 16; d = d + 1) begin
+      accepted_before = accepted_updates;
+      update_queue.push_back(make_update(128 + d, d % 16, price_serial, 20'h20));
+      price_serial = price_serial + 1;
+      while (accepted_updates == accepted_before)
+        @(negedge core_clk);
+      repeat (d) @(negedge core_clk);
+      step_ticks(1, 60);
+      step_ticks(3, 12);
+      if (model.owed_total != 0)
+        check_failed($sformatf("append to an idle slot with a tick step %0d cycles after acceptance: %0d pairs left behind the cursor", d, model.owed_total));
+      wait_idle(200000, "tick step during an append");
+    end
+
+    // Pops from slots of several entries across a tick edge
+    for (d = 0; d < 96; d = d + 3) begin
+      accepted_before = accepted_updates;
+      for (j = 0; j < 4; j = j + 1)
+        update_queue.push_back(make_update(160 + 4 * ((d / 3) % 8) + j, j * 4, price_serial + j, 20'h30));
+      price_serial = price_serial + 4;
+      while (accepted_updates < accepted_before + 4)
+        @(negedge core_clk);
+      repeat (d) @(negedge core_clk);
+      step_ticks(1, 100);
+      step_ticks(3, 12);
+      if (model.owed_total != 0)
+        check_failed($sformatf("slots of four entries with a tick step %0d cycles after the appends: %0d pairs left behind the cursor", d, model.owed_total));
+      wait_idle(200000, "tick step during pops");
+    end
+
+    // One level written twice, where the OR of the two differs from the second
+    tick_period = 4;
+    update_queue.push_back(make_update(200, 3, 32'h0F0F_0F0F, 20'h0F0F0));
+    wait_idle(3000, "first write of a level");
+    update_queue.push_back(make_update(200, 3, 32'hF0F0_F0F0, 20'hF0F0F));
+    wait_idle(3000, "second write of a level");
+    update_queue.push_back(make_update(201, 0, 32'd100, 20'd5));
+    wait_idle(3000, "price 100");
+    update_queue.push_back(make_update(201, 0, 32'd99, 20'd5));
+    wait_idle(3000, "price 99");
+    for (c = 0; c < 4; c = c + 1) begin
+      word = model.last_snapshot[200 * 4 + c][64 * 3 +: 64];
+      if (word[63:12] != {32'hF0F0_F0F0, 20'hF0F0F})
+        check_failed($sformatf("instrument 200 class %0d bid level 3 reads %h after its second write", c, word));
+      word = model.last_snapshot[201 * 4 + c][63:0];
+      if (word[63:32] != 32'd99)
+        check_failed($sformatf("instrument 201 class %0d bid level 0 price %0d after 100 then 99", c, word[63:32]));
+    end
+    drain(20000);
+  endtask
+
+  // Time base wrapping through zero under traffic
+  task automatic run_wrap;
+    integer c;
+    start_up(16'hFE80, 0);
+    for (c = 0; c < 4; c = c + 1)
+      subscribe(c, ALL_INSTRUMENTS);
+    set_interval(1, 7);
+    set_interval(2, 19);
+    set_interval(3, wheel_slots - 1);
+    tick_period = 2;
+    generator = 1;
+    source_mode = 1;
+    ready_mode = 1;
+    ready_percent = 80;
+    repeat (3000) @(negedge core_clk);
+    if (tick < TICK_BASE + 32'h0001_0000)
+      check_failed("bench: time base did not wrap");
+    drain(40000);
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 400.0;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL %s: watchdog at %0.1f us", test_name, limit_us);
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    case (test_name)
+      "workload":     run_workload;
+      "bursty":       run_bursty;
+      "core_reset":   run_core_reset;
+      "ring_reset":   run_ring_reset;
+      "bridge_reset": run_bridge_reset;
+      "port_gating":  run_port_gating;
+      "backpressure": run_backpressure;
+      "long_stall":   run_long_stall;
+      "intervals":    run_intervals;
+      "hazards":      run_hazards;
+      "wrap":         run_wrap;
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_run;
+  end
+
+endmodule
