@@ -3,7 +3,9 @@
 // class that subscribes to the instrument and has nothing pending for it.
 // Those classes wait as one entry of the append queue for a read of the
 // last-publish SRAM, which publications update first, and U3 and U4 then
-// compute the release ticks and hand them to the wheels.
+// compute the release ticks and hand them to the wheels. Append reads take
+// every SRAM cycle left free, and two skid entries beside U3 hold the words
+// that arrive while U4 waits for a wheel.
 module conflation #(
   parameter SLOT_BITS = 6
 ) (
@@ -173,24 +175,29 @@ module conflation #(
   endgenerate
 
   // Append queue of {instrument, class mask}
-  reg  [5:0]   queue_write_pointer;
-  reg  [5:0]   queue_read_pointer;
-  wire         queue_push = apply & (|append_mask);
-  wire         queue_empty = queue_write_pointer == queue_read_pointer;
-  wire         lp_capture;
-  wire [383:0] queue_entries;
+  localparam APPEND_QUEUE_DEPTH = 88;
+  localparam [6:0] QUEUE_LAST = APPEND_QUEUE_DEPTH - 1;
+  localparam [6:0] QUEUE_FULL = APPEND_QUEUE_DEPTH;
 
-  assign queue_full = (queue_write_pointer ^ queue_read_pointer) == 6'b100000;
+  reg  [6:0]                       queue_write_pointer;
+  reg  [6:0]                       queue_read_pointer;
+  reg  [6:0]                       queue_count;
+  wire                             queue_push = apply & (|append_mask);
+  wire                             queue_pop;
+  wire                             queue_empty = queue_count == 7'd0;
+  wire [12*APPEND_QUEUE_DEPTH-1:0] queue_entries;
+
+  assign queue_full = queue_count == QUEUE_FULL;
 
   genvar entry;
   generate
-    for (entry = 0; entry < 32; entry = entry + 1) begin : g_queue
+    for (entry = 0; entry < APPEND_QUEUE_DEPTH; entry = entry + 1) begin : g_queue
       wire        entry_clk;
       reg  [11:0] entry_data;
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (queue_push & (queue_write_pointer[4:0] == entry)),
+        .enable      (queue_push & (queue_write_pointer == entry)),
         .test_enable (test_enable),
         .gated_clk   (entry_clk)
       );
@@ -203,21 +210,26 @@ module conflation #(
     end
   endgenerate
 
-  wire [4:0] queue_head = queue_read_pointer[4:0];
-  wire [7:0] queue_head_inst = queue_entries[12*queue_head + 4 +: 8];
-  wire [3:0] queue_head_mask = queue_entries[12*queue_head +: 4];
+  wire [7:0] queue_head_inst = queue_entries[12*queue_read_pointer + 4 +: 8];
+  wire [3:0] queue_head_mask = queue_entries[12*queue_read_pointer +: 4];
 
-  // The head leaves when its last-publish word is captured
+  // The head leaves when its last-publish read is issued
   always @(posedge clk) begin
     if (!rst_n) begin
-      queue_write_pointer <= 6'd0;
-      queue_read_pointer <= 6'd0;
+      queue_write_pointer <= 7'd0;
+      queue_read_pointer <= 7'd0;
+      queue_count <= 7'd0;
     end else begin
       if (queue_push) begin
-        queue_write_pointer <= queue_write_pointer + 6'd1;
+        queue_write_pointer <= (queue_write_pointer == QUEUE_LAST) ? 7'd0 : queue_write_pointer + 7'd1;
       end
-      if (lp_capture) begin
-        queue_read_pointer <= queue_read_pointer + 6'd1;
+      if (queue_pop) begin
+        queue_read_pointer <= (queue_read_pointer == QUEUE_LAST) ? 7'd0 : queue_read_pointer + 7'd1;
+      end
+      if (queue_push & ~queue_pop) begin
+        queue_count <= queue_count + 7'd1;
+      end else if (queue_pop & ~queue_push) begin
+        queue_count <= queue_count - 7'd1;
       end
     end
   end
@@ -250,19 +262,27 @@ module conflation #(
     end
   end
 
-  // Last-publish SRAM. A publication reads its row in the publish cycle and
-  // writes it back in the next, before any append read that can follow it,
-  // so an append read never needs a tick forwarded. An append read is issued
-  // only when U3 is sure to be free as its word arrives.
+  // Append reads land in U3 or in one of two skid entries. A read is issued
+  // only if its word finds a place even when U4 stays held for two more
+  // cycles, so the decision comes from flops and not from append_ready.
   reg         u3_valid;
+  reg         skid_first_valid;
+  reg         skid_second_valid;
   reg         lp_in_flight;
+  wire        lp_room = ~skid_second_valid & ~(skid_first_valid & lp_in_flight);
+
+  // Last-publish SRAM. A publication reads its row at the publish point and
+  // writes it back in the next cycle, and append reads only take the cycles
+  // left free. An entry of a class that has just published is pushed after
+  // the publish point, so its read follows the write and needs no forwarding.
   wire [63:0] lp_read_data;
   wire [63:0] lp_merged;
-  wire        u4_empty = ~|append_valid;
-  wire        lp_append_read = ~queue_empty & ~publish_valid & ~publish_write & ~lp_in_flight & (~u3_valid | u4_empty);
+  wire        lp_append_read = ~clear_busy & ~publish_valid & ~publish_write & ~queue_empty & lp_room;
   wire        lp_write = depth_clear_valid | publish_write;
   wire [7:0]  lp_address = clear_busy ? clear_row : publish_write ? publish_row : publish_valid ? publish_inst : queue_head_inst;
   wire [15:0] long_ago = {~now[15], now[14:0]};
+
+  assign queue_pop = lp_append_read;
 
   generate
     for (class_index = 0; class_index < 4; class_index = class_index + 1) begin : g_merge
@@ -279,6 +299,23 @@ module conflation #(
     .read_data    (lp_read_data)
   );
 
+  // Entry of the read in flight
+  reg  [7:0] flight_inst;
+  reg  [3:0] flight_mask;
+  wire       flight_clk;
+
+  clock_gate u_flight_gate (
+    .clk         (clk),
+    .enable      (lp_append_read),
+    .test_enable (test_enable),
+    .gated_clk   (flight_clk)
+  );
+
+  always @(posedge flight_clk) begin
+    flight_inst <= queue_head_inst;
+    flight_mask <= queue_head_mask;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       lp_in_flight <= 1'b0;
@@ -287,34 +324,77 @@ module conflation #(
     end
   end
 
-  assign lp_capture = lp_in_flight;
+  wire        lp_capture = lp_in_flight;
+  wire [75:0] landing = {flight_inst, flight_mask, lp_read_data};
 
-  // U3 takes the word in the cycle it leaves the SRAM
+  // U3 moves as soon as every class of U4 has been taken
+  wire u4_free = ~|(append_valid & ~append_ready);
+  wire u3_move = u3_valid & u4_free;
+
+  // Places still taken after this cycle's move
+  wire u3_taken = u3_move ? skid_first_valid : u3_valid;
+  wire first_taken = u3_move ? skid_second_valid : skid_first_valid;
+  wire second_taken = ~u3_move & skid_second_valid;
+
+  wire u3_load = (u3_move & skid_first_valid) | (lp_capture & ~u3_taken);
+  wire first_load = (u3_move & skid_second_valid) | (lp_capture & u3_taken & ~first_taken);
+  wire second_load = lp_capture & first_taken;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      u3_valid <= 1'b0;
+      skid_first_valid <= 1'b0;
+      skid_second_valid <= 1'b0;
+    end else begin
+      u3_valid <= u3_taken | lp_capture;
+      skid_first_valid <= first_taken | (lp_capture & u3_taken);
+      skid_second_valid <= second_taken | (lp_capture & first_taken);
+    end
+  end
+
+  // Skid entries, raw word with its queue entry
+  reg  [75:0] skid_first;
+  reg  [75:0] skid_second;
+  wire        first_clk;
+  wire        second_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
+
+  always @(posedge first_clk) begin
+    skid_first <= skid_second_valid ? skid_second : landing;
+  end
+
+  always @(posedge second_clk) begin
+    skid_second <= landing;
+  end
+
+  // U3, from the older skid entry or straight from the SRAM
   reg  [7:0]  u3_inst;
   reg  [3:0]  u3_mask;
   reg  [63:0] u3_last;
-  wire        u3_move = u3_valid & u4_empty;
   wire        u3_clk;
 
   clock_gate u_u3_gate (
     .clk         (clk),
-    .enable      (lp_capture),
+    .enable      (u3_load),
     .test_enable (test_enable),
     .gated_clk   (u3_clk)
   );
 
   always @(posedge u3_clk) begin
-    u3_inst <= queue_head_inst;
-    u3_mask <= queue_head_mask;
-    u3_last <= lp_read_data;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      u3_valid <= 1'b0;
-    end else begin
-      u3_valid <= lp_capture | (u3_valid & ~u3_move);
-    end
+    {u3_inst, u3_mask, u3_last} <= skid_first_valid ? skid_first : landing;
   end
 
   // Release tick per class

@@ -26,3 +26,15 @@ sdc = ["constraints/mdp_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mdp_slice_shift.sdc"]
+
+# Scan is stitched after placement; functional comparison holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to the other"
