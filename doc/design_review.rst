@@ -8,7 +8,9 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards) and reported only faults it
 could show with a failing case. R1 to R14 came from the first review. R15 to
 R17 came from a second review of the fixed plan. Every fix below is part of the
-plan and the interface document.
+plan and the interface document. Where the RTL carries out a fix in another way
+than the plan first gave it (R6, R7 and R17), the table gives the fix as
+built.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +30,9 @@ plan and the interface document.
      - serious
      - The test-and-set is made in U2 on the live flag flops, and again in every
        cycle that U2 is held.
-     - |hazards|: back-to-back updates to one instrument, and an update meeting
-       a publication of its instrument in each of the three cycles around the
-       publish point
+     - |hazards|: back-to-back updates to one instrument, and a second and
+       third update swept cycle by cycle across the publications of the
+       first
    * - R2
      - The cursor could leave a tick while an entry for it was still being
        appended. An update in U3 got release T, the time base stepped to T+1
@@ -63,9 +65,10 @@ plan and the interface document.
      - A four-phase level handshake. Each reset is synchronized into the other
        domain, both halves stay in reset while either domain is, and a cut
        access is answered with the error status and never repeated.
-     - |core-reset| and |ring-reset|: each reset in each phase of a ring write
-       and a ring read, then an access in the first cycle after the reset ends,
-       and |bridge| for the split access itself
+     - |bridge-reset| sweeps each reset across every phase of a ring write
+       and a ring read, with read-back. |core-reset| and |ring-reset| make an
+       access in the first ring cycle after the reset ends, and |ring-reset|
+       also checks the split access itself.
    * - R5
      - Clock insertion exceeded 350 ps where one gate served a bank spread
        over the die. With about 420 um from the southwest pin to a leaf, a
@@ -83,8 +86,10 @@ plan and the interface document.
        five-cycle spacing lost. With ``egress_ready`` low as the next snapshot
        was read, its data landed over a beat that had not left.
      - moderate
-     - The pop waits until the capture register will hold at most the previous
-       snapshot's last beat and the skid buffer is empty.
+     - The output register and a two-entry skid buffer form a three-beat
+       queue. ``snapshot_ready`` allows a pop only when the previous header
+       has gone and the data beats still to push fit into the free entries,
+       and the sweeper never picks in the cycle after a pick.
      - |backpressure| with ``egress_ready`` toggling and held low at each
        beat, and the throughput figures of |workload|
    * - R7
@@ -92,9 +97,11 @@ plan and the interface document.
        link SRAM, the word was on the SRAM output for one cycle only, and the
        release was computed from another row.
      - moderate
-     - U3 registers the word in the cycle it arrives.
-     - |hazards|: a publication of the appending class in the cycle of an
-       append, with the interval check on the headers
+     - The word is registered in the cycle it arrives, in U3 or in one of the
+       two skid entries beside it.
+     - |hazards| (updates swept across the publications of their instrument)
+       and |intervals| (hot instruments of one class, where publications meet
+       appends), both with the interval check on the headers
    * - R8
      - The kit models of the two fakerams OR each write into the old word. A
        level updated from 100 to 99 read 103, and link rows pointed at the
@@ -173,8 +180,8 @@ plan and the interface document.
        each domain and each bridge half sees the other domain's reset only as a
        flop output of its own clock. Held address and data registers have no
        reset.
-     - |ring-reset| during a core-register write, with read-back, and
-       sign-off's crossing check
+     - |bridge-reset|: a ring reset during core-register writes, with
+       read-back, and sign-off's crossing check
    * - R16
      - Gating ``egress_valid`` and ``ingest_ready`` with the asynchronous reset
        violated setup in the running neighbours and could let a transfer
@@ -193,11 +200,12 @@ plan and the interface document.
        buffer filled and the rate settled near 762 per 1,000 cycles.
      - serious
      - An append queue after U2 holds {instrument, class mask}. Its
-       last-publish reads use the cycles that publications leave free, so they
-       never hold the depth writes unless the queue is full. The queue has 88
-       entries, from the longest all-append burst at the rated load (85
-       frames), and U3 has a skid register so that a pop read holding U4 costs
-       no last-publish cycle. The derivation is in the plan.
+       last-publish reads take every cycle that publications and the clear
+       pass leave free, decided from flops, so they never hold the depth
+       writes unless the queue is full. The queue has 88 entries, from the
+       longest all-append burst at the rated load (85 frames). Two skid
+       entries beside U3 let a read issue while U4 may stay held until the
+       word lands. The derivation is in the plan.
      - |bursty|
 
 Runs named above
@@ -217,8 +225,8 @@ Runs named above
      - |core-reset|
    * - ring reset
      - |ring-reset|
-   * - bridge
-     - |bridge|
+   * - bridge under reset
+     - |bridge-reset|
    * - port gating
      - |port-gating|
    * - back-pressure
@@ -236,16 +244,20 @@ Runs named above
    * - clock script after clock tree synthesis
      - |run-clock|
 
+The eleven ``+test`` runs are those of the testbench, each of which the
+sign-off's bench check runs. The two run records are written when the
+floorplan and clock tree runs are made.
+
 .. |workload| replace:: ``+test=workload``
-.. |bursty| replace:: ``+test=bursty_load``
+.. |bursty| replace:: ``+test=bursty``
 .. |core-reset| replace:: ``+test=core_reset``
 .. |ring-reset| replace:: ``+test=ring_reset``
-.. |bridge| replace:: ``+test=bridge``
+.. |bridge-reset| replace:: ``+test=bridge_reset``
 .. |port-gating| replace:: ``+test=port_gating``
-.. |backpressure| replace:: ``+test=back_pressure``
+.. |backpressure| replace:: ``+test=backpressure``
 .. |long-stall| replace:: ``+test=long_stall``
 .. |intervals| replace:: ``+test=intervals``
 .. |hazards| replace:: ``+test=hazards``
 .. |wrap| replace:: ``+test=wrap``
-.. |run-floorplan| replace:: ``runs/floorplan.rst``
-.. |run-clock| replace:: ``runs/clock_tree.rst``
+.. |run-floorplan| replace:: floorplan run record
+.. |run-clock| replace:: clock tree run record

@@ -385,8 +385,9 @@ has no meaning.
    * - hop 0, and op idle or status not none
      - unchanged
    * - hop 0, op not idle, status none
-     - served: hop stays 0, status is set, and a read's data field carries the
-       register value while a write keeps its data field
+     - served: hop stays 0 and the status is set. A read answered done
+       carries the register value in its data field. Every other answer, and
+       every write, keeps the frame's data field.
    * - served, op 3
      - status error, no effect
 
@@ -416,9 +417,10 @@ Ring-local registers are answered in the same pass with status done.
        [2] a core-register access is in flight, [3] a core-register result is
        held, [15:4] zero
 
+Only 0x0000 to 0x0002 and the core registers at 0x1000 to 0x1FFF are defined.
 A write to a ring-local register, and any access to an address from 0x0003 to
-0x0FFF or from 0x2000 to 0x7FFF, is answered with status error and has no
-effect.
+0x0FFF or from 0x2000 to 0x7FFF, is answered in the same pass with status
+error and has no effect.
 
 Core registers
 --------------
@@ -448,10 +450,11 @@ reached through the bridge.
      - read
      - the sequence number that class c's next snapshot will carry
 
-Any other address from 0x1000 to 0x1FFF, and a write to ``SEQUENCE``, is
-answered with status error and has no effect. During core reset and the clear
-pass after it, every core-register access is answered with status error and has
-no effect.
+An access to any other address from 0x1000 to 0x1FFF, a write to
+``SEQUENCE``, and every core-register access during core reset and the clear
+pass after it end with status error and have no effect. While the core is in
+reset the node answers error at once (see the table below). Otherwise the
+access goes through the split access like any other and ends with error.
 
 A write to ``INTERVAL[c]`` changes the release of entries computed after it and
 never moves an entry already released. Clearing a ``SUBSCRIBE`` bit does not
@@ -471,22 +474,27 @@ result.
 
    * - Node state when a core-register frame is served
      - Answer
-   * - core not available
-     - error, no effect
-   * - nothing in flight and no result held, or a result held for a different
-       access
+   * - nothing in flight, the bridge idle, and no result held or a result held
+       for a different access
      - busy. The held result is dropped and the access starts.
    * - an access in flight (any address)
      - busy, no effect
    * - a result held for the same access (same op and address, and for a write
        the same data)
-     - the held result (done or error, with the read data for a read), and the
-       result is dropped
+     - the held result (done or error, with the read data for a read done),
+       and the result is dropped
+   * - nothing in flight, but the bridge still finishing the handshake of the
+       previous access, and the frame not the held access
+     - busy, no effect. A held result is kept.
+   * - core not available (``STATUS[0]`` 0), whatever the other state
+     - error, no effect. A held result is kept.
 
 For example, a requester writes 5 to ``INTERVAL[2]``. Its first frame (op 2,
 address 0x1002, data 5) comes back busy. A few ``ring_clk`` cycles later the
 core has performed the write and the node holds the result. The next identical
-frame comes back done and the node is idle again.
+frame comes back done and the node is idle again. The bridge finishes its
+handshake within a few more ``ring_clk`` cycles, and a different access sent in
+that time is answered busy and has to be repeated.
 
 The node cannot tell requesters apart. A frame from another requester that
 matches the held access takes its result, and the first requester's retry then
@@ -531,10 +539,10 @@ Resets
 ======
 
 Each reset is asynchronous at its pin and reaches every domain through a
-two-flop synchronizer of that domain, for assertion and release alike. A reset
-pin must be held low for at least 4 ``ring_clk`` cycles (40 ns) so that both
-domains see it. At power-up both resets are asserted together. Nothing at the
-ports has a meaning before the first reset has acted.
+two-flop synchronizer of that domain, for assertion and release alike. Its
+minimum pulse width is given under Integration notes. At power-up both resets
+are asserted together. Nothing at the ports has a meaning before the first
+reset has acted.
 
 In the tables, edge A is the first ``core_clk`` edge at which ``core_rst_n`` is
 sampled low and edge B the first at which it is sampled high again. Edges R and
@@ -577,9 +585,10 @@ clear pass writes rows at edges B+2 to B+257, and the ring keeps running.
    * - ``ring_out_valid``, ``ring_out_data``
      - frames are forwarded as usual. Once the ring half sees the reset (at the
        latest 3 ``ring_clk`` edges after ``core_rst_n`` falls), core-register
-       frames are answered error and an access in flight is cut with result
-       error. Before that, they follow the split-access rules. Ring-local
-       registers answer as usual, with ``STATUS[0]`` 0.
+       frames are answered error, an access in flight is cut with result
+       error, and a held result is kept. Before that, they follow the
+       split-access rules. Ring-local registers answer as usual, with
+       ``STATUS[0]`` 0.
      - ``STATUS[0]`` rises at the latest 3 ``ring_clk`` edges after
        ``core_rst_n`` rises. A core-register access started during the clear
        pass (``STATUS[1]`` 1) completes with error. After it, all core
@@ -587,10 +596,15 @@ clear pass writes rows at edges B+2 to B+257, and the ring keeps running.
        ``SEQUENCE`` 0).
 
 After a core reset nothing is subscribed, so updates change the depth state
-but queue nothing until ``SUBSCRIBE`` is written. A result that the ring node
-held when the core reset began may be answered after the reset or dropped. In
-both cases its access took place before the reset, whose clearing then
-applies.
+but queue nothing until ``SUBSCRIBE`` is written.
+
+A result that the node holds when a core reset begins, including the error
+result of an access that the reset cut, is kept through the reset. Once the
+core is available again, during the clear pass or after it, the next frame of
+the same access is answered with that result once (error for a cut access),
+and a further identical frame starts a new access. A done result held from
+before the reset reports an access that took place before the reset, whose
+clearing then applies.
 
 Ring reset alone
 ----------------
@@ -607,8 +621,8 @@ values.
      - During ring reset
      - After ring reset
    * - ``ring_out_valid``
-     - low after edge R+2. Frames sampled at edges up to R+1 are forwarded, and
-       frames sampled at edges from R+2 until the reset ends are dropped.
+     - low after edge R+1. Frames sampled at edges up to R are forwarded, and
+       frames sampled at edges from R+1 until the reset ends are dropped.
      - a frame sampled at edge Q+2 or later is handled normally, so a frame
        presented in the first cycle after the reset ends is served or
        forwarded
@@ -666,9 +680,10 @@ Where requests meet
        head. Neither entry is lost or published twice.
    * - publication and append on the last-publish SRAM
      - the publication's read and write go first. An append that follows a
-       publish point of the same instrument computes its release from that
-       publish tick, also when the tick is not yet written (forwarded).
-   * - pop read and append write on one link SRAM
+       publish point of the same instrument and class computes its release
+       from that publish tick.
+   * - pop read and append write on one link SRAM, or a head refill and an
+       append that starts a new list in one wheel
      - the append waits one cycle. Only latency is affected.
    * - ``time_base`` steps while an entry is being appended
      - the wheel does not move past a tick for which an append is under way, so
@@ -697,6 +712,23 @@ Where requests meet
      - the first matching frame after the result arrives takes it
    * - reset during a ring access or a stream transfer
      - as in the reset tables
+
+Integration notes
+=================
+
+Inputs are sampled at the rising edge of their clock and must meet setup and
+hold there, within the budgets of the port table. A model of a neighbour in an
+RTL simulation should therefore change the slice's inputs away from the edge.
+The testbench changes every input a quarter period after the edge. An input
+driven exactly at the edge races the clock gates, because a flop behind a gate
+sees its clock a delta cycle later than the bench and would take the new
+value.
+
+Each of ``core_rst_n`` and ``ring_rst_n`` must be held low for at least 4
+``ring_clk`` cycles (40 ns). Both halves of the bridge must see every reset. A
+shorter pulse that only the core half saw would leave the ring half waiting
+for an acknowledge that never comes, and every later core-register frame
+would be answered busy.
 
 Checking from the ports
 =======================

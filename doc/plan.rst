@@ -30,34 +30,54 @@ Targets
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 46 36
 
    * - Item
      - Target
+     - Measured
    * - ``core_clk``
      - 1.176 ns (850 MHz) at SS, 0.63 V and 100 C with 5% OCV, hold also at
        FF, with 35 ps of setup and 8 ps of hold uncertainty
+     - to be measured
    * - ``ring_clk``
      - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - to be measured
    * - Modes
      - functional, and scan shift at 100 MHz with 16 chains balanced within 5%
+     - to be measured
    * - Throughput
      - four updates and one snapshot every five cycles, sustained
+     - 800 updates and 200 snapshots per 1,000 cycles in the workload run,
+       800.0 updates per 1,000 cycles in the bursty run
    * - Latency
      - at most 8 cycles from a due pop to the first egress beat without
        contention, with a one-cycle snapshot read
+     - 3 cycles from the pop to the header at the port in every snapshot of
+       the snapshot-path unit simulation
    * - Clock
      - enters at the southwest corner, with at most 350 ps of insertion and
        80 ps of skew, and port registers within 30 ps of the mean arrival
+     - to be measured
    * - Vt mix
      - SLVT on at most 25% of cells, LVT unrestricted
+     - to be measured
    * - Outline
      - rectangle, 1.3:1 landscape, 53% starting utilization, fixed at RTL freeze
+     - to be measured
    * - Layers
      - signals on M1 to M7, power grid on M8 and M9
+     - to be measured
    * - Static IR drop
      - within 2.5% per rail, for 2 mW per depth or last-publish macro and
        1 mW per other macro
+     - to be measured
+
+The workload and bursty figures are from the testbench's ``+test=workload``
+and ``+test=bursty`` runs in ``signoff run --only design,bench`` on the current
+RTL, where all eleven runs pass. The snapshot-path unit simulation drives the
+sweeper, depth store and egress alone with ``egress_ready`` high and a due
+entry at every opportunity. It is a unit-level check made while the RTL was
+written and is not one of the testbench runs.
 
 Units
 =====
@@ -75,11 +95,12 @@ Units
    * - ``conflation``
      - apply point (U2), subscription and pending flags, append queue,
        last-publish SRAM, release ticks (U3, U4), clear pass
-     - 2 x 4 x 256 flag flops, append queue, ``fakeram_256x64``
+     - 2 x 4 x 256 flag flops, 88-entry append queue, two skid entries
+       beside U3, ``fakeram_256x64``
    * - ``calendar_wheel`` (x4)
      - slots, cursor, append and pop for one class
-     - per slot head, tail, head release and nonempty flag in flops,
-       ``fakeram7_256x34``
+     - per slot head, tail, the upper bits of the head release and a
+       nonempty flag in flops, ``fakeram7_256x34``
    * - ``sweeper``
      - due heads, round robin over classes (S1), publish point (S2), sequence
        numbers
@@ -88,8 +109,9 @@ Units
      - 16 banks, write and clear, 1,024-bit capture register (S3)
      - 16 x ``fakeram_256x64``, capture register in 8 slices
    * - ``egress``
-     - header and data beats, 256-bit output register, skid buffer
-     - output and skid registers, beat counter
+     - header and data beats, a three-beat queue of the 256-bit output
+       register and a two-entry skid buffer, ``snapshot_ready``
+     - output register, two skid registers, beat counter
    * - ``control_regs``
      - interval registers, register decode for subscriptions and sequence
        numbers
@@ -140,20 +162,21 @@ The update path takes one update per cycle while the depth banks are free.
        {instrument, class mask} is pushed into the append queue. A held update
        tests the live flags again in every cycle.
    * - queue
-     - The append queue holds {instrument, class mask} in U2 order. Its head
-       reads the last-publish row of its instrument in a cycle that
-       publications leave free.
+     - The append queue (88 entries) holds {instrument, class mask} in U2
+       order. Its head reads the last-publish row of its instrument in every
+       cycle that publications and the clear pass leave free, when the word
+       is sure to find a place on arrival.
    * - U3
-     - The last-publish word is registered in the cycle it leaves the SRAM.
-       U3 has a second (skid) register, so that a read already under way can
-       land while U4 is held. The release tick of each class in the mask is
-       computed in U3 from the registered word.
+     - The last-publish word is registered in the cycle it leaves the SRAM,
+       into U3 or, while U3 is taken, into one of two skid entries beside it.
+       The skid entries keep the raw word. The release tick of each class in
+       the mask is computed only in U3.
    * - U4
      - The entry is offered to the wheel of every class in its mask and held
        until each has taken it.
 
 The release tick of class ``c`` is computed with ``now`` and ``INTERVAL[c]`` of
-the U3 cycle::
+the cycle in which the entry moves from U3 to U4::
 
     next    = last[c] + interval[c]
     d       = (next - now) mod 2^16
@@ -161,7 +184,9 @@ the U3 cycle::
 
 A wheel appends to slot ``release mod WHEEL_SLOTS``. An empty slot takes the
 entry as head and tail with no link write. Otherwise the link row of the old
-tail is written with {next instrument, release} and the tail moves.
+tail is written with {next instrument, release} and the tail moves. A slot
+keeps only the upper ``16 - SLOT_BITS`` bits of its head's release (the lap),
+because the low bits are the slot number.
 
 Snapshot path
 =============
@@ -176,41 +201,95 @@ Snapshot path
      - Each wheel offers the head of slot ``cursor mod WHEEL_SLOTS`` from flops,
        when it is present, not being refilled and due.
    * - S1
-     - When egress can take a snapshot and no clear pass runs, the sweeper
-       picks one offering class by round robin (the class after the last one
-       served first) and pops it. If the slot holds more entries, the popped
-       head's link row is read and the next entry becomes head when the data
-       arrives.
+     - When ``snapshot_ready`` is high, no clear pass runs and no publication
+       is in S2, the sweeper picks one offering class by round robin (the
+       class after the last one served first) and pops it. If the slot holds
+       more entries, the popped head's link row is read and the next entry
+       becomes head when the data arrives.
    * - S2
      - Publish point. All 16 banks read the instrument's row, the pending flag
-       of (instrument, class) is cleared, the publication's last-publish
-       read-modify-write is queued with tick ``now``, and the header is formed
-       with the class's sequence number.
+       of (instrument, class) is cleared, the last-publish row is read for the
+       publication's read-modify-write, and the header is formed with the
+       class's sequence number. The publish tick is ``now`` of this cycle, in
+       the header and in the last-publish SRAM alike.
    * - S3
      - The read data is registered in the 1,024-bit capture register, one
-       cycle after the read.
+       cycle after the read, and the header is pushed into the egress queue.
 
-S1 waits until the capture register will hold at most the previous snapshot's
-last beat when the new read lands, and the skid buffer is empty. A read
-therefore never overwrites a beat that has not left, and with ``egress_ready``
-high a snapshot can still follow every five cycles. The header goes out as soon
-as it is formed and the four data beats follow from the capture register. The
-first egress beat leaves within 8 cycles of the pop when there is no
-contention.
+Wheels
+------
 
 A head is due unless its release lies 1 to ``WHEEL_SLOTS-1`` ticks after
 ``now``. The cursor pops its slot's head while it is due and advances by one
 tick when all of these hold: it differs from ``now``, its slot's head is absent
 or not due, no head refill is outstanding, no pop happens in the cycle, and no
 entry of its class in U3 or U4 has a release equal to the cursor. The cursor is
-set to ``now`` during reset and the clear pass.
+set to ``now`` during reset and the clear pass. Words waiting in the skid
+entries beside U3 have no release yet and do not hold the cursor. Their
+release is computed later in U3 and is never behind the cursor, because the
+cursor never passes ``now``.
+
+Egress
+------
+
+The output register and a two-entry skid buffer form a queue of three beats.
+Beats enter it in order and leave from the output register when
+``egress_ready`` is high. The header is pushed from the sweeper's publish
+registers in S3, and the four data beats follow from the capture register,
+one per cycle while the queue has room. ``egress_ready`` therefore reaches only
+the queue's control flops, the clock-gate enables of the three registers and
+``snapshot_ready``.
+
+Without contention a snapshot takes these cycles, counted from its pop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Event
+   * - 0
+     - pop (S1)
+   * - 1
+     - S2, depth read, publish tick registered
+   * - 2
+     - bank data registered in the capture register, header pushed
+   * - 3
+     - header at the port, data beat 0 pushed
+   * - 4 to 7
+     - data beats 0 to 3 at the port
+
+The header thus reaches the port 3 cycles after the pop, well inside the limit
+of 8. The snapshot-path unit simulation measured 3 cycles for every snapshot.
+
+A new read must not overwrite data beats that are still in the capture
+register. A pop in cycle ``t`` lands its read at the end of cycle ``t+2``, but
+the sweeper sees ``snapshot_ready`` as a flop, so the decision for that pop is
+computed in cycle ``t-1``, from that cycle's ``egress_ready`` and the beats
+still to push. ``egress_ready`` in cycles ``t`` to ``t+2`` is unknown at that
+point. ``snapshot_ready`` is therefore high only when the previous header has
+been pushed and the data beats still to push fit into the free queue entries.
+Those beats then enter the queue by cycle ``t+2`` whatever ``egress_ready``
+does. ``snapshot_ready`` cannot see a pick in its own cycle, so the sweeper
+also never picks in the cycle right after a pick, and publish points are never
+in consecutive cycles. Conflation relies on that (ordering rule 2).
+
+The skid buffer needs two entries. With a pop every five cycles, the decision
+for the next pop is made when the header and data beat 0 have left, beat 1 is
+in the output register and beats 2 and 3 are still in the capture register.
+Three beats of the previous snapshot are unsent. With a single skid entry the
+two beats still to push would not fit, the pop would wait one more cycle, and
+the slice would publish only every six cycles (167 snapshots per 1,000
+cycles). With two entries one snapshot follows every five cycles while
+``egress_ready`` stays high, which the snapshot-path unit simulation (200
+snapshots in 1,000 cycles) and the workload run show.
 
 Five-cycle frame
 ----------------
 
 At the rated load one frame of five cycles carries one publication and four
 updates. A typical steady-state frame, with the publication's read-modify-write
-made right after the publish point:
+in the publish point's cycle and the next:
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +327,14 @@ Ordering rules
    publication clears the flag in its depth read cycle. The banks are
    single-port, so the two never share a cycle, and every update is either in
    the next snapshot of each subscribing class or queued again.
-2. A last-publish read that follows a publish point of the same instrument sees
-   that publish tick, forwarded if it has not yet been written. Publications
-   take the SRAM before queued append reads.
+2. An append of class ``c`` for instrument ``i`` reads the last-publish row
+   after the write of the previous publication of (``i``, ``c``). The
+   publication clears the pending flag in S2, and U2 does not apply in S2, so
+   the append is pushed in S2+1 at the earliest and read in S2+2 at the
+   earliest, after the write in S2+1. No forwarding is needed. This relies on
+   publish points never being in consecutive cycles, since each publication
+   reads its row in S2 and writes it back in S2+1. Publications take the SRAM
+   before queued append reads.
 3. The append queue keeps U2 order, and entries leave U4 in that order.
 4. The release rule is the formula above. The interval register is
    ``SLOT_BITS`` wide, so an entry is never more than ``WHEEL_SLOTS-1`` ticks
@@ -260,9 +344,17 @@ Ordering rules
    is computed after the queue.
 5. The slot head and tail read-modify-write is one cycle, with a bypass for an
    append and a pop on the same slot in the same cycle. The append sees the
-   slot as the pop leaves it.
+   slot as the pop leaves it. The wheel detects the pop of a slot's only entry
+   meeting an append to that slot by comparing the slot's tail with the
+   popped instrument. That is enough because an instrument is never twice in
+   one wheel. The append then starts a new list.
 6. A pop read and an append write to the same link SRAM never share a cycle.
-   The append waits one cycle, which the U3 skid register absorbs.
+   The append waits one cycle. In the cycle a head refill lands, an append
+   that would start a new list in an empty slot also waits one cycle, because
+   the refill and the new head use the same head write bus. This second stall
+   needs a refill and a new list in one cycle, so it is rare, and at the
+   rated load it costs nothing. The skid entries beside U3 absorb both
+   stalls.
 7. After core reset a clear pass writes every depth row to zero and every
    last-publish field to ``now - 2^15`` in 256 cycles, with ``ingest_ready``
    low and no pops, so every instrument starts as long since published.
@@ -316,12 +408,12 @@ without a publication it sees at most five writes.
 Last-publish SRAM and the append queue
 --------------------------------------
 
-Each publication takes two SRAM cycles, so a frame with a publication leaves
-three cycles for append reads. Each pending entry conflates later updates, so
-over a long run appends cannot outrun publications, and in steady state the
-SRAM is busy three cycles of five. A burst is different. If all four updates of
-a frame append, the frame needs six cycles and the append queue grows by one
-entry.
+Each publication takes two SRAM cycles (read in S2, write in S2+1), so a frame
+with a publication leaves three cycles for append reads. Each pending entry
+conflates later updates, so over a long run appends cannot outrun
+publications, and in steady state the SRAM is busy three cycles of five. A
+burst is different. If all four updates of a frame append, the frame needs six
+cycles and the append queue grows by one entry.
 
 A cycle-level count of that schedule (publication read-modify-write first,
 queue reads in the free cycles, a push visible to the SRAM one cycle later)
@@ -334,29 +426,46 @@ make one more qualify. Four appends a frame for ``b`` frames therefore need
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 46 18 18 18
 
    * - Traffic at the rated load
      - All-append frames
-     - Peak queue entries
+     - Peak queue entries, counted
+     - Peak queue entries, measured
    * - bursty load (in each 640-cycle round, 32 frames to idle instruments and
        then 96 frames to pending ones)
      - 32
      - 33
+     - 32
    * - worst case: 256 idle instruments at the start of the burst
      - 85
      - 86
+     - 84
 
 U2 tests for room against the count before the same cycle's queue read, which
-costs one more entry. That gives 87, rounded up to 88 entries
+costs one more entry. That gives a bound of 87, rounded up to 88 entries
 (``APPEND_QUEUE_DEPTH``) of 12 bits. With them no traffic at the rated load
-stalls U2 while the subscriptions stay unchanged. A queue of 32 would stall U2 once per round of
-the bursty load, and since the banks have no spare cycle that slot is lost
-(511 of 512 updates, 798 per 1,000 cycles).
+stalls U2 while the subscriptions stay unchanged. A queue of 32 would stall U2
+once per round of the bursty load, and since the banks have no spare cycle
+that slot is lost (511 of 512 updates, 798 per 1,000 cycles).
 
-The U3 skid register matters here. Without it, each pop read that holds U4
-(rule 6) would also cost a last-publish cycle, the queue would grow by two
-entries in such frames, and the depth would double.
+The measured peaks come from a unit simulation of conflation with the four
+wheels and a behavioural sweeper, made while the RTL was written and not part
+of the testbench. It sustained 800.0 updates per 1,000 cycles on the bursty
+pattern and 800.5 over the worst all-idle burst, with U2 never held by a full
+queue.
+
+An append read is decided from flops only. It issues in a cycle with no
+publication read or write, no clear pass, an entry in the queue and room for
+the word. A read issued in cycle ``t`` lands at the end of cycle ``t+1``, while
+U3 moves on only when every class of U4 has been taken, which the wheels
+decide combinationally in the same cycle (``append_ready``). The decision
+therefore assumes that U4 stays held for two cycles, and counts the word
+already in flight. The word lands in U3 or in one of two skid entries beside
+it. With a single skid entry a read could follow another only while U3 was
+empty, so only two of the three free cycles of a frame would carry a read. A
+burst frame would then grow the queue by two entries instead of one, and the
+queue would need about twice the depth.
 
 A ``SUBSCRIBE`` write during a burst can make up to 16 more instruments
 qualify. Beyond the queue, U2 then holds and the ingest buffer absorbs the
@@ -414,13 +523,31 @@ cuts an access cleanly. The core performs it once or not at all, and the ring
 node answers the cut access with the error status. The interface document gives
 every case.
 
+The core half finds the rise of the synchronized request with a request-seen
+flop, which resets to 1. A request that is still high from before a reset is
+therefore not served again. The ring half starts a new access only once the
+synchronized acknowledge has also fallen, so an acknowledge left over from
+before a reset is never taken as the answer to it. ``control_regs`` decodes a
+request in the cycle it arrives, a write takes effect at that edge, and the
+response follows exactly one cycle later.
+
+Both rules need each half of the bridge to see every reset. A pin pulse short
+enough for the ring half to miss would reset the core half alone and drop the
+acknowledge of an access in progress. The ring half would then wait for it
+forever and answer busy to every later core-register frame. The interface
+document therefore requires each reset pin to be held low for at least 4
+``ring_clk`` cycles (40 ns). After a reset the core half leaves reset first,
+because its synchronizers run on the faster clock, so it sees the request low
+before the ring half can raise it again.
+
 Size
 ====
 
-``WHEEL_SLOTS`` moves the size most. Each slot of each wheel holds 33 flops
-(head 8, tail 8, head release 16, nonempty 1) and needs about 55 more cells for
-its share of the slot read multiplexers, the head write multiplexers and the
-slot decode. The rest of the design does not depend on it.
+``WHEEL_SLOTS`` moves the size most. Each slot of each wheel holds 27 flops at
+64 slots (head 8, tail 8, the head's lap of ``16 - SLOT_BITS`` bits, nonempty
+1) and needs about 55 more cells for its share of the slot read multiplexers,
+the head write multiplexers and the slot decode. The rest of the design does
+not depend on it. The flop counts below are those of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -430,22 +557,22 @@ slot decode. The rest of the design does not depend on it.
      - Flops
      - Main contributors
    * - four wheels of 64 slots
-     - 8,720
-     - 4 x 64 x 33 slot flops, cursors, offers
+     - 7,080
+     - 4 x 64 x 27 slot flops, cursors, offers
    * - conflation
-     - 3,480
-     - 2,048 flags, 1,056 append queue, U2 to U4
+     - 3,546
+     - 2,048 flags, 1,056 append queue, U2 to U4 with the two skid entries
    * - depth_store
-     - 1,064
+     - 1,026
      - 1,024 capture register
    * - egress
-     - 590
-     - output and skid registers, header
+     - 798
+     - output register, two skid registers, held publish tick
    * - sweeper, control, ring node, bridge, ingest, top
-     - 500
+     - 409
      -
    * - total
-     - 14,350
+     - 12,859
      -
 
 .. list-table::
@@ -472,24 +599,33 @@ slot decode. The rest of the design does not depend on it.
      - 13,270 um2
      - 257.5 x 197.1
      - 455 um
-   * - measured, first synthesis
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+   * - 64, first synthesis of the flow
+     - 58,271
+     - not recorded
+     - not recorded
+     - not recorded
+   * - placed, at RTL freeze
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
 
 The estimate is ``29,500 + 352 * WHEEL_SLOTS`` cells and
 ``4,740 + 66.6 * WHEEL_SLOTS`` um2, with flops at 0.29 um2 before scan and the
-other cells at about 0.128 um2. It is an estimate until the first synthesis.
+other cells at about 0.128 um2. It counted 33 flops per slot, six more than the
+wheels as built keep. The first synthesis row is the flow's first synthesis of
+an earlier RTL, in which the append queue had 32 entries and U3 had no skid
+entries. It came out 12% above the estimate.
 
-We keep 64 slots. With 32 the core is too narrow for the north macro row at
+We plan for 64 slots. With 32 the core is too narrow for the north macro row at
 53% (see the floorplan below), and the saving is small against the macros.
 With 128 the path from the clock pin to the far corner grows by about 37 um,
 which costs about 17 ps of insertion and leaves almost none of the clock
 margin, and each slot read multiplexer gains a level in the one-cycle slot
-loop.
+loop. The final value of ``WHEEL_SLOTS`` is set from the placed cell count
+(to be measured).
 
-Scan replacement adds about 0.073 um2 per flop (about 1,050 um2) after the
+Scan replacement adds about 0.073 um2 per flop (about 940 um2) after the
 outline is fixed, and placement, hold and timing repair add more. The cells
 then fill about 40% of the area left beside the macros, which leaves room for
 the channels' hold buffers.
@@ -514,13 +650,13 @@ flow reports the SLVT share at each of those stages.
      - Measured
    * - synthesis
      - at most 15%
-     - not yet run
+     - to be measured
    * - after clock tree and repair
      - at most 22%
-     - not yet run
+     - to be measured
    * - routed
      - at most 25%
-     - not yet run
+     - to be measured
 
 Floorplan
 =========
@@ -553,11 +689,11 @@ core and is 1.3:1. With ``A`` the measured cell area in um2:
      - 240.786 x 185.220 um
      - 42,776 um2
      - 53.0%
-   * - measured, first synthesis
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+   * - measured, at RTL freeze
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
 
 The outline is fixed at RTL freeze from the measured row.
 
@@ -865,7 +1001,8 @@ shift mode at 100 MHz.
      - ``core_clk``
      - 590 ps
      - 455 ps
-     - pin to output and skid register selects
+     - pin to the queue's control flops, the clock-gate enables of the
+       output and skid registers, and ``snapshot_ready``
    * - ``egress_valid``, ``egress_first``, ``egress_last``, ``egress_data``
      - ``core_clk``
      - 590 ps
@@ -958,15 +1095,16 @@ Scan
 ====
 
 Every flop except those of the reset synchronizers becomes a scan flop, about
-14,350 at 64 slots, stitched into 16 chains of about 900 flops balanced within
+12,850 at 64 slots, stitched into 16 chains of about 800 flops balanced within
 5%. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en``
 on their test enable, and ``scan_mode`` bypasses the reset synchronizers.
 
 Sources of the figures
 ======================
 
-The figures in this plan are derived by hand from the kit's LEF and its SS, TT
-and FF Liberty for the cells, and from cycle counts of the memory schedules.
+Apart from the measured figures, each of which names its run, the figures in
+this plan are derived by hand from the kit's LEF and its SS, TT and FF Liberty
+for the cells, and from cycle counts of the memory schedules.
 Every figure that rests on the SRAMs' timing or power uses their typical-only
-views and is an estimate. The rows marked "not yet run" are filled from the run
-records as the runs are made.
+views and is an estimate. The entries marked "to be measured" are filled from
+the run records as the runs are made.
