@@ -1,0 +1,2 @@
+# Setup repair at the slow corner, after the design repair
+repair_timing_helper -setup
