@@ -1,0 +1,48 @@
+====
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the SS corner
+with the func SDC (5% OCV, 35 ps setup uncertainty) and ideal clocks before
+the clock tree. Area is the standard-cell area without taps. A record of each
+run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - ``place-w64-q32`` (place_w64_q32.rst)
+     - detailed placement
+     - -68.0
+     - -109.1
+     - not timed
+     - not routed
+     - not routed
+     - 8,708
+     - 55,604
+   * - ``wheel-slots`` (wheel_slots.rst)
+     - floorplan failed at 32 slots
+     - -103.4 (synthesis)
+     - -10,533 (synthesis)
+     - not timed
+     - not routed
+     - not routed
+     - 5,895 (synthesis)
+     - 43,576 (synthesis)
+   * - ``place-w64`` (place_w64.rst)
+     - detailed placement
+     - +9.1
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 8,736
+     - 55,876

@@ -1,0 +1,84 @@
+# Narrows-MDP slice
+
+The conflating market-data publisher slice of the Narrows-MDP trading ASIC, on
+ASAP7 at 850 MHz. The slice keeps the order book of 256 instruments in sixteen
+256x64 depth banks, queues one publication per subscribing class on a
+calendar wheel at its release tick, and publishes throttled top-of-book
+snapshots (one header beat and four 256-bit data beats) to four subscriber
+classes. It is one flat block, `mdp_slice`, with 22 SRAM macros, on the
+rebanked memories: the withdrawn 256x128 SRAM is used nowhere.
+
+![Placed layout](runs/place_layout.png)
+
+The picture is the detailed placement of run `place-w64` (depth banks in the
+north and south rows at the east end, link SRAMs at the north-west, ingest
+buffer and last-publish SRAM on the west edge, logic in the middle band).
+
+## Targets and results
+
+Figures come from commit `ae6a638` and the runs named in the last column
+(records in `runs/`). Nothing is signed off yet: the layout stops after
+detailed placement.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sustained updates per 1,000 cycles | at least 800 | 800 | bench `workload` |
+| sustained snapshots per 1,000 cycles | at least 200 | 200 | bench `workload` |
+| bursty last-publish load, updates per 1,000 cycles | at least 800 | 800 | bench `bursty` |
+| pop to first egress beat, uncontended | at most 8 cycles | 3 cycles | egress unit run (estimate, not a repository run) |
+| depth read into the capture register | one cycle | one cycle | by construction, bench `workload` |
+| placed standard cells | about 52,000 | 55,587 (plus 2,506 taps) | `place-w64` |
+| WHEEL_SLOTS | 32 to 128, planned 64 | 64 | `wheel-slots` |
+| placed setup WNS at SS, ideal clocks, 5% OCV, 35 ps uncertainty | within about 59 ps of 1.176 ns | +13.9 ps | `place-w64` |
+| SLVT share of cells | at most 25% | 4.9% | `place-w64` |
+| outline | 1.3:1, 53% at the floorplan | core 230.094 x 177.120 um, die 232.254 x 179.280 um, 52.97% | `place-w64` |
+| clock skew, insertion, port-register offset | 80 ps, 350 ps, 30 ps | not yet built | |
+| static IR drop per rail | within 2.5% | not yet analysed | |
+| setup and hold at SS and FF after routing | met | not yet routed | |
+
+Figures that rest on the SRAM timing views are estimates: the kit gives the
+fakeram and fakeregfile macros a typical corner only.
+
+## What is closed and what is open
+
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
+review table (`doc/design_review.rst`), the full-size RTL, the reference model
+and the testbench with eleven runs, coverage and mutants at their bars,
+constraints for the func and shift modes, and the flow through detailed
+placement with scan flops, 16 stitched chains and the designed floorplan.
+
+Open, each with its figure in `signoff/pending`: clock tree, routing, GDS and
+every sign-off check that needs them; gate-level simulation; the crossing
+entries; power and IR drop. The locked planned size (`cells = 104000`) is
+twice the hand-off sheet's estimate of about 52,000 cells; this is listed in
+`signoff/pending` as `locked_cells`.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | the RTL, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
+| `sim/models/` | own simulation models of `fakeram_256x64`, `fakeram7_256x34` and `fakeregfile_64x64` (a write replaces the word) |
+| `model/` | the behavioural reference model, used by the testbench as its scoreboard |
+| `tb/` | the self-checking testbench |
+| `constraints/` | SDC for the func and shift modes |
+| `flow/` | the flow's settings and Tcl (setup, synthesis, floorplan, macros, pins, grid, scan, placement, reports) |
+| `scripts/` | project checks: floorplan and scan, and the landing checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface and design review |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools and commands
+
+The project needs the installed `signoff` command (the project's sign-off:
+only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and
+Yosys, Verilator, Icarus Verilog and KLayout, all as installed on the build
+machine, and the ASAP7 platform of OpenROAD-flow-scripts. The flow copies the
+platform under `build/` and deletes the withdrawn `fakeram_256x128` views from
+the copy.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: lock, design, bench, coverage and mutants; the flow through detailed placement; the early sign-off on the placed database; the floorplan and scan check and its planted faults |
+| `make place` | synthesis, floorplan and placement into `build/flow` |
+| `signoff run signoff/mdp_slice.toml --only design,bench` | the testbench on the RTL |
