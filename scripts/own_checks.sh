@@ -1,0 +1,40 @@
+#!/bin/sh
+# The project's own checks of the RTL and the final layout, beside signoff
+set -u
+
+log_dir=${OWN_LOG_DIR:-build/own_checks}
+mkdir -p $log_dir
+passed=0
+failed=0
+
+# A check passes on a zero exit and its own pass line in the log
+check() {
+  name=$1
+  log=$log_dir/$2.log
+  pass_line=$3
+  shift 3
+  if "$@" > $log 2>&1 && grep -q "$pass_line" $log; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (log: $log)"
+    failed=$((failed + 1))
+  fi
+  grep -E '^(SCAN|PORTS|check_final_cells:|check_floorplan:|clock_figures:|scan_shift:|rtl_ports:) ' $log | cut -c1-300
+}
+
+check "scan shift through every chain" scan "^scan_shift: passed" \
+  sh scripts/scan_shift.sh
+check "no unknown control output after reset (RTL)" unknowns "^rtl_ports: unknowns passed" \
+  sh scripts/rtl_ports.sh unknowns
+check "release tick to header within 8 cycles, one-cycle depth read (RTL)" latency "^rtl_ports: latency passed" \
+  sh scripts/rtl_ports.sh latency
+check "SLVT share and utilization of the final database, memory views in its DEF" final_cells "^check_final_cells: passed" \
+  openroad -no_init -exit scripts/check_final_cells.tcl
+check "floorplan, scan and memory views of the final database and netlist" final_floorplan "^check_floorplan: passed" \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+check "clock insertion, skew and port register offsets" clock "^clock_figures: passed" \
+  openroad -no_init -exit scripts/clock_figures.tcl
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
