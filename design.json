@@ -42,7 +42,8 @@
       "+test=long_stall +seed=8",
       "+test=intervals +seed=9",
       "+test=hazards +seed=10",
-      "+test=wrap +seed=11"
+      "+test=wrap +seed=11",
+      "+test=wheels +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

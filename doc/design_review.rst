@@ -7,7 +7,8 @@ The review worked concrete cases through the plan step by step (area and pins
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards) and reported only faults it
 could show with a failing case. R1 to R14 came from the first review. R15 to
-R17 came from a second review of the fixed plan. Every fix below is part of the
+R17 came from a second review of the fixed plan, and R18 to R20 from a review
+of the changed plan against the requirements. Every fix below is part of the
 plan and the interface document. Where the RTL carries out a fix in another way
 than the plan first gave it (R6, R7 and R17), the table gives the fix as
 built.
@@ -207,6 +208,49 @@ built.
        entries beside U3 let a read issue while U4 may stay held until the
        word lands. The derivation is in the plan.
      - |bursty|
+   * - R18
+     - Two requesters with different core-register accesses X and Y, whose
+       frames reached the ring node about 8 ring cycles apart, locked each
+       other out. Y's frame dropped X's held result and started Y, X's retry
+       dropped Y's result and started X, and so on at every pass. Two writes
+       with different data to one register flipped it at every pass and
+       neither was ever answered done.
+     - moderate
+     - A held result is kept until a frame of its own access collects it, and
+       every other core-register frame is answered busy with no effect
+       meanwhile. An 8-bit counter on the free ``ring_clk`` drops an
+       uncollected result after 256 cycles, and the ring reset clears both.
+       A result held across a core reset follows the same rule.
+     - |ring-reset|: four pairs of requesters on ``INTERVAL[1]``, frames 8
+       ring cycles apart, both answered done in order; and an uncollected
+       result that holds off another access until the 256-cycle drop
+   * - R19
+     - The wheel's bypass rule compared the append slot's tail with the popped
+       instrument and nothing else. An empty slot keeps a stale tail (unknown
+       after reset). With instrument 7 last popped from slot 9 and now at the
+       head of slot 3 with entries behind it, its pop matched an append to
+       slot 9, and a wheel built to the rule would have treated two different
+       slots as one.
+     - moderate
+     - The match counts only with the append slot's nonempty flag set, as the
+       RTL already does. The popped slot and the append slot are updated
+       independently, and the flags take ``appended | (flags & ~emptied)``,
+       so an append to a slot that a pop empties leaves it nonempty.
+     - |wheels|: the same-slot bypass sweep, and 48 trials in which a pop of
+       an instrument meets an append to the slot that it last left, whose
+       stale tail names it
+   * - R20
+     - The interface document's ring reset table contradicted itself by one
+       edge. The node behaviour said a frame sampled at one edge is presented
+       after the next, while the reset table had the frame sampled at edge R
+       forwarded although ``ring_out_valid`` is low from edge R+1.
+     - minor
+     - The node has one output register, so a frame sampled at edge t is
+       presented from edge t to edge t+1. ``ring_out_valid`` is that register
+       ANDed with the synchronized ring reset, which falls at edge R+1. Frames
+       sampled up to edge R are forwarded, those sampled at edges R+1 to Q+1
+       are dropped, and both places now say so.
+     - the ``ring_out_valid`` monitor in |ring-reset|
 
 Runs named above
 ================
@@ -244,7 +288,7 @@ Runs named above
    * - clock script after clock tree synthesis
      - |run-clock|
 
-The eleven ``+test`` runs are those of the testbench, each of which the
+The twelve ``+test`` runs are those of the testbench, each of which the
 sign-off's bench check runs. The two run records are written when the
 floorplan and clock tree runs are made.
 
@@ -259,5 +303,6 @@ floorplan and clock tree runs are made.
 .. |intervals| replace:: ``+test=intervals``
 .. |hazards| replace:: ``+test=hazards``
 .. |wrap| replace:: ``+test=wrap``
+.. |wheels| replace:: ``+test=wheels``
 .. |run-floorplan| replace:: floorplan run record
 .. |run-clock| replace:: clock tree run record

@@ -301,6 +301,21 @@ header's publish tick is ``now``. The snapshot holds the depth state at the
 publish point, that is, the effect of exactly those updates whose apply point
 came before it.
 
+The due test is made two cycles before the publish point (the wheel's offer is
+a flop, and the pop comes in between), so ``now`` can step once or twice
+between the two. For an entry that waits less than ``2^16 - WHEEL_SLOTS`` ticks
+past its release this changes nothing: the publish tick is the release or
+later. An entry that has waited longer, which takes ``egress_ready`` held low
+for about 65,000 ticks, is taken as due because its release reads as far
+behind ``now``. If the time base then steps before the publish point, the
+header's release tick can read up to two ticks after its publish tick modulo
+2^16, that is, the release lies ``WHEEL_SLOTS-2`` or ``WHEEL_SLOTS-1`` ticks
+after the publish tick. The header is still correct in full ticks. The tick
+fields are 16 bits, so a wait of a whole wrap cannot be told from a wait of a
+few ticks, and the subscriber must not read such a header as an early
+release. Taking the publish tick at the due test instead would stamp the
+header before updates that the snapshot contains, which is worse.
+
 Order
 -----
 
@@ -368,11 +383,12 @@ and ``ring_out_data``, qualified by ``ring_in_valid`` and ``ring_out_valid``.
 Node behaviour
 --------------
 
-The node registers its output. A frame sampled with ``ring_in_valid`` high at
-one ``ring_clk`` edge is presented with ``ring_out_valid`` high after the next
-edge, and every valid frame is forwarded exactly once. When ``ring_in_valid``
-is low, ``ring_out_valid`` is low one cycle later, and ``ring_out_data`` then
-has no meaning.
+The node has one output register. A frame sampled with ``ring_in_valid`` high
+at ``ring_clk`` edge t is presented on ``ring_out_data`` with ``ring_out_valid``
+high from edge t to edge t+1, so the next node samples it at edge t+1. Outside
+a ring reset every valid frame is forwarded exactly once. When
+``ring_in_valid`` is low at edge t, ``ring_out_valid`` is low from edge t to
+edge t+1, and ``ring_out_data`` then has no meaning.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +482,16 @@ Split access
 A core register cannot be answered in the same pass, so the node starts the
 access and the requester sends the same frame again until the answer is done
 or error. The node keeps at most one access in flight and at most one held
-result.
+result. A held result waits for a frame of its own access (same op and
+address, and for a write the same data), and every other core-register frame
+is answered busy with no effect until then.
+
+A result that no such frame collects is dropped 256 ``ring_clk`` cycles after
+it arrives. A frame sampled at any of the 256 edges after the arrival still
+finds it, so ``STATUS[3]``, read at every edge, is 1 at exactly 256
+consecutive edges unless the result is collected earlier. A ring round trip
+is far shorter (at most 32 hops), so a requester that keeps retrying always
+collects its own result.
 
 .. list-table::
    :header-rows: 1
@@ -474,18 +499,18 @@ result.
 
    * - Node state when a core-register frame is served
      - Answer
-   * - nothing in flight, the bridge idle, and no result held or a result held
-       for a different access
-     - busy. The held result is dropped and the access starts.
+   * - nothing in flight, no result held, and the bridge idle
+     - busy. The access starts.
    * - an access in flight (any address)
      - busy, no effect
-   * - a result held for the same access (same op and address, and for a write
-       the same data)
+   * - a result held for the same access
      - the held result (done or error, with the read data for a read done),
        and the result is dropped
-   * - nothing in flight, but the bridge still finishing the handshake of the
-       previous access, and the frame not the held access
-     - busy, no effect. A held result is kept.
+   * - a result held for a different access
+     - busy, no effect. The held result is kept.
+   * - nothing in flight and no result held, but the bridge still finishing
+       the handshake of the previous access
+     - busy, no effect
    * - core not available (``STATUS[0]`` 0), whatever the other state
      - error, no effect. A held result is kept.
 
@@ -496,9 +521,19 @@ frame comes back done and the node is idle again. The bridge finishes its
 handshake within a few more ``ring_clk`` cycles, and a different access sent in
 that time is answered busy and has to be repeated.
 
+Two requesters can meet at the node. Say requester X writes 0x11 and
+requester Y writes 0x22 to ``INTERVAL[1]``, and their frames reach the node
+8 ``ring_clk`` cycles apart. X's first frame starts X. Y's frame finds X in
+flight or X's result held and comes back busy, with no effect. X's next frame
+collects done, and Y's frame after that starts Y, which completes in the same
+way. Each write is performed once, and the register ends at 0x22.
+
 The node cannot tell requesters apart. A frame from another requester that
 matches the held access takes its result, and the first requester's retry then
-starts the access again.
+starts the access again. A requester that stops retrying holds off every other
+core-register access until its result is dropped. A result dropped this way is
+lost, and the next frame of that access starts it again, so a write is then
+performed twice with the same data.
 
 Bridge
 ======
@@ -548,7 +583,10 @@ In the tables, edge A is the first ``core_clk`` edge at which ``core_rst_n`` is
 sampled low and edge B the first at which it is sampled high again. Edges R and
 Q are the same for ``ring_rst_n`` on ``ring_clk``. Because the first stage of a
 synchronizer can resolve either way when the pin changes close to an edge, each
-of these edges is the first or second edge after the pin changes.
+of these edges is the first or second edge after the pin changes. The
+synchronized ring reset, which the ring node uses, goes low at edge R+1 and
+high at edge Q+1, so the node's flops first read it low at edge R+2 and first
+read it high again at edge Q+2.
 
 Core reset alone
 ----------------
@@ -599,10 +637,14 @@ After a core reset nothing is subscribed, so updates change the depth state
 but queue nothing until ``SUBSCRIBE`` is written.
 
 A result that the node holds when a core reset begins, including the error
-result of an access that the reset cut, is kept through the reset. Once the
-core is available again, during the clear pass or after it, the next frame of
-the same access is answered with that result once (error for a cut access),
-and a further identical frame starts a new access. A done result held from
+result of an access that the reset cut, is kept through the reset under the
+split-access rules. While the core is not available every core-register frame
+is answered error, the frame of the held access too, and the result stays.
+Once the core is available again, during the clear pass or after it, the next
+frame of the same access is answered with that result once (error for a cut
+access), and a further identical frame starts a new access. Every other
+core-register frame is answered busy until then. The 256 cycles count from
+the result's arrival, through the reset as well. A done result held from
 before the reset reports an access that took place before the reset, whose
 clearing then applies.
 
@@ -621,19 +663,23 @@ values.
      - During ring reset
      - After ring reset
    * - ``ring_out_valid``
-     - low after edge R+1. Frames sampled at edges up to R are forwarded, and
-       frames sampled at edges from R+1 until the reset ends are dropped.
-     - a frame sampled at edge Q+2 or later is handled normally, so a frame
-       presented in the first cycle after the reset ends is served or
-       forwarded
+     - Frames sampled at edges up to R are handled normally, and the one
+       sampled at edge R is presented from edge R to edge R+1.
+       ``ring_out_valid`` is the output register ANDed with the synchronized
+       reset, so it is low from edge R+1 until the reset ends. Frames sampled
+       at edges R+1 to Q+1 are dropped.
+     - ``ring_out_valid`` is low until a frame sampled at edge Q+2 or later is
+       presented. Such a frame is handled normally, so a frame presented in
+       the first cycle after the reset ends is served or forwarded.
    * - ``ring_out_data``
      - no meaning
      - as for any frame
    * - core registers through the ring
      - an access in flight is cut. A write cut this way has taken effect
        completely or not at all, and no other register has changed.
-     - the node holds no access and no result. ``STATUS[2]`` and ``STATUS[3]``
-       are 0, and a retried frame starts a new access.
+     - the node holds no access and no result, and its 256-cycle count is
+       cleared. ``STATUS[2]`` and ``STATUS[3]`` are 0, and a retried frame
+       starts a new access.
    * - ``ingest_*``, ``egress_*``, ``time_base``
      - unaffected
      - unaffected
@@ -706,8 +752,13 @@ Where requests meet
        may use either.
    * - ``SEQUENCE[c]`` read while class ``c`` publishes
      - the value before or after that snapshot
-   * - core-register frame to a node with an access in flight
+   * - core-register frame to a node with an access in flight, or with a
+       result held for a different access
      - busy, no effect
+   * - two requesters sending different core-register accesses
+     - each access is performed once. The one that starts first is answered
+       first, and the other starts at its first frame after that result is
+       collected or dropped.
    * - two requesters sending the same access
      - the first matching frame after the result arrives takes it
    * - reset during a ring access or a stream transfer
@@ -737,7 +788,9 @@ A self-checking testbench can hold the slice to these rules with a reference
 model of the depth state, the flags and the registers.
 
 * In every header the zero fields are zero, and the release tick does not lie 1
-  to ``WHEEL_SLOTS-1`` ticks after the publish tick.
+  to ``WHEEL_SLOTS-3`` ticks after the publish tick. ``WHEEL_SLOTS-2`` and
+  ``WHEEL_SLOTS-1`` are allowed only for an entry that has waited at least
+  ``2^16 - WHEEL_SLOTS`` ticks past its release (see Due and publish).
 * Sequence numbers of each class count up by one from 0 after each core reset.
 * The data beats of each snapshot equal the model's depth state of the
   instrument after some prefix of the accepted updates, which never shrinks. The

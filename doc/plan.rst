@@ -74,7 +74,7 @@ Targets
 
 The workload and bursty figures are from the testbench's ``+test=workload``
 and ``+test=bursty`` runs in ``signoff run --only design,bench`` on the current
-RTL, where all eleven runs pass. The snapshot-path unit simulation drives the
+RTL, where all twelve runs pass. The snapshot-path unit simulation drives the
 sweeper, depth store and egress alone with ``egress_ready`` high and a due
 entry at every opportunity. It is a unit-level check made while the RTL was
 written and is not one of the testbench runs.
@@ -121,7 +121,7 @@ Units
      - held request and response, synchronizers
    * - ``ring_node``
      - ring frames, ring-local registers, split access with retry
-     - frame registers, access and result state
+     - output frame register, access and result state, 8-bit hold counter
    * - wrappers
      - ``sram_256x64``, ``sram_256x34``, ``regfile_64x64``, ``clock_gate``
        (ICG, test enable on ``scan_en``), ``sync_2ff``, ``reset_sync``
@@ -187,6 +187,11 @@ entry as head and tail with no link write. Otherwise the link row of the old
 tail is written with {next instrument, release} and the tail moves. A slot
 keeps only the upper ``16 - SLOT_BITS`` bits of its head's release (the lap),
 because the low bits are the slot number.
+
+Only the nonempty flag says whether a slot holds entries. The head and tail
+flops have no reset and keep their last values when the slot's last entry is
+popped, so an empty slot has a stale tail, and after reset an unknown one.
+Nothing may use a slot's head or tail unless its flag is set.
 
 Snapshot path
 =============
@@ -345,9 +350,20 @@ Ordering rules
 5. The slot head and tail read-modify-write is one cycle, with a bypass for an
    append and a pop on the same slot in the same cycle. The append sees the
    slot as the pop leaves it. The wheel detects the pop of a slot's only entry
-   meeting an append to that slot by comparing the slot's tail with the
-   popped instrument. That is enough because an instrument is never twice in
-   one wheel. The append then starts a new list.
+   meeting an append to that slot when the append slot's nonempty flag is set
+   and its tail equals the popped instrument. The append then starts a new
+   list. An instrument is never twice in one wheel, so with the flag set a
+   match can only be the popped slot's own tail, and that slot then holds one
+   entry. The tail match alone is not enough. An empty slot keeps a stale
+   tail, and if instrument 7 was the last entry popped from slot 9 and now
+   heads slot 3 with others behind it, its pop matches an append to slot 9
+   although the two touch different slots.
+
+   Apart from that choice the popped slot and the append slot are updated
+   independently, also when they are the same slot. A pop of a slot's last
+   entry marks the slot emptied, an append marks its slot appended, and the
+   flags take ``appended | (flags & ~emptied)``. When both hit one slot the
+   slot therefore stays nonempty, with the new entry as head and tail.
 6. A pop read and an append write to the same link SRAM never share a cycle.
    The append waits one cycle. In the cycle a head refill lands, an append
    that would start a new list in an empty slot also waits one cycle, because
@@ -522,6 +538,17 @@ registers have no reset and change only when a new access starts, so a reset
 cuts an access cleanly. The core performs it once or not at all, and the ring
 node answers the cut access with the error status. The interface document gives
 every case.
+
+The ring node keeps the result of a finished access until a frame of that
+same access collects it, and answers every other core-register frame busy
+meanwhile. If a different access dropped the result and started itself
+instead, two requesters whose frames reach the node about 8 cycles apart
+would drop each other's result on every pass, and two writes with different
+data to one register would flip it forever. An 8-bit counter on the free
+``ring_clk`` drops a result that nobody collects after 256 cycles, far longer
+than a ring round trip, so a requester that went away cannot hold the node.
+The ring reset clears the result and the counter. A core reset does neither,
+and a result held across it follows the same rule.
 
 The core half finds the rise of the synchronized request with a request-seen
 flop, which resets to 1. A request that is still high from before a reset is

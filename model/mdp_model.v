@@ -58,6 +58,7 @@ module mdp_model;
   reg [31:0] latest_publish;
   integer    snapshot_total;
   integer    class_snapshots [0:3];
+  integer    wrapped_headers;
 
   initial begin
     errors = 0;
@@ -65,6 +66,7 @@ module mdp_model;
     update_total = 0;
     snapshot_total = 0;
     owed_total = 0;
+    wrapped_headers = 0;
   end
 
   // Release rule: now, unless last publish plus the interval lies after now
@@ -324,6 +326,55 @@ module mdp_model;
     end
   endtask
 
+  // Every header beat, including those of snapshots that a core reset cuts.
+  // A head is not due while its release lies 1 to WHEEL_SLOTS-1 ticks after
+  // now, but the time base can step between the due test and the publish
+  // point. So a release WHEEL_SLOTS-2 or WHEEL_SLOTS-1 ticks after the
+  // publish tick is a whole wrap behind it, and is legal only when the
+  // entry's first update was accepted at least that long before.
+  task note_header;
+    input [255:0] header;
+    input [31:0] tick;
+    input [31:0] cycle;
+    integer pair;
+    integer first_new;
+    reg [15:0] ahead;
+    reg [31:0] publish_abs;
+    reg [31:0] waited;
+    reg legal;
+    begin
+      if (header[15:10] != 6'd0 || header[255:64] != 192'd0) begin
+        errors = errors + 1;
+        if (errors <= REPORT_LIMIT)
+          $display("model: cycle %0d instrument %0d class %0d: nonzero reserved header bits", cycle, header[7:0], header[9:8]);
+      end
+
+      pair = header[7:0] * 4 + header[9:8];
+      if (published[pair])
+        first_new = update_next[shown_serial[pair]];
+      else
+        first_new = instrument_first[header[7:0]];
+      publish_abs = tick - {16'd0, tick[15:0] - header[47:32]};
+      ahead = header[31:16] - header[47:32];
+      legal = 1'b1;
+      if (ahead >= 16'd1 && ahead <= wheel_slots - 3)
+        legal = 1'b0;
+      else if (ahead >= wheel_slots - 2 && ahead <= wheel_slots - 1) begin
+        waited = 32'h0001_0000 - {16'd0, ahead};
+        if (first_new == 0 || publish_abs - update_tick[first_new] < waited ||
+            publish_abs < update_tick[first_new])
+          legal = 1'b0;
+        else
+          wrapped_headers = wrapped_headers + 1;
+      end
+      if (!legal) begin
+        errors = errors + 1;
+        if (errors <= REPORT_LIMIT)
+          $display("model: cycle %0d instrument %0d class %0d: published at tick %h before its release %h", cycle, header[7:0], header[9:8], header[47:32], header[31:16]);
+      end
+    end
+  endtask
+
   // A complete snapshot seen at the egress port. Order at the ports is
   // free, so the snapshot must equal the depth state after some prefix of
   // its instrument's updates, and that prefix must not shrink. Ticks here
@@ -347,7 +398,6 @@ module mdp_model;
     reg [63:0] word;
     reg [15:0] release_tick;
     reg [15:0] publish_tick;
-    reg [15:0] ahead;
     reg [31:0] publish_abs;
     reg [31:0] release_abs;
     reg [31:0] age;
@@ -369,12 +419,6 @@ module mdp_model;
       snapshot_total = snapshot_total + 1;
       class_snapshots[class_number] = class_snapshots[class_number] + 1;
 
-      // Header fields
-      if (header[15:10] != 6'd0 || header[255:64] != 192'd0) begin
-        errors = errors + 1;
-        if (errors <= REPORT_LIMIT)
-          $display("model: cycle %0d instrument %0d class %0d: nonzero reserved header bits", cycle, instrument, class_number);
-      end
       if (header[63:48] != sequence_next[class_number]) begin
         errors = errors + 1;
         if (errors <= REPORT_LIMIT)
@@ -391,14 +435,6 @@ module mdp_model;
       else
         latest_publish = publish_abs;
 
-      // Due rule: a head is not due while its release lies 1 to
-      // WHEEL_SLOTS-1 ticks after now
-      ahead = release_tick - publish_tick;
-      if (ahead >= 16'd1 && ahead <= wheel_slots - 1) begin
-        errors = errors + 1;
-        if (errors <= REPORT_LIMIT)
-          $display("model: cycle %0d instrument %0d class %0d: published at tick %h before its release %h", cycle, instrument, class_number, publish_tick, release_tick);
-      end
       release_abs = publish_abs - {16'd0, publish_tick - release_tick};
 
       // Which update each bank shows, and the prefix that the snapshot is

@@ -3,6 +3,8 @@
 // hop zero and no status is served here: the ring-local registers answer at
 // once, and a core register access is started through the bridge and answered
 // busy until the requester repeats the same frame after the result is back.
+// The result waits for that frame, or for 256 ring cycles, and every other
+// core register frame is answered busy meanwhile.
 module ring_node #(
   parameter WHEEL_SLOTS = 64
 ) (
@@ -44,6 +46,7 @@ module ring_node #(
   reg        result_held;
   reg        result_error;
   reg [15:0] result_data;
+  reg [7:0]  hold_count;
 
   // Incoming frame
   wire [4:0]  in_hop     = ring_in_data[39:35];
@@ -66,20 +69,28 @@ module ring_node #(
                    & (in_address == access_address)
                    & (!in_write | (in_data == access_data));
   wire core_access  = serve & in_access & core_space & core_available;
-  wire result_taken = core_access & !access_in_flight & same_access;
+  wire result_taken = core_access & same_access;
 
-  assign access_start = core_access & !access_in_flight & !same_access & !access_busy;
+  // A held result blocks every other access until its own frame comes back.
+  // Two requesters would otherwise drop each other's results on every pass.
+  assign access_start = core_access & !access_in_flight & !result_held & !access_busy;
 
   // A core reset cuts the access in flight, and it is answered as an error.
   wire access_finish = access_in_flight & (access_done | !core_available);
+
+  // A result that nobody collects within 256 cycles is dropped, so a
+  // requester that went away cannot block the node for good.
+  wire hold_expired = (hold_count == 8'd255);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       access_in_flight <= 1'b0;
       result_held      <= 1'b0;
+      hold_count       <= 8'd0;
     end else begin
       access_in_flight <= access_start | (access_in_flight & !access_finish);
-      result_held      <= access_finish | (result_held & !result_taken & !access_start);
+      result_held      <= access_finish | (result_held & !result_taken & !hold_expired);
+      hold_count       <= result_held ? hold_count + 8'd1 : 8'd0;
     end
   end
 

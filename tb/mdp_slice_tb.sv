@@ -326,6 +326,9 @@ module mdp_slice_tb;
   reg [15:0]    pair_release [0:1023];
   reg [15:0]    pair_publish [0:1023];
   reg [31:0]    pair_cycle [0:1023];
+  reg           order_record = 1'b0;
+  integer       order_count = 0;
+  reg [1:0]     order_class [0:255];
 
   initial begin : clear_pairs
     integer pair;
@@ -371,6 +374,11 @@ module mdp_slice_tb;
           check_failed("egress_last on a header beat");
         snapshot_header = egress_data;
         header_cycle = cycle;
+        model.note_header(egress_data, tick, cycle);
+        if (order_record && order_count < 256) begin
+          order_class[order_count] = egress_data[9:8];
+          order_count = order_count + 1;
+        end
         beat_index = 1;
       end
       else begin
@@ -446,7 +454,8 @@ module mdp_slice_tb;
 
   // Ring monitor. A frame sampled by the node at one edge leaves at the
   // next. Edge R is the first edge with ring_rst_n low and Q the first with
-  // it high again. Frames sampled up to R+1 and from Q+2 on are forwarded.
+  // it high again. Frames sampled up to R and from Q+2 on are forwarded,
+  // and ring_out_valid is low from R+1 until the node leaves reset.
   integer     ring_low_edges = 0;
   integer     ring_high_edges = 1000000;
   reg         sampled_valid = 1'b0;
@@ -496,7 +505,7 @@ module mdp_slice_tb;
         check_failed({"ring_out_valid with no frame to forward: ", frame_text(ring_out_data)});
       else
         check_forward(sampled_frame, ring_out_data);
-      if ((!ring_rst_n && ring_low_edges >= 4) || (ring_rst_n && ring_high_edges <= 2))
+      if ((!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_high_edges <= 2))
         check_failed("ring_out_valid high during ring reset");
     end
     else if (sampled_valid && sampled_required)
@@ -504,22 +513,32 @@ module mdp_slice_tb;
 
     sampled_valid = ring_in_valid;
     sampled_frame = ring_in_data;
-    sampled_required = ring_rst_n ? ring_high_edges >= 3 : ring_low_edges <= 2;
+    sampled_required = ring_rst_n ? ring_high_edges >= 3 : ring_low_edges <= 1;
   end
 
-  // Ring master, one frame at a time and the same frame again while busy
+  // Ring master, one frame at a time and the same frame again while busy.
+  // Another access's held result can keep a frame busy for 256 ring
+  // cycles before the access even starts, so the budget is set above that.
+  localparam integer RING_BUDGET = 256 + 64;
+
   reg     ring_master_abort = 1'b0;
   integer ring_drops = 0;
+  integer ring_cycle = 0;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
 
   task automatic ring_access(input [1:0] op, input [14:0] address, input [15:0] data,
                              output reg [1:0] status, output reg [15:0] value);
     integer tries;
+    integer first_cycle;
     reg     finished;
     tries = 0;
     finished = 1'b0;
     status = STATUS_NONE;
     value = 16'd0;
     @(posedge ring_clk);
+    first_cycle = ring_cycle;
     while (!finished) begin
       ring_in_valid <= #1.0 1'b1;
       ring_in_data <= #1.0 {5'd0, op, STATUS_NONE, address, data};
@@ -539,8 +558,8 @@ module mdp_slice_tb;
         status = STATUS_NONE;
         finished = 1'b1;
       end
-      else if (!finished && tries >= 500) begin
-        check_failed($sformatf("ring access to %h still busy after %0d frames", address, tries));
+      else if (!finished && ring_cycle - first_cycle >= RING_BUDGET) begin
+        check_failed($sformatf("ring access to %h still busy after %0d frames in %0d ring cycles", address, tries, ring_cycle - first_cycle));
         status = STATUS_NONE;
         finished = 1'b1;
       end
@@ -556,6 +575,18 @@ module mdp_slice_tb;
     @(posedge ring_clk);
     answered = ring_out_valid;
     response = ring_out_data;
+  endtask
+
+  // Frames for a later node in consecutive ring cycles
+  task automatic ring_stream(input integer count);
+    integer k;
+    for (k = 0; k < count; k = k + 1) begin
+      @(posedge ring_clk);
+      ring_in_valid <= #1.0 1'b1;
+      ring_in_data <= #1.0 {5'd2, OP_READ, STATUS_NONE, ADDRESS_ID, k[15:0]};
+    end
+    @(posedge ring_clk);
+    ring_in_valid <= #1.0 1'b0;
   endtask
 
   task automatic expect_status(input [1:0] op, input [14:0] address, input [15:0] data,
@@ -938,8 +969,113 @@ module mdp_slice_tb;
       check_failed($sformatf("%0d snapshots after one update per instrument, expected 1,024", snapshots_seen - snapshots_before));
   endtask
 
+  // Ring cycle at which the node first shows a result held
+  task automatic wait_held(output integer arrival);
+    integer    polls;
+    reg [15:0] value;
+    polls = 0;
+    value = 16'd0;
+    while (!value[3] && polls < 64) begin
+      read_register(ADDRESS_STATUS, value);
+      polls = polls + 1;
+    end
+    if (!value[3])
+      check_failed("no core-register result held 64 STATUS reads after an access started");
+    arrival = ring_cycle;
+  endtask
+
+  // An access held off by another's result is done only after the 256
+  // cycles of the drop and a handshake of its own
+  task automatic check_drop_wait(input integer arrival, input string what);
+    integer waited;
+    waited = ring_cycle - arrival;
+    $display("%s: %s done %0d ring cycles after the held result was seen", test_name, what, waited);
+    if (waited < 256 - 2 || waited > 256 + 32)
+      check_failed($sformatf("%s: done %0d ring cycles after the held result was seen, expected 254 to 288", what, waited));
+  endtask
+
+  // One of several requesters: the same frame every period ring cycles,
+  // from offset cycles on, until the answer is not busy
+  task automatic ring_requester(input [1:0] op, input [14:0] address, input [15:0] data,
+                                input integer offset, input integer period,
+                                output reg [1:0] status, output reg [15:0] value,
+                                output integer finish);
+    integer first_cycle;
+    reg     finished;
+    finished = 1'b0;
+    status = STATUS_NONE;
+    value = 16'd0;
+    finish = 0;
+    @(posedge ring_clk);
+    first_cycle = ring_cycle;
+    repeat (offset) @(posedge ring_clk);
+    while (!finished) begin
+      ring_in_valid <= #1.0 1'b1;
+      ring_in_data <= #1.0 {5'd0, op, STATUS_NONE, address, data};
+      @(posedge ring_clk);
+      ring_in_valid <= #1.0 1'b0;
+      @(posedge ring_clk);
+      if (ring_out_valid && ring_out_data[32:31] != STATUS_BUSY) begin
+        status = ring_out_data[32:31];
+        value = ring_out_data[15:0];
+        finish = ring_cycle;
+        finished = 1'b1;
+      end
+      else if (ring_cycle - first_cycle >= RING_BUDGET) begin
+        check_failed($sformatf("requester %0d cycles behind: access to %h still busy after %0d ring cycles",
+                               offset, address, ring_cycle - first_cycle));
+        finished = 1'b1;
+      end
+      else
+        repeat (period - 2) @(posedge ring_clk);
+    end
+  endtask
+
+  // Requesters X and Y alternate on INTERVAL[1]. X comes first, so its
+  // access is performed and answered first, and Y's frames stay busy with
+  // no effect until X has collected its result.
+  task automatic requester_pair(input [1:0] first_op, input [15:0] first_data,
+                                input [1:0] second_op, input [15:0] second_data);
+    reg [1:0]  first_status;
+    reg [1:0]  second_status;
+    reg [15:0] first_value;
+    reg [15:0] second_value;
+    reg [15:0] previous;
+    reg [15:0] after;
+    integer    first_finish;
+    integer    second_finish;
+    previous = config_value[1];
+    if (first_op == OP_WRITE)
+      config_begin(ADDRESS_INTERVAL + 15'd1, first_data);
+    if (second_op == OP_WRITE)
+      config_begin(ADDRESS_INTERVAL + 15'd1, second_data);
+    fork
+      ring_requester(first_op, ADDRESS_INTERVAL + 15'd1, first_data, 0, 16, first_status, first_value, first_finish);
+      ring_requester(second_op, ADDRESS_INTERVAL + 15'd1, second_data, 8, 16, second_status, second_value, second_finish);
+    join
+    read_register(ADDRESS_INTERVAL + 15'd1, after);
+    $display("%s: requesters X op %0d and Y op %0d on INTERVAL[1], done at ring cycles %0d and %0d, register %h",
+             test_name, first_op, second_op, first_finish, second_finish, after);
+    if (first_status != STATUS_DONE || second_status != STATUS_DONE)
+      check_failed($sformatf("requesters X op %0d and Y op %0d on INTERVAL[1] answered %0d and %0d",
+                             first_op, second_op, first_status, second_status));
+    else if (first_finish >= second_finish)
+      check_failed($sformatf("requester Y, which started second, was answered first (ring cycles %0d and %0d)",
+                             first_finish, second_finish));
+    if (first_op == OP_READ && first_value != previous)
+      check_failed($sformatf("requester X read INTERVAL[1] as %h before Y's write, expected %h", first_value, previous));
+    if (second_op == OP_READ && second_value != (first_data & interval_mask[15:0]))
+      check_failed($sformatf("requester Y read INTERVAL[1] as %h after X's write of %h", second_value, first_data));
+    if (second_op == OP_WRITE && after != (second_data & interval_mask[15:0]))
+      check_failed($sformatf("INTERVAL[1] reads %h, Y's later write was %h", after, second_data));
+    else if (second_op == OP_READ && after != (first_data & interval_mask[15:0]))
+      check_failed($sformatf("INTERVAL[1] reads %h, X's write was %h", after, first_data));
+    config_end(ADDRESS_INTERVAL + 15'd1, after);
+  endtask
+
   // Ring node behaviour and ring reset alone in mid-traffic
   task automatic ring_protocol;
+    integer    arrival;
     reg        answered;
     reg [39:0] response;
     reg [15:0] value;
@@ -983,12 +1119,13 @@ module mdp_slice_tb;
     if (value != (16'hFFC5 & interval_mask[15:0]))
       check_failed($sformatf("INTERVAL[3] reads %h after a write of FFC5", value));
 
-    // A held result goes to the same access only
+    // A held result goes to the same access only, and every other
+    // core-register frame is busy until the result is dropped
     write_config(ADDRESS_INTERVAL + 15'd1, 16'd7);
     ring_send({5'd0, OP_READ, STATUS_NONE, ADDRESS_INTERVAL + 15'd1, 16'h0000}, answered, response);
     if (!answered || response[32:31] != STATUS_BUSY)
       check_failed("first frame of a core access not answered busy");
-    repeat (30) @(posedge ring_clk);
+    wait_held(arrival);
     read_register(ADDRESS_STATUS, value);
     if (value[3:2] != 2'b10)
       check_failed($sformatf("STATUS reads %h with a result held", value));
@@ -997,17 +1134,27 @@ module mdp_slice_tb;
       check_failed("different access while a result is held not answered busy");
     ring_access(OP_READ, ADDRESS_INTERVAL, 16'd0, status, value);
     if (status != STATUS_DONE || value != config_value[0])
-      check_failed($sformatf("INTERVAL[0] read after a discarded result: status %0d value %h", status, value));
+      check_failed($sformatf("INTERVAL[0] read after a held result: status %0d value %h", status, value));
+    check_drop_wait(arrival, "read of INTERVAL[0] behind a held read of INTERVAL[1]");
     ring_access(OP_READ, ADDRESS_INTERVAL + 15'd1, 16'd0, status, value);
     if (status != STATUS_DONE || value != 16'd7)
-      check_failed($sformatf("INTERVAL[1] read: status %0d value %h", status, value));
+      check_failed($sformatf("INTERVAL[1] read after its result was dropped: status %0d value %h", status, value));
 
-    // A write with other data is another access
+    // A write whose result nobody collects has taken effect, and the next
+    // write waits for the drop
     config_begin(ADDRESS_INTERVAL + 15'd1, 16'd5);
     ring_send({5'd0, OP_WRITE, STATUS_NONE, ADDRESS_INTERVAL + 15'd1, 16'd5}, answered, response);
-    repeat (30) @(posedge ring_clk);
+    wait_held(arrival);
     config_end(ADDRESS_INTERVAL + 15'd1, 16'd5);
     write_config(ADDRESS_INTERVAL + 15'd1, 16'd6);
+    check_drop_wait(arrival, "write of INTERVAL[1] behind an uncollected write");
+
+    // Two requesters whose frames reach the node 8 ring cycles apart
+    requester_pair(OP_WRITE, 16'h0011, OP_WRITE, 16'h0022);
+    requester_pair(OP_READ, 16'h0000, OP_WRITE, 16'h000C);
+    requester_pair(OP_WRITE, 16'h0015, OP_READ, 16'h0000);
+    requester_pair(OP_WRITE, 16'h0009, OP_WRITE, 16'h0003);
+
     read_register(ADDRESS_STATUS, value);
     if (value[3:2] != 2'b00)
       check_failed($sformatf("STATUS reads %h after the last access", value));
@@ -1033,9 +1180,16 @@ module mdp_slice_tb;
     ready_mode = 0;
     repeat (1500) @(negedge core_clk);
 
-    @(posedge ring_clk);
-    #4.4;
-    ring_rst_n = 1'b0;
+    // Frames in every ring cycle while ring_rst_n falls, so that the node
+    // samples frames at edges R-3 to R+4
+    fork
+      ring_stream(8);
+      begin
+        repeat (4) @(posedge ring_clk);
+        #4.4;
+        ring_rst_n = 1'b0;
+      end
+    join
     snapshots_before = snapshots_seen;
     updates_before = accepted_updates;
 
@@ -1062,6 +1216,23 @@ module mdp_slice_tb;
     if (!value[0])
       check_failed("STATUS shows the core unavailable after ring reset");
     check_config("after ring reset");
+
+    // A short ring reset inside a stream of frames, which must be forwarded
+    // again from edge Q+2
+    fork
+      ring_stream(16);
+      begin
+        repeat (3) @(posedge ring_clk);
+        #7.9;
+        ring_rst_n = 1'b0;
+        repeat (6) @(posedge ring_clk);
+        #2.1;
+        ring_rst_n = 1'b1;
+      end
+    join
+    read_register(ADDRESS_STATUS, value);
+    if (value != 16'h0001)
+      check_failed($sformatf("STATUS reads %h after a ring reset with no access", value));
 
     repeat (1500) @(negedge core_clk);
     drain(20000);
@@ -1269,6 +1440,63 @@ module mdp_slice_tb;
     drain(40000);
   endtask
 
+  // Entries held back for 2^16 - 64 ticks are due for one more tick, and
+  // one tick later their release lies 63 ticks after now again. A step of
+  // the time base stands in for a hold that long, after a core reset that
+  // brings the cursor to a tick just above zero. Eight slots hold four
+  // entries in every class, and with the time base counting every third
+  // cycle the cursor pops each slot in the last tick in which it is due.
+  task automatic due_boundary;
+    integer    c;
+    integer    s;
+    integer    k;
+    reg [31:0] origin;
+    generator = 0;
+    source_mode = 2;
+    ready_mode = 0;
+    tick_period = 0;
+    tick_load = {tick[31:16], 16'hFFF0};
+    if (tick[15:0] >= 16'hFFF0)
+      tick_load = tick_load + 32'h0001_0000;
+    loads_requested = loads_requested + 1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (50) @(posedge core_clk);
+    core_reset_release(0.5);
+    wait_clear;
+    for (c = 0; c < 4; c = c + 1)
+      subscribe(c, instrument_range(0, 31));
+
+    tick_period = 1;
+    while (tick[15:0] != 16'h0008)
+      @(negedge core_clk);
+    tick_period = 0;
+    repeat (8) @(negedge core_clk);
+    origin = tick;
+    ready_mode = 2;
+    for (s = 0; s < 8; s = s + 1) begin
+      for (k = 0; k < 4; k = k + 1)
+        update_queue.push_back(make_update(4 * s + k, k, price_serial + k, 20'h70));
+      price_serial = price_serial + 4;
+      wait_accepted(accepted_updates + 4);
+      repeat (30) @(negedge core_clk);
+      steps_requested = steps_requested + 1;
+      repeat (4) @(negedge core_clk);
+    end
+    repeat (60) @(negedge core_clk);
+
+    tick_load = origin + 32'h0001_0000 - wheel_slots - 1;
+    loads_requested = loads_requested + 1;
+    repeat (4) @(negedge core_clk);
+    ready_mode = 0;
+    tick_period = 3;
+    repeat (300) @(negedge core_clk);
+    $display("%s: %0d instrument-class pairs wait for the time base to wrap", test_name, model.owed_total);
+    drain(20000);
+    $display("%s: %0d headers show a release WHEEL_SLOTS-2 or WHEEL_SLOTS-1 ticks after the publish tick, a wrap behind",
+             test_name, model.wrapped_headers);
+  endtask
+
   // egress_ready low across more than 2^15 ticks of a fast time base
   task automatic run_long_stall;
     integer c;
@@ -1297,6 +1525,7 @@ module mdp_slice_tb;
     source_mode = 1;
     repeat (1000) @(negedge core_clk);
     drain(60000);
+    due_boundary;
   endtask
 
   // Release rule after the clear pass, interval and subscription changes
@@ -1526,6 +1755,289 @@ module mdp_slice_tb;
     drain(20000);
   endtask
 
+  // Round robin over the classes that hold due entries
+  function automatic integer next_class(input integer last, input [3:0] mask);
+    integer step;
+    next_class = -1;
+    for (step = 1; step <= 4; step = step + 1)
+      if (next_class < 0 && mask[(last + step) % 4])
+        next_class = (last + step) % 4;
+  endfunction
+
+  task automatic subscribe_group(input integer group, input [3:0] mask);
+    integer c;
+    for (c = 0; c < 4; c = c + 1)
+      if (config_value[4 + 16 * c + group] != (mask[c] ? 16'hFFFF : 16'h0000))
+        write_config(ADDRESS_SUBSCRIBE + 16 * c + group, mask[c] ? 16'hFFFF : 16'h0000);
+  endtask
+
+  task automatic wait_accepted(input integer count);
+    integer waited;
+    waited = 0;
+    while (accepted_updates < count && waited < 2000) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (accepted_updates < count)
+      check_failed("bench: updates not accepted within 2,000 cycles");
+  endtask
+
+  // Sixteen instruments queue one entry in each class of the mask while
+  // egress is held, so that every class of the mask then has a due entry
+  // until its last snapshot. The headers must follow the class order.
+  task automatic round_robin_burst(input integer group, input [3:0] mask);
+    integer i;
+    integer k;
+    integer expected;
+    integer classes;
+    integer bad;
+    subscribe_group(group, mask);
+    ready_mode = 2;
+    repeat (20) @(negedge core_clk);
+    order_count = 0;
+    order_record = 1'b1;
+    for (i = 0; i < 16; i = i + 1)
+      update_queue.push_back(make_update(16 * group + i, i, price_serial + i, 20'h40));
+    price_serial = price_serial + 16;
+    wait_accepted(accepted_updates + 16);
+    repeat (100) @(negedge core_clk);
+    ready_mode = 0;
+    wait_idle(3000, "round robin burst");
+    order_record = 1'b0;
+
+    classes = mask[0] + mask[1] + mask[2] + mask[3];
+    if (order_count != 16 * classes)
+      check_failed($sformatf("round robin, classes %b: %0d headers, expected %0d", mask, order_count, 16 * classes));
+    bad = -1;
+    for (k = 1; k < order_count; k = k + 1) begin
+      expected = next_class(order_class[k - 1], mask);
+      if (bad < 0 && order_class[k] != expected)
+        bad = k;
+    end
+    if (bad > 0)
+      check_failed($sformatf("round robin, classes %b: header %0d is of class %0d after class %0d, expected class %0d",
+                             mask, bad, order_class[bad], order_class[bad - 1], next_class(order_class[bad - 1], mask)));
+  endtask
+
+  // With interval 0 and the time base held, every entry goes to the
+  // cursor's slot. Three updates to idle instruments at a fixed spacing
+  // make appends meet the pop of that slot's only entry at every offset.
+  // Publications take the last-publish SRAM ahead of append reads, which
+  // keeps appends away from most pops of a burst over all classes, so each
+  // class is also swept alone.
+  task automatic bypass_sweep(input integer group, input [3:0] mask, input integer widest);
+    integer spacing;
+    integer k;
+    subscribe_group(group, mask);
+    ready_mode = 0;
+    for (spacing = 1; spacing <= widest; spacing = spacing + 1) begin
+      for (k = 0; k < 3; k = k + 1) begin
+        if (k > 0)
+          repeat (spacing) @(negedge core_clk);
+        update_queue.push_back(make_update(16 * group + k, (spacing + k) % 16, price_serial, 20'h50));
+        price_serial = price_serial + 1;
+      end
+      wait_idle(2000, "append meeting the pop of a slot's only entry");
+    end
+  endtask
+
+  // An emptied slot keeps its old tail. Instrument I is popped alone from
+  // slot A at tick T, published J at T + WHEEL_SLOTS - interval, and both are
+  // updated at T + 3/4 WHEEL_SLOTS. I then goes alone to slot B and is
+  // popped at once, while J's release T + WHEEL_SLOTS puts it in the empty
+  // slot A, whose tail still names I. The offset between the two updates
+  // sweeps J's append across I's pop.
+  task automatic stale_tail_trial(input integer class_number, input integer lead, input integer offset);
+    integer first;
+    integer second;
+    integer instrument;
+    integer other;
+    integer count_before;
+    integer other_before;
+    integer gap;
+    instrument = 16 * (10 + class_number);
+    other = instrument + 1;
+    gap = wheel_slots * 5 / 8;
+
+    // Age both instruments past the interval
+    step_ticks(wheel_slots, 1);
+    repeat (20) @(negedge core_clk);
+    count_before = pair_snapshots[instrument * 4 + class_number];
+    other_before = pair_snapshots[other * 4 + class_number];
+
+    // I alone in slot A, then J published
+    update_queue.push_back(make_update(instrument, 1, price_serial, 20'h70));
+    price_serial = price_serial + 1;
+    wait_idle(500, "stale tail, first entry");
+    step_ticks(wheel_slots - gap, 1);
+    repeat (20) @(negedge core_clk);
+    update_queue.push_back(make_update(other, 2, price_serial, 20'h71));
+    price_serial = price_serial + 1;
+    wait_idle(500, "stale tail, other instrument");
+    step_ticks(gap - wheel_slots / 4, 1);
+    repeat (20) @(negedge core_clk);
+
+    // I to slot B and J to slot A, offset cycles apart in either order
+    first = lead ? other : instrument;
+    second = lead ? instrument : other;
+    update_queue.push_back(make_update(first, 3, price_serial, 20'h72));
+    repeat (offset) @(negedge core_clk);
+    update_queue.push_back(make_update(second, 4, price_serial + 1, 20'h73));
+    price_serial = price_serial + 2;
+    repeat (60) @(negedge core_clk);
+    if (pair_snapshots[instrument * 4 + class_number] != count_before + 2)
+      check_failed($sformatf("stale tail, class %0d offset %0d%s: instrument %0d published %0d times from slot B, expected 2",
+                             class_number, offset, lead ? " J first" : "", instrument,
+                             pair_snapshots[instrument * 4 + class_number] - count_before));
+    if (pair_snapshots[other * 4 + class_number] != other_before + 1)
+      check_failed($sformatf("stale tail, class %0d offset %0d%s: instrument %0d published before its release",
+                             class_number, offset, lead ? " J first" : "", other));
+
+    // J leaves slot A once the time base reaches its release
+    step_ticks(wheel_slots / 4 + 2, 1);
+    wait_idle(2000, "stale tail, entry in slot A");
+    if (pair_snapshots[other * 4 + class_number] != other_before + 2)
+      check_failed($sformatf("stale tail, class %0d offset %0d%s: instrument %0d published %0d times, expected 2",
+                             class_number, offset, lead ? " J first" : "", other,
+                             pair_snapshots[other * 4 + class_number] - other_before));
+  endtask
+
+  // The cursor is held at tick P on a due head while egress is held, and
+  // the time base moves to P + 63, so the cursor lags nearly a lap. With
+  // interval 63, an entry published at P + ahead and updated again is
+  // released at P + ahead + 63, in a slot that the cursor passes while it
+  // catches up, when that release lies exactly ahead ticks after now.
+  task automatic lagging_cursor_trial(input integer group, input [15:0] start, input integer ahead);
+    integer    c;
+    integer    k;
+    integer    waited;
+    integer    instrument;
+    integer    earlier_count [0:3];
+    reg        seen;
+    reg [15:0] release_tick;
+    reg [31:0] due_cycle;
+    reg [31:0] first_header;
+    instrument = 16 * group + 2;
+
+    // Count up to P at one tick per cycle, which the cursor follows
+    tick_period = 1;
+    waited = 0;
+    while (tick[15:0] != start && waited < 70000) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    tick_period = 0;
+    repeat (8) @(negedge core_clk);
+    if (tick[15:0] != start)
+      check_failed($sformatf("bench: time base at %h, not %h", tick[15:0], start));
+    ready_mode = 2;
+
+    // Two heads, the entry, then six heads that hold the cursor
+    for (k = 0; k < 9; k = k + 1)
+      update_queue.push_back(make_update(16 * group + k, k, price_serial + k, 20'h60));
+    price_serial = price_serial + 9;
+    wait_accepted(accepted_updates + 9);
+    repeat (80) @(negedge core_clk);
+
+    tick_load = tick + ahead;
+    loads_requested = loads_requested + 1;
+    repeat (4) @(negedge core_clk);
+    for (c = 0; c < 4; c = c + 1)
+      earlier_count[c] = pair_snapshots[instrument * 4 + c];
+    ready_mode = 0;
+    waited = 0;
+    seen = 1'b0;
+    while (!seen && waited < 1000) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+      seen = 1'b1;
+      for (c = 0; c < 4; c = c + 1)
+        if (pair_snapshots[instrument * 4 + c] == earlier_count[c])
+          seen = 1'b0;
+    end
+    ready_mode = 2;
+    for (c = 0; c < 4; c = c + 1)
+      if (pair_publish[instrument * 4 + c] != start + ahead)
+        check_failed($sformatf("bench: lagging cursor, class %0d published the entry at %h, not %h", c,
+                               pair_publish[instrument * 4 + c], start + ahead));
+
+    // Queue it again, then move the time base to P + 63 and let the
+    // cursor catch up with no entry due
+    update_queue.push_back(make_update(instrument, 10, price_serial, 20'h61));
+    price_serial = price_serial + 1;
+    wait_accepted(accepted_updates + 1);
+    repeat (60) @(negedge core_clk);
+    tick_load = tick + wheel_slots - 1 - ahead;
+    loads_requested = loads_requested + 1;
+    repeat (4) @(negedge core_clk);
+    for (c = 0; c < 4; c = c + 1)
+      earlier_count[c] = pair_snapshots[instrument * 4 + c];
+    ready_mode = 0;
+    repeat (wheel_slots + 190) @(negedge core_clk);
+    for (c = 0; c < 4; c = c + 1)
+      if (pair_snapshots[instrument * 4 + c] != earlier_count[c])
+        check_failed($sformatf("lagging cursor, class %0d: entry released at %h published at %h, %0d ticks early",
+                               c, pair_release[instrument * 4 + c], pair_publish[instrument * 4 + c], ahead));
+
+    // Count up to the release, where the first header must follow within
+    // 11 cycles
+    release_tick = start + ahead + wheel_slots - 1;
+    tick_period = 4;
+    waited = 0;
+    while (tick[15:0] != release_tick && waited < 4 * wheel_slots + 40) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    due_cycle = cycle;
+    wait_idle(2000, "lagging cursor");
+    first_header = 32'hFFFF_FFFF;
+    for (c = 0; c < 4; c = c + 1)
+      if (pair_snapshots[instrument * 4 + c] != earlier_count[c] && pair_cycle[instrument * 4 + c] < first_header)
+        first_header = pair_cycle[instrument * 4 + c];
+    if (first_header - due_cycle > 11)
+      check_failed($sformatf("lagging cursor, %0d ahead: first header %0d cycles after time_base reached the release %h",
+                             ahead, first_header - due_cycle, release_tick));
+  endtask
+
+  task automatic run_wheels;
+    integer    k;
+    integer    offset;
+    integer    ahead [0:9];
+    reg [15:0] start;
+    start_up(16'h2000, 0);
+    source_mode = 2;
+    generator = 0;
+    ready_mode = 0;
+
+    round_robin_burst(0, 4'b1111);
+    round_robin_burst(1, 4'b1011);
+    round_robin_burst(2, 4'b0110);
+    round_robin_burst(3, 4'b1101);
+    for (k = 0; k < 4; k = k + 1)
+      bypass_sweep(5 + k, 4'b0001 << k, 12);
+    bypass_sweep(4, 4'b1111, 24);
+
+    for (k = 0; k < 4; k = k + 1) begin
+      set_interval(k, wheel_slots * 5 / 8);
+      subscribe_group(10 + k, 4'b0001 << k);
+    end
+    for (k = 0; k < 4; k = k + 1)
+      for (offset = 0; offset < 12; offset = offset + 1)
+        stale_tail_trial(k, offset < 4, (offset < 4) ? offset : offset - 4);
+
+    for (k = 0; k < 4; k = k + 1)
+      set_interval(k, wheel_slots - 1);
+    ahead = '{1, 2, 3, 4, 5, 8, 16, 32, 48, 63};
+    start = tick[15:0] + 16'h0100;
+    for (k = 0; k < 10; k = k + 1) begin
+      if (ahead[k] > wheel_slots - 1)
+        ahead[k] = wheel_slots - 1;
+      lagging_cursor_trial(4, start, ahead[k]);
+      start = start + 16'h0100;
+    end
+    drain(20000);
+  endtask
+
   // Time base wrapping through zero under traffic
   task automatic run_wrap;
     integer c;
@@ -1574,10 +2086,9 @@ module mdp_slice_tb;
       "intervals":    run_intervals;
       "hazards":      run_hazards;
       "wrap":         run_wrap;
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
-      end
+      "wheels":       run_wheels;
+      default:
+        check_failed({"unknown test ", test_name});
     endcase
     finish_run;
   end
