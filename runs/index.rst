@@ -2,7 +2,8 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Timing is at the SS corner
+Each row is one flow run that decided something. The testbench, coverage and
+mutant runs are in bench_mutants.rst. Timing is at the SS corner
 with the func SDC (5% OCV, 35 ps setup uncertainty) and ideal clocks before
 the clock tree. Area is the standard-cell area without taps. A record of each
 run is in the file named in the first column.
@@ -46,3 +47,21 @@ run is in the file named in the first column.
      - not routed
      - 8,736
      - 55,876
+   * - ``place-ring-fix`` (place_ring_fix.rst)
+     - detailed placement
+     - +4.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 8,675
+     - 55,112
+   * - ``cts-trial-stock`` (cts_trial_stock.rst)
+     - clock tree (stock), global route stopped
+     - -186.3 (after the tree)
+     - -34,592
+     - 4,405 hold buffers
+     - not finished
+     - not routed
+     - not recorded
+     - not recorded

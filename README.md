@@ -10,31 +10,34 @@ rebanked memories: the withdrawn 256x128 SRAM is used nowhere.
 
 ![Placed layout](runs/place_layout.png)
 
-The picture is the detailed placement of run `place-w64` (depth banks in the
-north and south rows at the east end, link SRAMs at the north-west, ingest
-buffer and last-publish SRAM on the west edge, logic in the middle band).
+The picture is the detailed placement of run `place-ring-fix` (depth banks in
+the north and south rows at the east end, link SRAMs at the north-west,
+ingest buffer and last-publish SRAM on the west edge, logic in the middle
+band).
 
 ## Targets and results
 
-Figures come from commit `ae6a638` and the runs named in the last column
-(records in `runs/`). Nothing is signed off yet: the layout stops after
-detailed placement.
+Figures come from commit `53686ce` and the runs named in the last column
+(records in `runs/`). Nothing is signed off: the layout stops after detailed
+placement, and the clock tree has only been tried with the stock scripts.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained updates per 1,000 cycles | at least 800 | 800 | bench `workload` |
 | sustained snapshots per 1,000 cycles | at least 200 | 200 | bench `workload` |
 | bursty last-publish load, updates per 1,000 cycles | at least 800 | 800 | bench `bursty` |
-| pop to first egress beat, uncontended | at most 8 cycles | 3 cycles | egress unit run (estimate, not a repository run) |
-| depth read into the capture register | one cycle | one cycle | by construction, bench `workload` |
-| placed standard cells | about 52,000 | 55,587 (plus 2,506 taps) | `place-w64` |
+| due pop to first egress beat, uncontended | at most 8 cycles | 6 from the release tick at `time_base`, 3 from the pick | `scripts/rtl_ports.sh latency` |
+| depth read into the capture register | one cycle | one cycle, all 16 banks | `scripts/rtl_ports.sh latency` |
+| placed standard cells | about 52,000 | 55,112 (plus 2,493 taps) | `place-ring-fix` |
 | WHEEL_SLOTS | 32 to 128, planned 64 | 64 | `wheel-slots` |
-| placed setup WNS at SS, ideal clocks, 5% OCV, 35 ps uncertainty | within about 59 ps of 1.176 ns | +13.9 ps | `place-w64` |
-| SLVT share of cells | at most 25% | 4.9% | `place-w64` |
-| outline | 1.3:1, 53% at the floorplan | core 230.094 x 177.120 um, die 232.254 x 179.280 um, 52.97% | `place-w64` |
-| clock skew, insertion, port-register offset | 80 ps, 350 ps, 30 ps | not yet built | |
+| placed setup WNS at SS, ideal clocks, 5% OCV, 35 ps uncertainty | within about 59 ps of 1.176 ns | +4.4 ps | `place-ring-fix` |
+| SLVT share of cells | at most 25% | 6.1% | `place-ring-fix` |
+| outline | 1.3:1, 53% at the floorplan | core 229.662 x 176.580 um, die 231.822 x 178.740 um, 53.03% | `place-ring-fix` |
+| scan | 16 chains within 5% | 16 chains of 803 to 804 flops, shifted through in simulation | `scripts/scan_shift.sh` on `place-ring-fix` |
+| clock insertion, skew, port-register offset | 350 ps, 80 ps, 30 ps | 452 to 642 ps, 189 ps, 29 registers over (stock tree) | `cts-trial-stock` |
 | static IR drop per rail | within 2.5% | not yet analysed | |
 | setup and hold at SS and FF after routing | met | not yet routed | |
+| coverage, mutants | 90%; 85% and 70% | 98.8% lines and branches; 29 of 30 and 18 of 20 | `bench-mutants` |
 
 Figures that rest on the SRAM timing views are estimates: the kit gives the
 fakeram and fakeregfile macros a typical corner only.
@@ -42,16 +45,21 @@ fakeram and fakeregfile macros a typical corner only.
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the full-size RTL, the reference model
-and the testbench with eleven runs, coverage and mutants at their bars,
-constraints for the func and shift modes, and the flow through detailed
-placement with scan flops, 16 stitched chains and the designed floorplan.
+review table (`doc/design_review.rst`, R1 to R20), the full-size RTL, the
+reference model and the testbench with twelve runs, coverage and mutants at
+their bars, constraints for the func and shift modes, and the flow through
+detailed placement with scan flops, 16 stitched chains and the designed
+floorplan. The project's own sign-off scripts (scan shift, four-state control
+outputs, latency, Vt share, withdrawn views, clock figures) are written and
+each has been seen to fail on a planted fault.
 
-Open, each with its figure in `signoff/pending`: clock tree, routing, GDS and
-every sign-off check that needs them; gate-level simulation; the crossing
-entries; power and IR drop. The locked planned size (`cells = 104000`) is
-twice the hand-off sheet's estimate of about 52,000 cells; this is listed in
-`signoff/pending` as `locked_cells`.
+Open, each with its figure in `signoff/pending`: the designed clock tree,
+routing, GDS and every sign-off check that needs them; gate-level
+simulation; the crossing entries; power and IR drop; RTL freeze, which
+waits for the first routed run. Three mutants survive with no legal stimulus
+at the ports (`runs/bench_mutants.rst`). The locked planned size (`cells =
+104000`) is twice the hand-off sheet's estimate of about 52,000 cells; this is
+listed in `signoff/pending` as `locked_cells`.
 
 ## Layout of the repository
 
