@@ -21,15 +21,19 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RUN = $(ORFS) run FLOW_REPORTS=$(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all flow setup synth floorplan place clean-flow FORCE
+.PHONY: all flow setup synth floorplan place cts grt route final signoff clean-flow FORCE
 
 all: flow
-flow: place
+flow: final
 
 setup: $(PLATFORM_DIR)/config.mk
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 # Content stamps: a stage runs again only when the content of its inputs or
 # settings changes, not when a file is merely touched.
@@ -78,6 +82,56 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(RUN) STAGE=3_place RUN_SCRIPT=flow/check.tcl RUN_LOG_NAME_STEM=3_check
 	$(RUN) STAGE=3_place RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=3_report
 	QT_QPA_PLATFORM=offscreen $(RUN) RUN_SCRIPT=flow/image.tcl RUN_LOG_NAME_STEM=3_image
+
+# Clock tree to GDS, with the settings of flow/layout.mk
+LAYOUT = $(subst DESIGN_CONFIG=$(DESIGN_CONFIG),DESIGN_CONFIG=flow/layout.mk,$(ORFS))
+
+CTS_INPUTS = flow/layout.mk flow/cts_prepare.tcl flow/cts.tcl flow/clock_arrival.tcl flow/check.tcl \
+	$(SDC_FILE) $(DESIGN_CONFIG) flow/config.mk
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(LAYOUT) clean_cts
+	$(LAYOUT) do-cts
+	$(RUN) STAGE=4_cts RUN_SCRIPT=flow/check.tcl RUN_LOG_NAME_STEM=4_check
+	$(RUN) STAGE=4_cts RUN_SCRIPT=flow/clocks.tcl RUN_LOG_NAME_STEM=4_clocks
+
+GRT_INPUTS = flow/layout.mk flow/route_prepare.tcl $(DESIGN_CONFIG) flow/config.mk
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,$(GRT_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(LAYOUT) do-5_1_grt
+
+# Detailed route and fill cells
+ROUTE_INPUTS = flow/layout.mk $(DESIGN_CONFIG) flow/config.mk
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,$(ROUTE_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, report and GDS
+FINAL_INPUTS = flow/layout.mk flow/final.tcl $(DESIGN_CONFIG) flow/config.mk
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(LAYOUT) do-finish
+	$(LAYOUT) do-gds
+	$(RUN) STAGE=6_final RUN_SCRIPT=flow/check.tcl RUN_LOG_NAME_STEM=6_check
+	$(RUN) STAGE=6_final RUN_SCRIPT=flow/clocks.tcl RUN_LOG_NAME_STEM=6_clocks
+
+# Sign-off: the whole run on the final layout, then the project's own checks.
+# Both run, so that one full run lists every miss.
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/mdp_slice.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks (scan flush, four-state reset, clock tree figures)
+.PHONY: own-checks
+own-checks:
+	@test -f scripts/own_checks.sh || { echo "own-checks: scripts/own_checks.sh is missing"; exit 1; }
+	sh scripts/own_checks.sh
 
 clean-flow:
 	rm -rf $(WORK_HOME)

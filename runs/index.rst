@@ -65,3 +65,12 @@ run is in the file named in the first column.
      - not routed
      - not recorded
      - not recorded
+   * - ``cts-designed`` (cts_designed.rst)
+     - global route (detailed route started, not finished)
+     - +0.2 (after global route)
+     - 0
+     - met at SS and FF, 10,446 hold buffers
+     - 0
+     - not routed
+     - not recorded
+     - not recorded

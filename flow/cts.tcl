@@ -1,0 +1,200 @@
+# After the tree: SRAM clocks, port budgets, port registers and timing repair
+
+global macro_clock_pins
+source flow/clock_arrival.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {iterm x y} {
+    lassign [iterm_center $iterm] pin_x pin_y
+    expr {abs($pin_x - $x) + abs($pin_y - $y)}
+}
+
+proc leaf_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [arrival $iterm]
+        }
+    }
+}
+
+# Leaf nets of the core_clk tree: nets that reach clock gates or registers
+# directly, found by walking down the tree's buffers from the port
+set leaf_nets {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    # The tree builder's dummy loads drive nothing.
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] || [is_register $inst]} {
+            if {$net ni $leaf_nets} {
+                lappend leaf_nets $net
+            }
+        }
+    }
+}
+puts "cts: [llength $leaf_nets] leaf nets on the core_clk tree"
+
+# SRAM clock pins
+# Each macro gets a buffer from the nearest leaf net that serves no other
+# macro, so that its clock lands near the registers' behind their gates. The
+# two clock pins of the register file share one buffer.
+set macro_buffers {}
+set used {}
+set macros {}
+foreach entry $macro_clock_pins {
+    lassign $entry iterm net_name
+    dict lappend macros [$iterm getInst] $iterm
+}
+dict for {macro iterms} $macros {
+    lassign [iterm_center [lindex $iterms 0]] x y
+    set best ""
+    set best_distance 1e12
+    foreach net $leaf_nets {
+        if {$net in $used} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set length [distance $load $x $y]
+            if {$length < $best_distance} {
+                set best_distance $length
+                set best $net
+            }
+        }
+    }
+    lappend used $best
+    set name "clock_[string map {\\ "" . _ [ "" ] ""} [$macro getName]]"
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $buffer $iterms]
+}
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+# As in synthesis, the scan enable stays free so that shift paths are repaired.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+set mean [register_mean core_clk]
+puts [format "cts: mean register clock arrival %.1f ps" $mean]
+
+# A macro that lands more than 20 ps off the mean moves to the free leaf net,
+# among those with a sink within 40 um of its clock pin, whose arrival plus its
+# own buffer's delay comes nearest the mean.
+set reach [ord::microns_to_dbu 40.0]
+set moved 0
+foreach entry $macro_buffers {
+    lassign $entry buffer iterms
+    set clock_pin [lindex $iterms 0]
+    if {abs([arrival $clock_pin] - $mean) <= 20.0} continue
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set delay [expr {[arrival $clock_pin] - [leaf_arrival $source]}]
+    lassign [iterm_center $clock_pin] x y
+    set best $source
+    set best_offset 1e9
+    foreach net $leaf_nets {
+        if {$net in $used} continue
+        set near 0
+        foreach load [$net getITerms] {
+            if {[distance $load $x $y] < $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} continue
+        set offset [expr {abs([leaf_arrival $net] + $delay - $mean)}]
+        if {$offset < $best_offset} {
+            set best_offset $offset
+            set best $net
+        }
+    }
+    if {$best ne $source} {
+        $input disconnect
+        $input connect $best
+        lappend used $best
+        incr moved
+    }
+}
+if {$moved} {
+    estimate_parasitics -placement
+}
+foreach entry $macro_buffers {
+    lassign $entry buffer iterms
+    puts [format "cts: %s on %s, %.1f ps from the mean" [$buffer getName] \
+        [[[$buffer findITerm A] getNet] getName] [expr {[arrival [lindex $iterms 0]] - $mean}]]
+}
+
+# Port registers
+# Ungated registers that a port path starts or ends at sit a clock gate's
+# delay before the mean. Those of one leaf net get a buffer of their own.
+set early {}
+foreach iterm [port_sinks] {
+    if {![is_register [$iterm getInst]]} continue
+    set net [$iterm getNet]
+    if {$net ni $leaf_nets} continue
+    if {[arrival $iterm] < $mean - 15.0} {
+        dict lappend early $net $iterm
+    }
+}
+set port_buffers {}
+dict for {net iterms} $early {
+    set group [llength $port_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] port_clock_${group}_buffer]
+    set branch [odb::dbNet_create $block port_clock_$group]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        $iterm connect $branch
+        lassign [iterm_center $iterm] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers [list $buffer $iterms $net]
+}
+if {[llength $port_buffers]} {
+    estimate_parasitics -placement
+}
+foreach entry $port_buffers {
+    lassign $entry buffer iterms net
+    set offsets [lmap iterm $iterms {expr {[arrival $iterm] - $mean}}]
+    puts [format "cts: %d port registers of %s behind %s, %.1f to %.1f ps from the mean" \
+        [llength $iterms] [$net getName] [$buffer getName] \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# Repair at both corners, then legalize
+global_connect
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -18,8 +18,9 @@ band).
 ## Targets and results
 
 Figures come from commit `53686ce` and the runs named in the last column
-(records in `runs/`). Nothing is signed off: the layout stops after detailed
-placement, and the clock tree has only been tried with the stock scripts.
+(records in `runs/`). Nothing is signed off: CI builds the layout through detailed placement, and
+the clock tree and global route of `make cts` and `make grt` are first
+versions; detailed routing, GDS and the sign-off run have not been run to the end.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,7 +35,8 @@ placement, and the clock tree has only been tried with the stock scripts.
 | SLVT share of cells | at most 25% | 6.1% | `place-ring-fix` |
 | outline | 1.3:1, 53% at the floorplan | core 229.662 x 176.580 um, die 231.822 x 178.740 um, 53.03% | `place-ring-fix` |
 | scan | 16 chains within 5% | 16 chains of 803 to 804 flops, shifted through in simulation | `scripts/scan_shift.sh` on `place-ring-fix` |
-| clock insertion, skew, port-register offset | 350 ps, 80 ps, 30 ps | 452 to 642 ps, 189 ps, 29 registers over (stock tree) | `cts-trial-stock` |
+| clock insertion, skew, port-register offset | 350 ps, 80 ps, 30 ps | 340.5 to 470.4 ps, 129.9 ps, 42.8 ps (first designed tree) | `cts-designed` |
+| global route overflow | none | 0, setup and hold met at SS and FF after repair | `cts-designed` |
 | static IR drop per rail | within 2.5% | not yet analysed | |
 | setup and hold at SS and FF after routing | met | not yet routed | |
 | coverage, mutants | 90%; 85% and 70% | 98.8% lines and branches; 29 of 30 and 18 of 20 | `bench-mutants` |
@@ -53,8 +55,8 @@ floorplan. The project's own sign-off scripts (scan shift, four-state control
 outputs, latency, Vt share, withdrawn views, clock figures) are written and
 each has been seen to fail on a planted fault.
 
-Open, each with its figure in `signoff/pending`: the designed clock tree,
-routing, GDS and every sign-off check that needs them; gate-level
+Open, each with its figure in `signoff/pending`: a clock tree within its
+insertion and skew limits, detailed routing, GDS and every sign-off check that needs them; gate-level
 simulation; the crossing entries; power and IR drop; RTL freeze, which
 waits for the first routed run. Three mutants survive with no legal stimulus
 at the ports (`runs/bench_mutants.rst`). The locked planned size (`cells =
@@ -89,4 +91,6 @@ the copy.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the flow through detailed placement; the early sign-off on the placed database; the floorplan and scan check and its planted faults |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
+| `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the database of the one before |
+| `make signoff` | the flow to GDS, then the whole sign-off run and the project's own checks (`make own-checks`) |
 | `signoff run signoff/mdp_slice.toml --only design,bench` | the testbench on the RTL |
