@@ -127,11 +127,8 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The project's own checks (scan flush, four-state reset, clock tree figures)
-.PHONY: own-checks
-own-checks:
-	@test -f scripts/own_checks.sh || { echo "own-checks: scripts/own_checks.sh is missing"; exit 1; }
-	sh scripts/own_checks.sh
+# The project's own checks (own-checks, own-checks-faults)
+include flow/own_checks.mk
 
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -3,7 +3,7 @@ cts-designed: first designed clock tree and global route
 ========================================================
 
 The clock tree and global route of the flow's own stages (``make cts``,
-``make grt``) on the placement of ``place-ring-fix``. The SRAM clock pins are
+``make grt``, ``make route``) on the placement of ``place-ring-fix``. The SRAM clock pins are
 taken off the clock net before the tree and hung on the register tree after
 it, the SDC is read again with the tree built so that port budgets count from
 the mean arrival, and setup and hold are repaired at SS and FF with a hold
@@ -60,9 +60,25 @@ which take the port straight to a macro pin that wants 50 ps of hold, and
 scan inputs. They add about 10,400 cells, which the placed count of
 ``place-ring-fix`` does not include.
 
-Detailed routing was started on this database and did not finish within the
-session, so no DRC count or routed timing exists yet. Next steps: balance the
-tree toward the east banks (trunk on M6 and M7 to the centre of the sinks,
-not the corner), register the ingest data ahead of the register file, and
-register the append queue's head so that the last-publish address comes from
-a flop.
+Detailed routing stopped in its first pass, at about 20% of the die, with
+errors on nets of the macro pins::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_ingest_buffer.read_data\[38\] in worker of routeBox ( 7980 55860 ) ( 11970 59850 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net g_wheel\[0\].u_wheel.link_read_data\[16\] in worker of routeBox ( 7980 143640 ) ( 11970 147630 ).
+
+The log also holds 2,002 warnings that a macro pin has no pin on the routing
+grid (DRT-0418, DRT-0419 for the register file), for all 22 macros. The M4
+tracks lie at y = 0.012 + 0.048k um, and the macros' pins are 24 nm tall. A
+macro placed on an arbitrary 0.27 um row puts its pins 30 to 36 nm off the
+tracks. Rows meet the M4 grid every 8 rows, so with the core starting 1.08 um
+up the die only rows 4, 12, 20 and so on from the core's bottom put the pins
+on tracks. The fix belongs to the macro script, which must place every macro
+on such a row (and then find a use for the strip under the south row). It
+changes the placement that CI builds, and the session ended before it could
+be made and run again, so no DRC count, routed timing or GDS exists yet.
+
+Other next steps: balance the tree toward the east banks (the trunk on M6 and
+M7 to the centre of the sinks, not from the corner), take the gated port
+registers to the mean as well, register the ingest data ahead of the register
+file, and register the append queue's head so that the last-publish address
+comes from a flop.

@@ -66,7 +66,7 @@ run is in the file named in the first column.
      - not recorded
      - not recorded
    * - ``cts-designed`` (cts_designed.rst)
-     - global route (detailed route started, not finished)
+     - global route; detailed route stopped (macro pins off the M4 tracks)
      - +0.2 (after global route)
      - 0
      - met at SS and FF, 10,446 hold buffers

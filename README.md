@@ -20,7 +20,9 @@ band).
 Figures come from commit `53686ce` and the runs named in the last column
 (records in `runs/`). Nothing is signed off: CI builds the layout through detailed placement, and
 the clock tree and global route of `make cts` and `make grt` are first
-versions; detailed routing, GDS and the sign-off run have not been run to the end.
+versions. Detailed routing stops because the macros sit on rows that put their
+pins off the M4 tracks (`runs/cts_designed.rst`), so there is no GDS and no
+sign-off run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
