@@ -127,6 +127,12 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Bump feed points of the IR-drop check, read off the floorplan's M9 straps.
+# The generated file is committed; run this after a change to the grid.
+.PHONY: power-sources
+power-sources: $(RESULTS)/2_floorplan.odb
+	openroad -no_init -exit scripts/power_sources.tcl
+
 # The project's own checks (own-checks, own-checks-faults)
 include flow/own_checks.mk
 

@@ -59,6 +59,23 @@ proc row_y {row} {
     global core_y0 row_height
     expr {$core_y0 + $row * $row_height}
 }
+# The macros' M4 pins are 24 nm tall and sit 60 nm (SRAMs) or 108 nm (register
+# file) above the macro's origin, both 0 modulo the 48 nm M4 pitch. The M4
+# tracks lie at 12 nm + k x 48 nm from the die's origin, so a macro's pins are
+# on tracks only when its origin is a multiple of 48 nm. With the core 1.08 um
+# up, that is every eighth row, counted from row 4. A macro off that grid
+# leaves its pins 30 to 36 nm off the tracks and the detailed router can't
+# reach them.
+proc aligned_row {row {direction down}} {
+    set offset [expr {($row - 4) % 8}]
+    if {$offset == 0} {
+        return $row
+    }
+    if {$direction eq "down"} {
+        return [expr {$row - $offset}]
+    }
+    expr {$row + 8 - $offset}
+}
 proc width {inst} { ord::dbu_to_microns [[$inst getMaster] getWidth] }
 proc height {inst} { ord::dbu_to_microns [[$inst getMaster] getHeight] }
 
@@ -98,8 +115,9 @@ for {set bank 0} {$bank < 8} {incr bank} {
 set bank_rows [rows [height [lindex $bid 0]]]
 set depth_channel [sites $pin_channel]
 set depth_site [expr {$core_sites - [pairs_length $bid $depth_channel]}]
-set north_row [expr {$core_rows - $bank_rows}]
-place_pairs $bid $depth_site 0 $depth_channel
+set south_row [aligned_row 0 up]
+set north_row [aligned_row [expr {$core_rows - $bank_rows}]]
+place_pairs $bid $depth_site $south_row $depth_channel
 place_pairs $ask $depth_site $north_row $depth_channel
 
 # Link SRAMs: two facing pairs at the west end of the north row. Their channel
@@ -114,7 +132,7 @@ if {$link_channel < [sites 4.0]} {
     error [format "macros: the north row leaves %.2f um for the link SRAM channels" \
         [expr {$link_channel * $site_width}]]
 }
-set link_row [expr {$core_rows - [rows [height [lindex $link_order 0]]]}]
+set link_row [aligned_row [expr {$core_rows - [rows [height [lindex $link_order 0]]]}]]
 set links_end [place_pairs $link_order 0 $link_row $link_channel]
 
 # Rows shorter than 14 um between the link SRAMs and the depth banks would
@@ -128,10 +146,10 @@ if {$gap > 0 && $gap < 14.0} {
 
 # Ingest buffer below the last-publish SRAM, both flush west with pins east,
 # centred in the band between the depth rows
-set band_rows [expr {$north_row - $bank_rows}]
+set band_rows [expr {$north_row - $south_row - $bank_rows}]
 set stack_rows [expr {[rows [height $ingest_buffer]] + [rows [expr {2 * $halo}]] + [rows [height $last_publish]]}]
-set ingest_row [expr {$bank_rows + ($band_rows - $stack_rows) / 2}]
-set last_publish_row [expr {$ingest_row + [rows [height $ingest_buffer]] + [rows [expr {2 * $halo}]]}]
+set ingest_row [aligned_row [expr {$south_row + $bank_rows + ($band_rows - $stack_rows) / 2}]]
+set last_publish_row [aligned_row [expr {$ingest_row + [rows [height $ingest_buffer]] + [rows [expr {2 * $halo}]]}] up]
 place_macro -macro_name [$ingest_buffer getName] -location [list $core_x0 [row_y $ingest_row]] -orientation MY -exact
 place_macro -macro_name [$last_publish getName] -location [list $core_x0 [row_y $last_publish_row]] -orientation MY -exact
 

@@ -153,6 +153,12 @@ switch -- $fault {
     set lib [[lindex $macros 0] getMaster]
     odb::dbMaster_create [$lib getLib] fakeram_256x128
   }
+  pin_grid {
+    set inst [lindex $macros 0]
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + [ord::microns_to_dbu 0.27]}]
+  }
   chain_count { [$block findBTerm "scan_out\[15\]"] disconnect }
   chain_balance {
     set flops [lindex [trace_chain 0] 1]
@@ -220,6 +226,37 @@ foreach inst $macros {
     set ok 0
   }
   if {!$ok} { fail [format "macro %s at (%.1f, %.1f) um is off its region" $name [um [$box xMin]] [um [$box yMin]]] }
+}
+
+# Macro pins on the routing grid
+# Every M4 signal pin of a macro must have its centre on an M4 track, or the detailed
+# router can't reach it.
+set m4 [$tech findLayer M4]
+set m4_tracks {}
+foreach y [[$block findTrackGrid $m4] getGridY] { dict set m4_tracks $y 1 }
+if {[dict size $m4_tracks] == 0} { fail "the block has no M4 tracks" }
+foreach inst $macros {
+  set off 0
+  set pins 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $m4} continue
+        incr pins
+        # R0 and MY keep a pin's height above the macro's bottom edge; MX and
+        # R180 mirror it.
+        set bottom [[$inst getBBox] yMin]
+        set height [[$inst getMaster] getHeight]
+        set local [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$inst getOrient] in {MX R180}} { set local [expr {$height - $local}] }
+        set centre [expr {$bottom + $local}]
+        if {![dict exists $m4_tracks $centre]} { incr off }
+      }
+    }
+  }
+  if {$pins == 0} { fail "macro [$inst getName] has no M4 pins to check" }
+  if {$off} { fail "macro [$inst getName] has $off of $pins M4 pins off the M4 tracks" }
 }
 
 # Keep-outs

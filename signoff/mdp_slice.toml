@@ -1,4 +1,4 @@
-include = "signoff/mdp_slice.limits.toml"
+include = ["signoff/mdp_slice.limits.toml", "signoff/mdp_slice.power.toml"]
 design = "design.json"
 
 [files]
@@ -38,3 +38,37 @@ reason = "scan flops, chains and lockup latches are inserted after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to the other"
+
+# Clock-domain crossings (implementation plan, sections Resets and Clocking). core_clk
+# and ring_clk meet only in the bridge: three levels through two-flop
+# synchronizers, and data held on one side while the other captures it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.request_level", "u_ring_bridge.acknowledge_level", "u_conflation.clear_busy"]
+reason = "four-phase request and acknowledge levels, and the clear-busy level read by the ring's status register, each into a two-flop synchronizer (u_request_sync, u_acknowledge_sync, u_clear_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_to_ring.stage1"]
+modes = ["func"]
+reason = "the core reset pin is synchronized into each clock domain, assertion and release both"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_to_core.stage1"]
+modes = ["func"]
+reason = "the ring reset pin is synchronized into each clock domain, assertion and release both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_write", "u_ring_node.access_address", "u_ring_node.access_data"]
+to = ["u_ring_bridge.request_write", "u_ring_bridge.request_address", "u_ring_bridge.request_data"]
+reason = "the ring side holds the access from before the request level rises until the acknowledge returns; the core side captures it behind u_request_gate, enabled by the rise of the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.response_data_held", "u_ring_bridge.response_error_held"]
+to = ["u_ring_node.result_data", "u_ring_node.result_error"]
+reason = "the core side holds the response from before the acknowledge level rises until the request falls; the ring side captures it behind u_result_gate, enabled by the synchronized acknowledge"
