@@ -26,6 +26,12 @@ module mdp_slice_tb;
   reg          core_clk = 1'b0;
   reg          ring_clk = 1'b0;
   reg          core_rst_n = 1'b0;
+  // Set at the first core_clk edge that samples core_rst_n high. Before it,
+  // since power-up, the ports have no defined value (the reset reaches them
+  // through its synchronizer), so no transfer is judged.
+  reg          core_reset_done = 1'b0;
+  // The same for ring_clk and ring_rst_n.
+  reg          ring_reset_done = 1'b0;
   reg          ring_rst_n = 1'b0;
   reg          ingest_valid = 1'b0;
   reg  [63:0]  ingest_data = 64'd0;
@@ -262,7 +268,7 @@ module mdp_slice_tb;
   always @(posedge core_clk) begin : ingest_source
     reg        have;
     reg [63:0] data;
-    if (ingest_valid && ingest_ready) begin
+    if (ingest_valid && ingest_ready && (core_reset_done || core_rst_n)) begin
       model.apply_update(ingest_data, tick, cycle);
       accepted_updates = accepted_updates + 1;
       last_accept_cycle = cycle;
@@ -361,7 +367,7 @@ module mdp_slice_tb;
     previous_data = egress_data;
     previous_reset = !core_rst_n;
 
-    if (transfer) begin
+    if (transfer && (core_reset_done || core_rst_n)) begin
       beats_seen = beats_seen + 1;
       if (beat_index != 0 && egress_first) begin
         check_failed($sformatf("egress_first on data beat %0d", beat_index - 1));
@@ -433,6 +439,8 @@ module mdp_slice_tb;
   integer core_high_edges = 1000000;
 
   always @(posedge core_clk) begin : core_reset_watch
+    if (core_rst_n)
+      core_reset_done = 1'b1;
     if (!core_rst_n) begin
       core_low_edges = core_low_edges + 1;
       core_high_edges = 0;
@@ -489,6 +497,8 @@ module mdp_slice_tb;
   endtask
 
   always @(posedge ring_clk) begin : ring_watch
+    if (ring_rst_n)
+      ring_reset_done = 1'b1;
     if (!ring_rst_n) begin
       ring_low_edges = ring_low_edges + 1;
       ring_high_edges = 0;
@@ -500,11 +510,15 @@ module mdp_slice_tb;
     end
 
     if (ring_out_valid) begin
-      frames_forwarded = frames_forwarded + 1;
-      if (!sampled_valid)
-        check_failed({"ring_out_valid with no frame to forward: ", frame_text(ring_out_data)});
-      else
-        check_forward(sampled_frame, ring_out_data);
+      // Before the first reset has ended, since power-up, the output register
+      // holds no frame: only the reset rule below applies.
+      if (ring_reset_done) begin
+        frames_forwarded = frames_forwarded + 1;
+        if (!sampled_valid)
+          check_failed({"ring_out_valid with no frame to forward: ", frame_text(ring_out_data)});
+        else
+          check_forward(sampled_frame, ring_out_data);
+      end
       if ((!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_high_edges <= 2))
         check_failed("ring_out_valid high during ring reset");
     end
