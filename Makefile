@@ -96,11 +96,25 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(RUN) STAGE=4_cts RUN_SCRIPT=flow/check.tcl RUN_LOG_NAME_STEM=4_check
 	$(RUN) STAGE=4_cts RUN_SCRIPT=flow/clocks.tcl RUN_LOG_NAME_STEM=4_clocks
 
+# Clock tree trial: the tree alone, no repair, on the placed database, then
+# the clock figures. make cts-trial TRIAL=name [TRIAL_CTS_ARGS="..."]
+TRIAL ?= trial
+TRIAL_DIR = $(WORK_HOME)/trial/$(TRIAL)
+.PHONY: cts-trial
+cts-trial: $(RESULTS)/3_place.odb
+	mkdir -p $(TRIAL_DIR)
+	TRIAL_OUT=$(TRIAL_DIR) TRIAL_CTS_ARGS='$(TRIAL_CTS_ARGS)' $(LAYOUT) run \
+		RUN_SCRIPT=flow/cts_trial.tcl FLOW_REPORTS=$(TRIAL_DIR) RUN_LOG_NAME_STEM=cts_trial_$(TRIAL)
+	$(LAYOUT) run RESULTS_DIR=$(TRIAL_DIR) STAGE=4_cts RUN_SCRIPT=flow/clocks.tcl \
+		FLOW_REPORTS=$(TRIAL_DIR) RUN_LOG_NAME_STEM=cts_trial_clocks_$(TRIAL)
+
 GRT_INPUTS = flow/layout.mk flow/route_prepare.tcl $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,$(GRT_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(LAYOUT) do-5_1_grt
+	QT_QPA_PLATFORM=offscreen $(LAYOUT) run RUN_SCRIPT=flow/image_congestion.tcl \
+		FLOW_REPORTS=$(REPORTS) RUN_LOG_NAME_STEM=5_image
 
 # Detailed route and fill cells
 ROUTE_INPUTS = flow/layout.mk $(DESIGN_CONFIG) flow/config.mk
@@ -118,6 +132,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(LAYOUT) do-gds
 	$(RUN) STAGE=6_final RUN_SCRIPT=flow/check.tcl RUN_LOG_NAME_STEM=6_check
 	$(RUN) STAGE=6_final RUN_SCRIPT=flow/clocks.tcl RUN_LOG_NAME_STEM=6_clocks
+	QT_QPA_PLATFORM=offscreen $(RUN) RUN_SCRIPT=flow/image_final.tcl RUN_LOG_NAME_STEM=6_image
 
 # Sign-off: the whole run on the final layout, then the project's own checks.
 # Both run, so that one full run lists every miss.

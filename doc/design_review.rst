@@ -10,8 +10,8 @@ could show with a failing case. R1 to R14 came from the first review. R15 to
 R17 came from a second review of the fixed plan, and R18 to R20 from a review
 of the changed plan against the requirements. Every fix below is part of the
 plan and the interface document. Where the RTL carries out a fix in another way
-than the plan first gave it (R6, R7 and R17), the table gives the fix as
-built.
+than the plan first gave it (R6, R7 and R17), or the flow does (R5), the
+table gives the fix as built.
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +77,13 @@ built.
        gated as one bank over its eight channel mouths about 390 ps.
      - serious
      - One gate per capture slice at its channel mouth, local gate groups for
-       egress and configuration, an LVT BUFx12f trunk on M6 and M7, at most one
-       buffer level below a gate, and an insertion budget derived level by
-       level in the plan.
+       egress and configuration, and an insertion budget derived level by
+       level in the plan. As built, the flow clones every gate whose
+       registers number more than 24 or spread over more than 30 um, puts
+       each gate at its registers' centre with no buffer below it, and builds
+       the tree of SLVT buffers on the two clock ports alone; the tree builder
+       buffers the path from the corner pin to the root instead of a placed
+       LVT trunk.
      - the clock script after clock tree synthesis, over every register and
        macro clock pin, in |run-clock|
    * - R6
@@ -289,8 +293,7 @@ Runs named above
      - |run-clock|
 
 The twelve ``+test`` runs are those of the testbench, each of which the
-sign-off's bench check runs. The two run records are written when the
-floorplan and clock tree runs are made.
+sign-off's bench check runs. The run records are in ``runs/``.
 
 .. |workload| replace:: ``+test=workload``
 .. |bursty| replace:: ``+test=bursty``
@@ -304,5 +307,5 @@ floorplan and clock tree runs are made.
 .. |hazards| replace:: ``+test=hazards``
 .. |wrap| replace:: ``+test=wrap``
 .. |wheels| replace:: ``+test=wheels``
-.. |run-floorplan| replace:: floorplan run record
-.. |run-clock| replace:: clock tree run record
+.. |run-floorplan| replace:: the routed run ``route-first`` (``runs/route_first.rst``)
+.. |run-clock| replace:: the tree trials ``cts-gates`` (``runs/cts_gates.rst``) and the routed run ``route-first`` (``runs/route_first.rst``)

@@ -27,12 +27,14 @@ proc leaf_arrival {net} {
 # Leaf nets of the core_clk tree: nets that reach clock gates or registers
 # directly, found by walking down the tree's buffers from the port
 set leaf_nets {}
+set tree_nets {}
 set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     # The tree builder's dummy loads drive nothing.
     if {$net eq "NULL"} continue
+    lappend tree_nets $net
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -51,7 +53,9 @@ puts "cts: [llength $leaf_nets] leaf nets on the core_clk tree"
 # SRAM clock pins
 # Each macro gets a buffer from the nearest leaf net that serves no other
 # macro, so that its clock lands near the registers' behind their gates. The
-# two clock pins of the register file share one buffer.
+# two clock pins of the register file share one buffer. The buffer is an SLVT
+# BUFx12f: an LVT BUFx4f took about 42 ps into the 25 fF pin and left the
+# macros the latest sinks, 28 to 38 ps after the mean.
 set macro_buffers {}
 set used {}
 set macros {}
@@ -76,7 +80,7 @@ dict for {macro iterms} $macros {
     }
     lappend used $best
     set name "clock_[string map {\\ "" . _ [ "" ] ""} [$macro getName]]"
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] ${name}_buffer]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $best
@@ -99,22 +103,22 @@ estimate_parasitics -placement
 set mean [register_mean core_clk]
 puts [format "cts: mean register clock arrival %.1f ps" $mean]
 
-# A macro that lands more than 20 ps off the mean moves to the free leaf net,
-# among those with a sink within 40 um of its clock pin, whose arrival plus its
-# own buffer's delay comes nearest the mean.
+# A macro that lands more than 12 ps off the mean moves to the free net of the
+# tree, leaf or not, among those with a load within 40 um of its clock pin,
+# whose arrival plus its own buffer's delay comes nearest the mean.
 set reach [ord::microns_to_dbu 40.0]
 set moved 0
 foreach entry $macro_buffers {
     lassign $entry buffer iterms
     set clock_pin [lindex $iterms 0]
-    if {abs([arrival $clock_pin] - $mean) <= 20.0} continue
+    if {abs([arrival $clock_pin] - $mean) <= 12.0} continue
     set input [$buffer findITerm A]
     set source [$input getNet]
     set delay [expr {[arrival $clock_pin] - [leaf_arrival $source]}]
     lassign [iterm_center $clock_pin] x y
     set best $source
     set best_offset 1e9
-    foreach net $leaf_nets {
+    foreach net $tree_nets {
         if {$net in $used} continue
         set near 0
         foreach load [$net getITerms] {
@@ -146,23 +150,25 @@ foreach entry $macro_buffers {
         [[[$buffer findITerm A] getNet] getName] [expr {[arrival [lindex $iterms 0]] - $mean}]]
 }
 
-# Port registers
-# Ungated registers that a port path starts or ends at sit a clock gate's
-# delay before the mean. Those of one leaf net get a buffer of their own.
+# Ungated registers
+# Registers without a clock gate hang on the tree's leaves and sit about a
+# gate's delay before the mean, port registers among them. Those of one leaf
+# net that are more than 15 ps early get a buffer of their own, which stands in
+# for the gate's delay.
 set early {}
-foreach iterm [port_sinks] {
-    if {![is_register [$iterm getInst]]} continue
-    set net [$iterm getNet]
-    if {$net ni $leaf_nets} continue
-    if {[arrival $iterm] < $mean - 15.0} {
-        dict lappend early $net $iterm
+foreach net $leaf_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
+        if {[arrival $iterm] < $mean - 15.0} {
+            dict lappend early $net $iterm
+        }
     }
 }
 set port_buffers {}
 dict for {net iterms} $early {
     set group [llength $port_buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] port_clock_${group}_buffer]
-    set branch [odb::dbNet_create $block port_clock_$group]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] register_clock_${group}_buffer]
+    set branch [odb::dbNet_create $block register_clock_$group]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
@@ -184,7 +190,7 @@ if {[llength $port_buffers]} {
 foreach entry $port_buffers {
     lassign $entry buffer iterms net
     set offsets [lmap iterm $iterms {expr {[arrival $iterm] - $mean}}]
-    puts [format "cts: %d port registers of %s behind %s, %.1f to %.1f ps from the mean" \
+    puts [format "cts: %d ungated registers of %s behind %s, %.1f to %.1f ps from the mean" \
         [llength $iterms] [$net getName] [$buffer getName] \
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }

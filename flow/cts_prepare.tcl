@@ -17,3 +17,104 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "cts_prepare: [llength $::macro_clock_pins] macro clock pins taken off the clock net"
+
+# Clock gates: clone by place, then size by load
+#
+# A gate drives its registers straight, with no tree below it, so that every
+# gated register sits one gate after a leaf of the tree. A gate whose
+# registers number more than gate_group, or spread over more than gate_span
+# (half the perimeter of their box), is split: its registers are halved along
+# the longer side of their box until each group fits, and each group gets a
+# copy of the gate (same clock, enable and test enable). Every gate then moves
+# to the centre of its registers and is sized by their number.
+set gate_group 24
+set gate_span [ord::microns_to_dbu 30.0]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc sink_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Halve a list of {iterm x y} along the longer side until each part fits
+proc split_sinks {sinks limit span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $dx + $dy <= $span)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_sinks [lrange $sorted $half end] $limit $span]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clones 0
+foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list $iterm {*}[sink_center $iterm]]
+        }
+    }
+    if {[llength $sinks] == 0} continue
+    set groups [split_sinks $sinks $gate_group $gate_span]
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set copy $gate
+            set copy_net $net
+        } else {
+            set name "[$gate getName]_clone_$index"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[$net getName]_clone_$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            incr clones
+        }
+        set x 0
+        set y 0
+        foreach sink $group {
+            lassign $sink iterm pin_x pin_y
+            if {$index > 0} {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr x $pin_x
+            incr y $pin_y
+        }
+        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "cts_prepare: $clones clock gate copies for gates of more than $gate_group registers or 30 um"
+
+set sizes {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    set master [expr {$loads > 12 ? "ICGx3_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]
+    $inst swapMaster [$db findMaster $master]
+    dict incr sizes $master
+}
+puts "cts_prepare: clock gates by size: $sizes"

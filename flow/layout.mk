@@ -15,9 +15,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FUNC_SDC = constraints/mdp_slice_func.sdc
 
 # Clock tree
-CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
-	-root_buf BUFx12f_ASAP7_75t_L -buf_list {$(CLOCK_BUFFERS)}
+# The tree is built on the two clock ports' nets alone: every clock gate
+# drives its registers straight (flow/cts_prepare.tcl clones and sizes them),
+# so no tree grows below a gate. SLVT buffers take about 40 ps off the
+# insertion delay against LVT ones (runs/cts_gates.rst).
+CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-root_buf BUFx12f_ASAP7_75t_SL -buf_list {$(CLOCK_BUFFERS)} -clk_nets {core_clk ring_clk}
 export PRE_CTS_TCL = flow/cts_prepare.tcl
 export POST_CTS_TCL = flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
