@@ -135,10 +135,12 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 	QT_QPA_PLATFORM=offscreen $(RUN) RUN_SCRIPT=flow/image_final.tcl RUN_LOG_NAME_STEM=6_image
 
 # Sign-off: the whole run on the final layout, then the project's own checks.
-# Both run, so that one full run lists every miss.
+# Both run, so that one full run lists every miss. SIGNOFF_ARGS=--record
+# writes runs/signoff.csv, the figures that later runs are held to.
+SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/mdp_slice.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	signoff run signoff/mdp_slice.toml -j $(NUM_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -147,6 +149,13 @@ signoff: $(RESULTS)/6_final.gds
 .PHONY: power-sources
 power-sources: $(RESULTS)/2_floorplan.odb
 	openroad -no_init -exit scripts/power_sources.tcl
+
+# Small copies of the flow's pictures for the run records (runs/*.png are
+# made by this target)
+.PHONY: run-pictures
+run-pictures:
+	convert $(REPORTS)/$(DESIGN_NAME)_6_final.png -resize 1000x runs/route_layout.png
+	convert $(REPORTS)/$(DESIGN_NAME)_5_1_grt_congestion.png -resize 1000x runs/route_congestion.png
 
 # The project's own checks (own-checks, own-checks-faults)
 include flow/own_checks.mk

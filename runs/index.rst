@@ -74,3 +74,12 @@ run is in the file named in the first column.
      - not routed
      - not recorded
      - not recorded
+   * - ``cts-gates`` (cts_gates.rst)
+     - clock tree trials (tree only) and ``make cts``
+     - +0.27 (after the tree and repair, placement parasitics)
+     - 0
+     - -7.09 ps after the tree's repair, 5,810 hold buffers
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded

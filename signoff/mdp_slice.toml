@@ -1,5 +1,7 @@
 include = ["signoff/mdp_slice.limits.toml", "signoff/mdp_slice.power.toml"]
 design = "design.json"
+# 55,000 cells and 22 macros: the tools get twice their default time
+patience = 2
 
 [files]
 synth = "build/flow/results/asap7/mdp_slice/base/1_synth.v"
