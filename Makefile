@@ -154,8 +154,8 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # made by this target)
 .PHONY: run-pictures
 run-pictures:
-	convert $(REPORTS)/$(DESIGN_NAME)_6_final.png -resize 1000x runs/route_layout.png
-	convert $(REPORTS)/$(DESIGN_NAME)_5_1_grt_congestion.png -resize 1000x runs/route_congestion.png
+	convert $(REPORTS)/$(DESIGN_NAME)_6_final.png -resize 800x -colors 64 runs/route_layout.png
+	convert $(REPORTS)/$(DESIGN_NAME)_5_1_grt_congestion.png -resize 800x -colors 64 runs/route_congestion.png
 
 # The project's own checks (own-checks, own-checks-faults)
 include flow/own_checks.mk

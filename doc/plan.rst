@@ -1003,7 +1003,8 @@ node, the ring half of the bridge and the synchronizers in that domain). Its
 tree is one BUFx12f and a few leaf buffers, about 80 ps of insertion (estimate).
 
 In shift mode both clock ports carry the 100 MHz tester clock in phase and are
-timed together. Their trees differ by about 220 ps, so a DLLx1 lockup latch
+timed together. Their trees differ by about 170 ps (258 against 88 ps of mean
+insertion in run ``route-first``), so a DLLx1 lockup latch
 sits wherever a chain changes clock domain.
 
 Crossings
@@ -1112,7 +1113,9 @@ banks and last-publish SRAM) and 1 mW for each of the other five macros, 39 mW
 in all. The cells are estimated at 20 mW until the workload's activity gives
 their figure, so the slice draws about 59 mW, 1.3 W/mm2 on average and about
 2.9 W/mm2 over a depth bank. At the 0.7 V of the typical corner, 2.5% is
-17.5 mV per rail.
+17.5 mV per rail. The sign-off run of ``route-first`` measured 107.3 mW at
+the workload's activity (an estimate, with the macros' typical power), about
+twice the planned draw.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,9 @@
 Runs
 ====
 
-Each row is one flow run that decided something. The testbench, coverage and
+Each row is one flow run that decided something. ``signoff.csv`` holds the
+figures of the last recorded sign-off run; the signoff command writes it
+(``make signoff SIGNOFF_ARGS=--record``), and later runs are held to it. The testbench, coverage and
 mutant runs are in bench_mutants.rst. Timing is at the SS corner
 with the func SDC (5% OCV, 35 ps setup uncertainty) and ideal clocks before
 the clock tree. Area is the standard-cell area without taps. A record of each
@@ -83,3 +85,12 @@ run is in the file named in the first column.
      - not routed
      - not recorded
      - not recorded
+   * - ``route-first`` (route_first.rst)
+     - GDS and the full sign-off run, both modes
+     - -42.2 (func, SS, extracted)
+     - -3,481
+     - func met (+0.2 ps at FF); shift -127 ps at SS (35 endpoints)
+     - 0
+     - 0 router violations; 7,752 DRC markers (V6 and V8 spacing in the grid's via arrays, 87 of 432 windows); 2 supply shorts
+     - 9,625
+     - 63,141
