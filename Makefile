@@ -72,7 +72,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(RUN) STAGE=2_floorplan RUN_SCRIPT=flow/check.tcl RUN_LOG_NAME_STEM=2_check
 
 # Placement: global (timing-driven), scan stitch, pins, resizing, detailed
-PLACE_INPUTS = flow/scan_stitch.tcl flow/resize.tcl flow/place.tcl flow/check.tcl flow/report.tcl flow/image.tcl \
+PLACE_INPUTS = flow/scan_stitch.tcl flow/resize_prepare.tcl flow/resize.tcl flow/place.tcl flow/check.tcl flow/report.tcl flow/image.tcl \
 	$(SDC_FILE) $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb,$(PLACE_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 
@@ -86,7 +86,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 # Clock tree to GDS, with the settings of flow/layout.mk
 LAYOUT = $(subst DESIGN_CONFIG=$(DESIGN_CONFIG),DESIGN_CONFIG=flow/layout.mk,$(ORFS))
 
-CTS_INPUTS = flow/layout.mk flow/cts_prepare.tcl flow/cts.tcl flow/clock_arrival.tcl flow/check.tcl \
+CTS_INPUTS = flow/layout.mk flow/cts_prepare.tcl flow/cts.tcl flow/shift_hold.tcl flow/clock_arrival.tcl flow/check.tcl \
 	$(SDC_FILE) $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 

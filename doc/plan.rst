@@ -1099,14 +1099,25 @@ Power grid and IR drop
 ======================
 
 Rails run on M1 and M2 with the cell rows. The grid's straps are on M9
-(vertical) and M8 (horizontal), 1.2 um wide (``flow/pdn.tcl``). M9 straps of
-VDD and VSS alternate, 2.04 um apart, and each net repeats every 6.48 um over
-the full height, crossing both macro rows and every channel; via stacks join
-them to the M2 rails at each crossing, at most two columns wide. M8 straps of
-each net repeat every 10.8 um and join the M9 straps. Over each macro a grid
-of its own joins the macro's M4 power rails (which run across it every
-0.768 um) straight to the M9 straps. The stacks take a column of tracks on M3
-to M7 under each M9 strap.
+(vertical, 1.2 um) and M8 (horizontal, 0.32 um) (``flow/pdn.tcl``). M9 straps
+of VDD and VSS alternate, 2.04 um apart, and each net repeats every 6.48 um
+over the full height, crossing both macro rows and every channel; via stacks
+join them to the M2 rails at each crossing, at most two columns wide. M8 straps
+of each net repeat every 5.4 um over the full width and join the M9 straps.
+Each M8 strap is centred on a rail of its own net and is narrow enough to
+clear the M8 pads of the other net's stacks, which stand on the rails 0.27 um
+away: the M8 straps lie in a grid of their own (in the rail grid pdngen takes
+them for the rails' first strap layer), so pdngen does not steer the stacks
+round them, and the 1.2 um straps of the first layout ran through those pads
+(run ``route-first``: a VDD-to-VSS short). Over each macro, M5 stripes of each
+net every 4.32 um cross the macro's M4 power rails (which run across it every
+0.768 um) and join the M8 straps above. The first layout joined the M4 rails
+straight to M9, and that macro grid cut every M8 strap at the macros, so the
+macro rows and the column of macros on the west edge were fed along M9 alone;
+the sign-off run measured 198 mV of drop at the ingest buffer's register file.
+Every via array is drawn at a cut pitch of 0.114 um, since pdngen's default
+arrays break the V6 and V8 spacing rules. The stacks take a column of tracks
+on M3 to M7 under each M9 strap.
 
 The analysis assumes 2 mW for each of the seventeen ``fakeram_256x64`` (depth
 banks and last-publish SRAM) and 1 mW for each of the other five macros, 39 mW
@@ -1138,9 +1149,9 @@ twice the planned draw.
      - about 0.8%
 
 The estimate was made for a sparser first plan of the grid (1.6 um straps of
-each net every 20 um on M9 and every 14 um on M8); the built grid has more
-metal on both layers, which can only lower the mesh part. The measured drop is
-the sign-off run's (``runs/``). The mesh figure comes from a sheet solve of the M8 and M9 straps with the
+each net every 20 um on M9 and every 14 um on M8). The built grid has more
+metal on M9 and less on M8 (0.32 um straps every 5.4 um), so the estimate does
+not bound its mesh part. The measured drop is the sign-off run's (``runs/``). The mesh figure comes from a sheet solve of the M8 and M9 straps with the
 macro and cell currents above, fed from 16 um bump pads on a 50 um grid of each
 net. The feed model matters. Fed at single points, the same grid reads about
 2% on the mesh alone, because the current crowds round each point. The

@@ -49,6 +49,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = flow/resize_prepare.tcl
 export POST_RESIZE_TCL = flow/resize.tcl
 export POST_DETAIL_PLACE_TCL = flow/place.tcl
 export SKIP_REPORT_METRICS = 1

@@ -98,6 +98,10 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 # As in synthesis, the scan enable stays free so that shift paths are repaired.
 unset_case_analysis [get_ports scan_en]
+# The placement's fanout limit (flow/resize_prepare.tcl), which the placed
+# database's SDC does not carry; from here it goes into the stage's SDC for
+# the repairs after global routing.
+set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 
 set mean [register_mean core_clk]
@@ -199,6 +203,14 @@ foreach entry $port_buffers {
 global_connect
 estimate_parasitics -placement
 repair_timing_helper
+# Hold between the two domains as shift mode times it (flow/shift_hold.tcl),
+# then the functional SDC again
+source flow/shift_hold.tcl
+shift_hold_repair 20 16
+source $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -113,7 +113,15 @@ foreach inst [$block getInsts] {
             incr loads
         }
     }
-    set master [expr {$loads > 12 ? "ICGx3_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]
+    # An ICGx2 over 12 registers reached 60.8 ps of clock slew at TT (limit 60)
+    # on the routed layout (run route-first), so it drives 8 at most.
+    if {$loads > 16} {
+        set master ICGx4_ASAP7_75t_L
+    } elseif {$loads > 8} {
+        set master ICGx3_ASAP7_75t_L
+    } else {
+        set master ICGx2_ASAP7_75t_L
+    }
     $inst swapMaster [$db findMaster $master]
     dict incr sizes $master
 }

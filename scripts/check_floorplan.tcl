@@ -149,6 +149,10 @@ switch -- $fault {
     set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
     odb::dbSBox_create $swire [$tech findLayer M5] [$core xMin] [$core yMin] [expr {[$core xMin] + 100}] [$core yMax] STRIPE
   }
+  grid_layer {
+    set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer M6] [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + 100}] STRIPE
+  }
   withdrawn_database {
     set lib [[lindex $macros 0] getMaster]
     odb::dbMaster_create [$lib getLib] fakeram_256x128
@@ -327,17 +331,32 @@ if {$level > 0 && [[$tech findRoutingLayer $level] getName] ne "M7"} {
 }
 
 # Via stacks carry small min-area pads (DRCFILL) on the layers they cross.
+# M5 carries the macros' stripes, which must lie on a macro.
+set macro_boxes [lmap inst $macros {$inst getBBox}]
 set grid_layers {}
+set stray_m5 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} { lappend grid_layers [[$sbox getTechLayer] getName] }
+      if {[$sbox isVia] || [$sbox getWireShapeType] eq "DRCFILL"} continue
+      set layer [[$sbox getTechLayer] getName]
+      lappend grid_layers $layer
+      if {$layer ne "M5"} continue
+      set inside 0
+      foreach box $macro_boxes {
+        if {[$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax] && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} { incr stray_m5 }
     }
   }
 }
 set grid_layers [lsort -unique $grid_layers]
-if {$grid_layers ne {M1 M2 M8 M9}} { fail "the power grid is on [join $grid_layers {, }], not M1, M2, M8 and M9" }
+if {$grid_layers ne {M1 M2 M5 M8 M9}} { fail "the power grid is on [join $grid_layers {, }], not M1, M2, M5 (on the macros), M8 and M9" }
+if {$stray_m5} { fail "$stray_m5 M5 shapes of the power grid lie off the macros" }
 
 # Withdrawn memory view
 set withdrawn fakeram_256x128
