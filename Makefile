@@ -124,7 +124,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, report and GDS
-FINAL_INPUTS = flow/layout.mk flow/final.tcl flow/eco_vt.tcl $(DESIGN_CONFIG) flow/config.mk
+FINAL_INPUTS = flow/layout.mk flow/final.tcl $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
@@ -151,11 +151,12 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	openroad -no_init -exit scripts/power_sources.tcl
 
 # Small copies of the flow's pictures for the run records (runs/*.png are
-# made by this target)
+# made by this target): make run-pictures RUN_NAME=second_pass
+RUN_NAME ?= run
 .PHONY: run-pictures
 run-pictures:
-	convert $(REPORTS)/$(DESIGN_NAME)_6_final.png -resize 800x -colors 64 runs/route_layout.png
-	convert $(REPORTS)/$(DESIGN_NAME)_5_1_grt_congestion.png -resize 800x -colors 64 runs/route_congestion.png
+	convert $(REPORTS)/$(DESIGN_NAME)_6_final.png -resize 800x -colors 64 runs/$(RUN_NAME)_layout.png
+	convert $(REPORTS)/$(DESIGN_NAME)_5_1_grt_congestion.png -resize 800x -colors 64 runs/$(RUN_NAME)_congestion.png
 
 # The project's own checks (own-checks, own-checks-faults)
 include flow/own_checks.mk

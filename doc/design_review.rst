@@ -80,7 +80,8 @@ table gives the fix as built.
        egress and configuration, and an insertion budget derived level by
        level in the plan. As built, the flow clones every gate whose
        registers number more than 24 or spread over more than 30 um, puts
-       each gate at its registers' centre with no buffer below it, and builds
+       each gate at its registers' centre with no buffer below it, sized by
+       its register count (ICGx2 up to 8, ICGx3 up to 16, ICGx4 above), and builds
        the tree of SLVT buffers on the two clock ports alone; the tree builder
        buffers the path from the corner pin to the root instead of a placed
        LVT trunk.
@@ -307,5 +308,5 @@ sign-off's bench check runs. The run records are in ``runs/``.
 .. |hazards| replace:: ``+test=hazards``
 .. |wrap| replace:: ``+test=wrap``
 .. |wheels| replace:: ``+test=wheels``
-.. |run-floorplan| replace:: the routed run ``route-first`` (``runs/route_first.rst``)
-.. |run-clock| replace:: the tree trials ``cts-gates`` (``runs/cts_gates.rst``) and the routed run ``route-first`` (``runs/route_first.rst``)
+.. |run-floorplan| replace:: the routed runs ``route-first`` and ``second-pass`` (``runs/route_first.rst``, ``runs/second_pass.rst``)
+.. |run-clock| replace:: the tree trials ``cts-gates`` (``runs/cts_gates.rst``) and the routed runs ``route-first`` and ``second-pass`` (``runs/route_first.rst``, ``runs/second_pass.rst``)

@@ -660,7 +660,8 @@ the channels' hold buffers.
 Vt mix
 ------
 
-Flops, clock buffers, clock gates and hold buffers are LVT. SLVT may be used by
+Flops, clock gates and hold buffers are LVT, and the clock tree's buffers SLVT
+(see The tree as built). SLVT may also be used by
 timing repair on the paths that need it, mainly the slot read-modify-write loop
 of each wheel (about 20 cells per slot on the critical cone, about 5,100 cells
 at 64 slots) and the flag test-and-set at U2. The limit is 25% of all cells,
@@ -677,13 +678,13 @@ flow reports the SLVT share at each of those stages.
      - Measured
    * - synthesis
      - at most 15%
-     - to be measured
+     - 12.4% (7,136 of 57,569 cells, the frozen RTL's synthesis)
    * - after clock tree and repair
      - at most 22%
-     - to be measured
+     - 6.7% (4,396 of 65,229 cells, run ``second-pass``)
    * - routed
      - at most 25%
-     - to be measured
+     - 7.2% (4,751 of 66,015 cells, run ``second-pass``)
 
 Floorplan
 =========
@@ -980,14 +981,16 @@ The flow builds the tree with ``flow/cts_prepare.tcl``, ``flow/cts.tcl`` and
   than 30 um (half the perimeter of their box), is cloned until each copy
   drives at most 24 registers within 30 um. A copy has the same clock, enable
   and test enable as its original. Every gate then moves to its registers'
-  centre and drives them with no buffer below it: ICGx2 for up to 12
-  registers, ICGx3 above. At 64 slots this gives about 1,800 gates.
+  centre and drives them with no buffer below it: ICGx2 for up to 8
+  registers, ICGx3 up to 16, ICGx4 above (an ICGx2 over 12 registers reached
+  60.8 ps of clock slew at TT in run ``route-first``). At 64 slots this gives
+  about 1,800 gates.
 * The tree builder runs on the two clock ports' nets alone, with SLVT
   BUFx12f, BUFx6f and BUFx4f. It buffers the wire from the corner pin to its
   root itself; the LVT trunk on M6 and M7 of the budget above is not built.
   SLVT took about 43 ps off every path against LVT (trials e1 and e2).
 * The SRAM clock pins are taken off the clock net before the tree and hung on
-  it after, each on a BUFx4f from the free leaf net nearest it. A macro that
+  it after, each on an SLVT BUFx12f from the free leaf net nearest it. A macro that
   lands more than 12 ps from the mean moves to the net of the tree, within
   40 um of its pin, that brings it nearest the mean.
 * Registers without a gate, which the tree builder puts on a register tree of
@@ -1005,7 +1008,15 @@ tree is one BUFx12f and a few leaf buffers, about 80 ps of insertion (estimate).
 In shift mode both clock ports carry the 100 MHz tester clock in phase and are
 timed together. Their trees differ by about 170 ps (258 against 88 ps of mean
 insertion in run ``route-first``), so a DLLx1 lockup latch
-sits wherever a chain changes clock domain.
+sits wherever a chain changes clock domain. The same difference made the
+ring-to-core crossing paths miss hold in shift mode by up to 127 ps at 35
+receivers (run ``route-first``), paths whose hold the functional mode does not
+time. After the tree's repair, ``flow/shift_hold.tcl`` times them as shift mode
+does (``ring_clk`` at ``core_clk``'s period and phase, the two hold exceptions
+lifted) and puts HB4xp67 delay cells before each receiver under 20 ps of hold
+slack, one a round: 120 cells at 33 receivers in run ``second-pass``. The
+functional mode bounds the same paths by the one-period ``set_max_delay``
+below, which the added delay leaves far inside.
 
 Crossings
 ---------
@@ -1124,9 +1135,12 @@ banks and last-publish SRAM) and 1 mW for each of the other five macros, 39 mW
 in all. The cells are estimated at 20 mW until the workload's activity gives
 their figure, so the slice draws about 59 mW, 1.3 W/mm2 on average and about
 2.9 W/mm2 over a depth bank. At the 0.7 V of the typical corner, 2.5% is
-17.5 mV per rail. The sign-off run of ``route-first`` measured 107.3 mW at
-the workload's activity (an estimate, with the macros' typical power), about
-twice the planned draw.
+17.5 mV per rail. The sign-off runs of ``route-first`` and ``second-pass``
+measured 107.3 and 107.5 mW at the workload's activity (estimates, with the
+macros' typical power), about twice the planned draw; 94.7 mW of the second
+is the macros'. With the grid as built, ``second-pass`` measured a worst drop
+of 2.94% on VDD (at the ingest buffer on the west edge) and 2.20% on VSS,
+and 0.41% and 0.52% on average.
 
 .. list-table::
    :header-rows: 1

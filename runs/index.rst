@@ -94,3 +94,21 @@ run is in the file named in the first column.
      - 0 router violations; 7,752 DRC markers (V6 and V8 spacing in the grid's via arrays, 87 of 432 windows); 2 supply shorts
      - 9,625
      - 63,141
+   * - ``second-pass`` (second_pass.rst), clean run
+     - GDS and the full sign-off run, both modes, from a clean checkout
+     - -17.6 (func, SS, extracted)
+     - -155
+     - func -3.1 ps at FF (4 endpoints); shift -45 ps at FF (6 endpoints)
+     - 0
+     - 0 router violations; 1,719 DRC markers (V8 spacing at the rail stacks under the M8 straps, 87 of 432 windows); no short
+     - 9,824
+     - 66,015
+   * - ``second-pass`` (second_pass.rst), ECO run
+     - final stage with the Vt-swap ECO (taken out after this run), then the full sign-off run
+     - setup met in every mode and corner (func, SS, extracted)
+     - 0
+     - as the clean run
+     - 0
+     - routing check: 121 open nets and 8,700 rule violations left by the ECO; lvs and parasitics fail
+     - 9,824
+     - 66,015

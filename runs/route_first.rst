@@ -7,7 +7,7 @@ one build folder, each from the database of the one before; the placement is
 byte-identical to that of a clean checkout's CI run), then ``make signoff``.
 Eight threads throughout.
 
-.. image:: route_layout.png
+.. image:: route_first_layout.png
 
 Stages
 ======
@@ -49,7 +49,7 @@ Congestion map of the global route (the heat map of a global route repeated
 on ``5_1_grt.odb`` by ``flow/image_congestion.tcl``; red is 80 to 100% of a
 tile's tracks in use):
 
-.. image:: route_congestion.png
+.. image:: route_first_congestion.png
 
 The busiest tiles lie south of the north bank row between x = 110 and 140 um,
 where the capture slices take the read buses of the ask-side banks, and along

@@ -8,61 +8,79 @@ snapshots (one header beat and four 256-bit data beats) to four subscriber
 classes. It is one flat block, `mdp_slice`, with 22 SRAM macros, on the
 rebanked memories: the withdrawn 256x128 SRAM is used nowhere.
 
-![Routed layout](runs/route_layout.png)
+![Routed layout](runs/second_pass_layout.png)
 
-The picture is the routed layout of run `route-first` (supply nets hidden):
+The picture is the routed layout of run `second-pass` (supply nets hidden):
 depth banks in the north and south rows at the east end, link SRAMs at the
 north-west, ingest buffer and last-publish SRAM on the west edge, logic in the
-middle band. Its congestion map is in `runs/route_first.rst`.
+middle band. Its congestion map is in `runs/second_pass.rst`.
 
 ## Status
 
-**Not signed off.** The first full pass (run `route-first`, commit `f9773ff`)
-reached GDS with 0 routing violations. `make signoff` ran the whole sign-off
-in both modes at SS, TT and FF and gave `SIGNOFF FAIL`; every check that it
-lists as failed failed only because the pending list still named it from
-before the layout existed. With the list cut to the real misses, the same
-`signoff run` gave **`SIGNOFF OPEN`**: 22 checks pass, and routing, ir, drc, lvs, slack, clocks and electrical are open. The project's own checks pass, 6 of 6.
-The misses, each with its figure in `signoff/pending`, are setup in func mode
-(-42.2 ps at clock-gate enables), hold in shift mode (-127 ps at the bridge's
-crossing receivers), slew at 30 to 104 data pins and 3 clock pins, static IR
-drop (28.3% on VDD at a macro, 1.0% on average), DRC in the supply grid's via
-arrays, and two VDD-to-VSS shorts in the supply grid. The next work is an ECO
-round on the routed database and the grid's vias and macro connections
-(`runs/route_first.rst`).
+**Not signed off.** Run `second-pass` (`runs/second_pass.rst`) is two builds:
 
-The stages were built one after the other by `make` in one build folder from
-the committed files (`make final`, then `make signoff`), not in one run from an
-empty folder; the placement is byte-identical to the one that CI builds from a
-clean checkout.
+- The clean run: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
+  commit `0d41ac5` in an empty build folder, synthesis to GDS, then the whole
+  sign-off in both modes at SS, TT and FF. Verdict: `SIGNOFF FAIL mdp_slice
+  (not signed off): 24 passed; failed: drc, electrical; open: ir, slack`.
+  drc and electrical count as failed because their rows had been taken out of
+  `signoff/pending` ahead of the run, in the expectation that the fixes would
+  clear them; their misses are rows now. The make process was stopped during
+  the project's own checks that follow the sign-off; `make own-checks` then
+  ran them on the same build: 6 of 6 pass.
+- The ECO run: commit `8b14119` added a setup ECO by Vt swaps to the final
+  stage (`flow/eco_vt.tcl`). A clean checkout of it took a copy of the clean
+  run's build once detailed routing had ended, `make final` rebuilt the final
+  stage alone (the content stamps of every earlier stage matched), and `make
+  signoff` ran on it at commit `4b4fd03`, whose pending list names the clean
+  run's misses. Its 39 swaps met setup in every mode and corner, but the
+  sign-off found the database damaged: 121 signal nets open (the nets of
+  the swapped cells, whose detailed wiring the incremental global router
+  dropped when the swaps marked them dirty) and 8,700 routing rule
+  violations, so parasitics, lvs and routing failed. Verdict: `SIGNOFF FAIL mdp_slice (not signed off): 21 passed; failed:
+  routing, lvs, parasitics; open: ir, drc, slack, electrical`. The final stage therefore
+  runs without the ECO again: the flow at this commit is the clean run's,
+  and the figures below are the clean run's.
+
+Open, each with its figure in `signoff/pending`: setup in func mode at SS
+(-17.6 ps over 35 endpoints, worst at a wheel slot's gate enable; was
+-42.2 ps); hold at one input port in
+func mode (-3.1 ps at FF) and at the ring reset's synchronizer in shift mode
+(-45 ps); slew at SS at 91 pins, 82 of them the enable and test-enable pins of
+clock-gate copies (worst 393 ps); static IR drop 2.94% on VDD at the ingest buffer (was
+28.3%); 1,719 V8 spacing markers where two grid definitions put V8 arrays on
+the same spot; and the locked planned size, twice the hand-off sheet's.
+Routing, LVS, clocks and power pass, and the supply shorts of `route-first`
+are gone.
 
 ## Targets and results
 
-Figures come from commit `f9773ff` and the runs named in the last column
-(records in `runs/`); the RTL is that of commit `53686ce`, unchanged since.
+Figures come from the clean run of `second-pass` (commit `0d41ac5`, record in
+`runs/second_pass.rst`), unless the last column names another run; the RTL is
+that of commit `53686ce`, unchanged since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained updates per 1,000 cycles | at least 800 | 800 | bench `workload` (sign-off run of `route-first`) |
+| sustained updates per 1,000 cycles | at least 800 | 800 | bench `workload` (sign-off of `second-pass`) |
 | sustained snapshots per 1,000 cycles | at least 200 | 200 | bench `workload` |
 | bursty last-publish load, updates per 1,000 cycles | at least 800 | 800 | bench `bursty` |
 | due pop to first egress beat, uncontended | at most 8 cycles | 6 from the release tick at `time_base`, 3 from the pick | `scripts/rtl_ports.sh latency` |
 | depth read into the capture register | one cycle | one cycle, all 16 banks | `scripts/rtl_ports.sh latency` |
-| standard cells | about 52,000 | 57,569 synthesized; 55,048 placed (plus 2,440 taps); 63,141 routed with the tree and repair buffers | `route-first` |
+| standard cells | about 52,000 | 57,569 synthesized; 57,135 placed (plus 2,440 taps); 66,015 routed with the tree, repair and hold buffers | `second-pass` |
 | WHEEL_SLOTS | 32 to 128, planned 64 | 64 | `wheel-slots` |
-| setup and hold at SS, TT and FF, both modes, 850 MHz | met | func setup -42.2 ps at SS (226 endpoints); func hold met (+0.2 ps at FF); shift hold -127 ps (35 endpoints) | `route-first` sign-off |
-| SLVT share of cells | at most 25% | 7.4% routed | `route-first` |
+| setup and hold at SS, TT and FF, both modes, 850 MHz | met | func setup -17.6 ps at SS (35 endpoints, worst at a wheel slot's gate enable), met at TT and FF; func hold -3.1 ps at FF (4 endpoints at the `time_base` port); shift hold -45 ps at FF (`ring_rst_n` to the ring reset's synchronizer, 2 to 6 endpoints) | `second-pass` sign-off |
+| SLVT share of cells | at most 25% | 7.2% routed | `second-pass` |
 | outline | 1.3:1, 53% at the floorplan, fixed at RTL freeze | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um, 53.03% | `route-first`, `runs/rtl_freeze.rst` |
 | scan | 16 chains within 5% | 16 chains of 803 to 804 flops, shifted through in simulation | `scripts/scan_shift.sh` |
-| clock insertion and skew over every register and macro clock pin | at most 350 ps, 80 ps | 228.1 to 283.7 ps, skew 55.6 ps (extracted) | `route-first` |
-| port registers from the mean arrival | within 30 ps | at most 23.0 ps over 407 port registers | `route-first` |
-| clock slew | at most 60 ps | 60.8 ps at TT at 3 pins | `route-first` sign-off |
-| data slew | at most 320 ps | 30 (SS) to 104 (FF) pins over, worst 353 ps | `route-first` sign-off |
-| routing | no overflow, no violations | 0 overflow at global route; 0 violations after detailed route | `route-first` |
-| static IR drop per rail | within 2.5% | VDD 28.3% worst (at a macro), 1.0% average; VSS 11.5% worst (estimates: typical-only macro power) | `route-first` sign-off |
-| power at the workload | (no limit) | 107 mW (estimate) | `route-first` sign-off |
-| gate-level bench on both netlists | all runs pass | 12 of 12 from three random starts and all ones | `route-first` sign-off, `gatesim-synth` |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% and 98.8%; 29 of 30 and 18 of 20 | `route-first` sign-off |
+| clock insertion and skew over every register and macro clock pin | at most 350 ps, 80 ps | 240.5 to 297.9 ps, skew 57.4 ps (extracted) | `second-pass` |
+| port registers from the mean arrival | within 30 ps | at most 28.7 ps over 407 port registers | `second-pass` |
+| clock slew | at most 60 ps | 51.2 ps at TT | `second-pass` sign-off |
+| data slew | at most 320 ps | 91 pins over at SS (worst 393 ps); TT and FF within | `second-pass` sign-off |
+| routing | no overflow, no violations | 0 overflow at global route; 0 violations after detailed route; no short | `second-pass` |
+| static IR drop per rail | within 2.5% | VDD 2.94% worst (at the ingest buffer), 0.41% average; VSS 2.20% (estimates: typical-only macro power) | `second-pass` sign-off |
+| power at the workload | (no limit) | 107.5 mW, 94.7 mW of it in the macros (estimate) | `second-pass` sign-off |
+| gate-level bench on both netlists | all runs pass | 24 of 24 items | `second-pass` sign-off, `gatesim-synth` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.8% and 98.8%; 29 of 30 and 18 of 20 | `second-pass` sign-off |
 
 Figures that rest on the SRAM timing or power views are estimates: the kit
 gives the fakeram and fakeregfile macros a typical corner only.
@@ -82,39 +100,46 @@ review table (`doc/design_review.rst`, R1 to R20, each with the test or run
 that covers it), the full-size RTL (frozen), the reference model and the
 testbench with twelve runs, constraints for the func and shift modes, the
 flow from synthesis to GDS with scan (16 chains, lockup latches), a floorplan
-whose macro pins sit on the routing grid, a clock tree within its insertion,
-skew and port-register targets, a detailed route with no violations, and the
+whose macro pins sit on the routing grid, a supply grid with no short, a
+clock tree within its insertion, skew, slew and port-register targets, a
+detailed route with no violations, and the
 project's own checks (scan shift, four-state control outputs, latency, Vt
 share, withdrawn views, clock figures, floorplan and scan), each seen to fail
-on a planted fault. In the sign-off run of `route-first` these checks pass:
-lock, design, bench, coverage, mutants, gate-level simulation on both
-netlists, size, equiv, rtl, structure, crossings, placement, macros, grid,
-parasitics, corners, sdc, constrained, exceptions, power, goals and record
-(antenna is not applicable: the kit has no antenna rules).
+on a planted fault. In the clean run's sign-off these checks pass: lock,
+design, bench, coverage, mutants, gate-level simulation on both netlists,
+size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+lvs, parasitics, corners, power, clocks, sdc, constrained, exceptions and
+goals (antenna is not applicable: the kit has no antenna rules).
 
 Open, each with its figure in `signoff/pending`:
 
-- setup in func mode at SS, -42.2 ps at the enables of cloned clock gates
-  (226 endpoints);
-- hold in shift mode, -127 ps at the bridge's crossing receivers (35
-  endpoints), paths that only the functional crossings use;
-- data slew on two high-fanout placement-buffer nets, and clock slew of
-  60.8 ps at 3 pins;
-- static IR drop: 28.3% worst on VDD at the ingest buffer's register file,
-  1.0% on average, which points at the macros' supply connection;
-- two VDD-to-VSS shorts in the supply grid: one on M8 near the south-west
-  corner, where a via stack of the core grid meets an M8 strap of the other
-  net (routing check), and a V8 cut in the GDS over depth bank 15 that the
-  database does not have (LVS check);
-- DRC: 4,474 V6 and 3,278 V8 spacing markers in 87 of 432 windows, all in
-  the supply grid's via arrays, which need a wider `-cut_pitch`;
+- setup in func mode at SS: -17.6 ps over 35 endpoints, worst at the
+  enable of a wheel slot's clock gate (-42.2 ps in `route-first`); the
+  Vt-swap ECO that met it damaged the routed database (Status above);
+- hold: -3.1 ps at FF in func mode at 4 endpoints from the `time_base` port,
+  and -45 ps in shift mode from the `ring_rst_n` port into the first stage of
+  the ring reset's synchronizer to the core domain, which the flow's SDC
+  excepts from hold as the functional mode does (2 to 6 endpoints);
+- data slew at SS: 91 pins over 320 ps (worst 393 ps), 82 of them the
+  enable and test-enable pins of clock-gate copies, whose nets the tree
+  stage extends after the placement's repair;
+- static IR drop: 2.94% on VDD at the ingest buffer's register file on the
+  west edge (the rest of the die under 2%), an estimate;
+- DRC: 1,719 V8 spacing markers in 87 of 432 windows, where a rail stack's
+  V8 cuts and an M8 strap's own V8 array, drawn by two grid definitions, fall
+  on the same spot out of step;
 - the locked planned size (`cells = 104000`) is twice the hand-off sheet's
   estimate of about 52,000 cells; this is listed in `signoff/pending` as
   `locked_cells`.
 
-Three mutants survive with no legal stimulus at the ports
-(`runs/bench_mutants.rst`). Detailed routing takes 2 hours at eight threads
-and CI about 21 minutes.
+The next work is a round of the same kind: the setup ECO with a detailed
+route of the swapped cells' nets, the rail stacks'
+V8 in step with the straps' arrays, hold buffers on the two port paths (the
+shift-mode one needs the flow to time the reset ports for hold in its own
+view), a slew repair of the gate copies' nets after the tree, and the supply
+at the west edge. Three mutants survive with no legal stimulus at the ports
+(`runs/bench_mutants.rst`). Detailed routing takes 2 hours at eight threads,
+a whole clean `make signoff` about 4 hours, and CI about 21 minutes.
 
 ## Layout of the repository
 
@@ -148,5 +173,5 @@ deletes the withdrawn `fakeram_256x128` views from the copy.
 | `make signoff` | the flow to GDS, then the whole sign-off run (`build/signoff/full`) and the project's own checks (`make own-checks`) |
 | `make cts-trial TRIAL=name` | the clock tree alone on the placed database, no repair, and its clock figures |
 | `make power-sources` | writes `signoff/mdp_slice.power.toml` (bump feed points) from the floorplan's M9 straps |
-| `make run-pictures` | small copies of the routed layout and congestion pictures for `runs/` |
+| `make run-pictures RUN_NAME=name` | small copies of the routed layout and congestion pictures for `runs/` |
 | `signoff run signoff/mdp_slice.toml --only design,bench` | the testbench on the RTL |
