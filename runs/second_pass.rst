@@ -36,7 +36,7 @@ Stages
      - Outline unchanged (die 231.822 x 178.740 um). The supply grid's M8
        straps, 33 of VDD and 32 of VSS, cross the whole die; no M8 pad of a
        rail stack overlaps an M8 strap of the other net (2,812 did in the
-       grid of ``route-first``, by the same count on its floorplan). The
+       grid of ``route-first``, counted on its floorplan). The
        floorplan check and its 16 planted faults pass.
    * - placement
      - 57,135 standard cells and 2,440 taps, 8,817.0 um2 of cells, 55.5%
@@ -82,8 +82,8 @@ use):
 
 As in ``route-first``, the busiest tiles lie south of the north bank row
 between x = 110 and 140 um, where the capture slices take the read buses of
-the ask-side banks. No tile overflows. The macros read 70 to 80%: their own
-obstructions on M1 to M4 and the supply stripes over them.
+the ask-side banks. No tile overflows. The macros read 70 to 80% (not
+examined further).
 
 Worst paths
 ===========
@@ -118,8 +118,8 @@ typical-only SRAM views (estimates where a path touches a macro):
    * - func
      - FF
      - hold
-     - -3.1 ps, ``time_base[10]`` to ``now[10]``; 4 endpoints, all from the
-       ``time_base`` port
+     - -3.1 ps, ``time_base[10]`` to ``now[10]``; 4 endpoints, three from
+       the ``time_base`` port and one between two capture slices (-0.9 ps)
    * - shift
      - SS, TT, FF
      - setup
@@ -128,15 +128,16 @@ typical-only SRAM views (estimates where a path touches a macro):
      - SS, TT, FF
      - hold
      - -43.1 ps (SS), -42.5 ps (TT), -45.3 ps (FF), ``ring_rst_n`` to
-       ``u_ring_reset_to_core.stage1``; 2 endpoints at SS and TT, 6 at FF.
-       The 33 crossing receivers of ``route-first`` (-127 ps) pass.
+       ``u_ring_reset_to_core.stage1``, and ``core_rst_n`` to
+       ``u_core_reset_sync.stage1`` (-45.1 ps at FF); 2 endpoints at SS and
+       TT, 6 at FF with the func misses. The crossing receivers that missed
+       in ``route-first`` (-127 ps) pass.
 
-The shift-mode misses are the reset port's: in shift mode the tester drives
-``ring_rst_n`` on its clock and the path is timed for hold, while the flow
+The shift-mode misses are the reset ports': in shift mode the tester drives
+both resets on its clock and their paths are timed for hold, while the flow
 keeps the functional SDC's ``set_false_path -hold`` from the resets and so
-never repairs it. The func hold miss at FF is an input port with a minimum
-external delay of 0 ps, which the repair after global routing met on the
-estimate.
+never repairs them. The func hold misses at FF are small (3.1 ps at most);
+the repair after global routing met them on its estimate.
 
 Sign-off
 ========
@@ -150,8 +151,10 @@ minutes), both modes, SS, TT and FF::
     levels, faults, record
 
 drc and electrical count as failed because the pending rows for them had
-been taken out before the run; every other check that passed in
-``route-first`` passed again, and routing, lvs and clocks, open there, pass.
+been taken out before the run. Every other check that passed in
+``route-first`` passed again, except record, which wrote
+``runs/signoff.csv`` and had nothing to compare; routing, lvs and clocks,
+open there, pass.
 The make process was stopped while the project's own checks ran after the
 sign-off; ``make own-checks`` then ran them on the same build: 6 of 6
 pass (scan shift through 16 chains of 803 to 804 flops, no unknown control
@@ -161,18 +164,21 @@ and port registers at most 29 ps from the mean).
 
 The ECO run: ``make signoff SIGNOFF_ARGS=--record`` at commit ``4b4fd03``
 on the build described above (the pending list names the clean run's
-misses). A first start at commit ``6c0b0e9``, whose list still lacked the
-drc row, was stopped part-way and gave no verdict::
+misses)::
 
     SIGNOFF FAIL mdp_slice (not signed off): 21 passed; failed: routing,
     lvs, parasitics; open: ir, drc, slack, electrical; not applicable:
     frozen, antenna, rebuilt, levels, faults, record
 
+A first start at commit ``6c0b0e9``, whose list still lacked the drc row,
+was stopped part-way and gave no verdict.
+
 ``runs/signoff.csv`` holds the figures that the clean run wrote.
 
 The ECO run's sign-off passed setup in both modes at SS, TT and FF after 39
-Vt swaps (none of a clock gate or a clock buffer); hold, IR drop (2.94%) and
-data slew (86 pins over at SS) were as in the clean run. Its database was
+Vt swaps (none of a clock gate or a clock buffer); hold and IR drop (2.94%)
+were as in the clean run, and data slew was over at 86 pins at SS (91
+there). Its database was
 damaged, though: parasitics, lvs and routing failed, the routing check with
 121 open nets and 8,700 rule violations (corner spacing on M2 to M6, mostly
 M3), and the DRC deck with further markers (M2 and M3 corner spacing, V1
@@ -191,9 +197,9 @@ clean run's (a count over every net of both ``6_final.odb``): the nets of
 the swapped cells. Each swap marks its nets dirty for the incremental global
 router that ``flow/eco_vt.tcl`` starts (without it the swap crashes), and
 the router dropped their wiring; nothing routed them again. The ECO
-session also wrote a DEF of 49.8 MB against the clean run's 90.9 MB, so the
-router's incremental mode changed more of the routed database than those
-nets, which the rule violations bear out. The ECO needs the closing
+session also wrote a DEF of 49.8 MB against the clean run's 90.9 MB, a sign
+that more of the routed database changed than those nets; the rule
+violations agree. The ECO needs the closing
 recipe of an incremental route (``global_route -end_incremental`` and a
 detailed route of the touched nets) and a check of the whole database after
 it, and stays out of the flow until then.

@@ -45,7 +45,7 @@ middle band. Its congestion map is in `runs/second_pass.rst`.
 Open, each with its figure in `signoff/pending`: setup in func mode at SS
 (-17.6 ps over 35 endpoints, worst at a wheel slot's gate enable; was
 -42.2 ps); hold at one input port in
-func mode (-3.1 ps at FF) and at the ring reset's synchronizer in shift mode
+func mode (-3.1 ps at FF) and at the two reset synchronizers in shift mode
 (-45 ps); slew at SS at 91 pins, 82 of them the enable and test-enable pins of
 clock-gate copies (worst 393 ps); static IR drop 2.94% on VDD at the ingest buffer (was
 28.3%); 1,719 V8 spacing markers where two grid definitions put V8 arrays on
@@ -68,7 +68,7 @@ that of commit `53686ce`, unchanged since.
 | depth read into the capture register | one cycle | one cycle, all 16 banks | `scripts/rtl_ports.sh latency` |
 | standard cells | about 52,000 | 57,569 synthesized; 57,135 placed (plus 2,440 taps); 66,015 routed with the tree, repair and hold buffers | `second-pass` |
 | WHEEL_SLOTS | 32 to 128, planned 64 | 64 | `wheel-slots` |
-| setup and hold at SS, TT and FF, both modes, 850 MHz | met | func setup -17.6 ps at SS (35 endpoints, worst at a wheel slot's gate enable), met at TT and FF; func hold -3.1 ps at FF (4 endpoints at the `time_base` port); shift hold -45 ps at FF (`ring_rst_n` to the ring reset's synchronizer, 2 to 6 endpoints) | `second-pass` sign-off |
+| setup and hold at SS, TT and FF, both modes, 850 MHz | met | func setup -17.6 ps at SS (35 endpoints, worst at a wheel slot's gate enable), met at TT and FF; func hold -3.1 ps at FF (4 endpoints, three at the `time_base` port); shift hold -45 ps at FF (the two reset ports to their synchronizers, 2 to 6 endpoints) | `second-pass` sign-off |
 | SLVT share of cells | at most 25% | 7.2% routed | `second-pass` |
 | outline | 1.3:1, 53% at the floorplan, fixed at RTL freeze | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um, 53.03% | `route-first`, `runs/rtl_freeze.rst` |
 | scan | 16 chains within 5% | 16 chains of 803 to 804 flops, shifted through in simulation | `scripts/scan_shift.sh` |
@@ -116,10 +116,11 @@ Open, each with its figure in `signoff/pending`:
 - setup in func mode at SS: -17.6 ps over 35 endpoints, worst at the
   enable of a wheel slot's clock gate (-42.2 ps in `route-first`); the
   Vt-swap ECO that met it damaged the routed database (Status above);
-- hold: -3.1 ps at FF in func mode at 4 endpoints from the `time_base` port,
-  and -45 ps in shift mode from the `ring_rst_n` port into the first stage of
-  the ring reset's synchronizer to the core domain, which the flow's SDC
-  excepts from hold as the functional mode does (2 to 6 endpoints);
+- hold: -3.1 ps at FF in func mode at 4 endpoints (three from the
+  `time_base` port), and -45 ps in shift mode from the `ring_rst_n` and
+  `core_rst_n` ports into the first stages of their reset synchronizers,
+  which the flow's SDC excepts from hold as the functional mode does (2 to 6
+  endpoints);
 - data slew at SS: 91 pins over 320 ps (worst 393 ps), 82 of them the
   enable and test-enable pins of clock-gate copies, whose nets the tree
   stage extends after the placement's repair;
