@@ -652,6 +652,12 @@ margin, and each slot read multiplexer gains a level in the one-cycle slot
 loop. The final value of ``WHEEL_SLOTS`` is set from the placed cell count
 (to be measured).
 
+The sign-off limits hold the synthesized cell count under 104,000. That is
+a ceiling at twice the planned size, set that high because synthesis settings
+alone move the count by about half, and it is not a second estimate. The
+planned size stays about 52,000 placed standard cells, and the README reports
+each run's measured counts against that figure.
+
 Scan replacement adds about 0.073 um2 per flop (about 940 um2) after the
 outline is fixed, and placement, hold and timing repair add more. The cells
 then fill about 40% of the area left beside the macros, which leaves room for

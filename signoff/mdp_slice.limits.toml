@@ -68,3 +68,8 @@ min = 800
 [[goal]]
 figure = "bench_snapshots_per_kcycle"
 min = 200
+
+# Outline fixed at RTL freeze: 1.3:1 landscape at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41436
