@@ -8,10 +8,17 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards) and reported only faults it
 could show with a failing case. R1 to R14 came from the first review. R15 to
 R17 came from a second review of the fixed plan, and R18 to R20 from a review
-of the changed plan against the requirements. Every fix below is part of the
-plan and the interface document. Where the RTL carries out a fix in another way
-than the plan first gave it (R6, R7 and R17), or the flow does (R5), the
-table gives the fix as built.
+of the changed plan against the requirements. Every fix of R1 to R20 is part
+of the plan and the interface document. Where the RTL carries out a fix in
+another way than the plan first gave it (R6, R7 and R17), or the flow does (R5
+and R11), the table gives the fix as built.
+
+R21 to R25 are not review findings. The closure runs found them in the
+layout, and each stays open, with its figure in ``signoff/pending``, until a
+run shows its fix.
+
+Every ``+test`` run named below passes in the sign-off of run ``second-pass``,
+on the RTL and on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +93,7 @@ table gives the fix as built.
        buffers the path from the corner pin to the root instead of a placed
        LVT trunk.
      - the clock script after clock tree synthesis, over every register and
-       macro clock pin, in |run-clock|
+       macro clock pin, in |run-clock|: 240.5 to 297.9 ps in ``second-pass``
    * - R6
      - The capture register could be overwritten under back-pressure, or the
        five-cycle spacing lost. With ``egress_ready`` low as the next snapshot
@@ -143,12 +150,15 @@ table gives the fix as built.
        thirds left under 6 um per channel for 278 pins and their hold buffers,
        and the south row's link SRAMs sat in the southwest corner region.
      - moderate
-     - Bank rows of 179.76 um at the east end with 10 um channels, link SRAMs
-       in the north row with 6 um channels, the last-publish SRAM and ingest
-       buffer at the west edge, and 54.7 um of the south row left for the
-       corner region.
-     - the floorplan run with its congestion map and layout picture in
-       |run-floorplan|, and the floorplan check in CI
+     - Bank rows at the east end with 10 um channels, link SRAMs in the north
+       row, the last-publish SRAM and ingest buffer at the west edge, and
+       about 55 um of the south row left for the corner region. As built, the
+       backs of the pairs are abutted (rows of 174.1 um), the channels hold no
+       rows and carry only wiring, so the capture slices and hold buffers sit
+       at their mouths, and the link channels are 7.8 um.
+     - the floorplan check in CI, and the congestion maps and layout pictures
+       of |run-floorplan|: no overflow at global route and no violation after
+       detailed route in ``second-pass``
    * - R12
      - A last-publish tick of zero after the clear pass delayed first
        publications. With the timer starting with the slice, a first update at
@@ -173,7 +183,8 @@ table gives the fix as built.
        the mean.
      - minor
      - Port-path registers are held within 30 ps of the mean arrival.
-     - the clock script's port-register offsets in |run-clock|
+     - the clock script's port-register offsets in |run-clock|: at most
+       28.7 ps in ``second-pass``
    * - R15
      - A reset of one domain was asserted asynchronously into the other
        domain's running logic, whose flops take reset through D for scan. The
@@ -187,7 +198,8 @@ table gives the fix as built.
        flop output of its own clock. Held address and data registers have no
        reset.
      - |bridge-reset|: a ring reset during core-register writes, with
-       read-back, and sign-off's crossing check
+       read-back, and sign-off's crossing check, which passes in
+       ``second-pass``
    * - R16
      - Gating ``egress_valid`` and ``ingest_ready`` with the asynchronous reset
        violated setup in the running neighbours and could let a transfer
@@ -197,7 +209,8 @@ table gives the fix as built.
        synchronized reset resets the core logic and gates ``ingest_ready`` and
        ``egress_valid``, each the AND of two ``core_clk`` flops and so a timed
        path inside its output budget.
-     - |port-gating| and sign-off's output-budget timing checks
+     - |port-gating|, and sign-off's output-budget timing checks, which pass
+       in ``second-pass`` (``egress_valid`` +160.0 ps at SS)
    * - R17
      - Last-publish stalls were never recovered. With bursty traffic (the first
        32 frames of a 640-cycle round all to idle instruments, then 96 frames
@@ -256,6 +269,57 @@ table gives the fix as built.
        sampled up to edge R are forwarded, those sampled at edges R+1 to Q+1
        are dropped, and both places now say so.
      - the ``ring_out_valid`` monitor in |ring-reset|
+   * - R21
+     - Func setup at SS misses by 17.6 ps at 35 endpoints in |run-second|.
+       The worst runs from ``g_wheel[2].u_wheel.cursor[2]`` to the enable of
+       ``g_wheel[2].u_wheel.g_slot[59].u_tail_gate``, and 25 of the 35 are
+       enables of wheel slot gates. A gate copy sits at its registers' centre
+       and is clocked a gate's delay before them, so its enable has less time
+       than the registers behind it.
+     - serious
+     - Open. A Vt-swap ECO on the routed database met setup (+11.0 ps at SS)
+       with 39 swaps, but left the swapped cells' nets without detailed
+       wiring. It needs a detailed route of those nets before it can stay.
+     - open, see ``signoff/pending``
+   * - R22
+     - Hold misses at two kinds of port path in |run-second|. In shift mode,
+       ``ring_rst_n`` and ``core_rst_n`` into the first stages of their reset
+       synchronizers miss by 45 ps at FF, because the flow keeps the
+       functional SDC's hold exception on the resets while shift mode times
+       them. In func mode at FF, ``time_base[10]`` to ``now[10]`` misses by
+       3.1 ps (three ``time_base`` inputs, and one path between two capture
+       slices by 0.9 ps).
+     - moderate
+     - Open. Hold buffers on both port paths, the reset ports in a flow view
+       that times them as shift mode does.
+     - open, see ``signoff/pending``
+   * - R23
+     - Data slew at SS is over 320 ps at 91 pins in |run-second| (worst
+       393 ps, at the test enable of a capture slice's gate). 82 of them are
+       the enable and test-enable pins of clock-gate copies. The tree stage
+       makes the copies and extends those nets after the placement's repair,
+       and the repair after global routing saw them under the limit.
+     - moderate
+     - Open. A slew repair of the copies' enable and test-enable nets once
+       the tree has built them.
+     - open, see ``signoff/pending``
+   * - R24
+     - The static drop on VDD is 2.94% (20.6 mV) at the ingest buffer's
+       register file on the west edge in |run-second|, against 2.5% (an
+       estimate). The buffer lies 13 um from the nearest column of VDD feed
+       points, and its current comes along the 0.32 um M8 straps.
+     - moderate
+     - Open. More supply at the west edge.
+     - open, see ``signoff/pending``
+   * - R25
+     - The DRC deck finds 1,719 V8 spacing markers in 87 of 432 windows in
+       |run-second|. Each lies at a rail stack under an M8 strap of its own
+       net, where the stack's two V8 cuts and the strap's 3 by 11 V8 array,
+       drawn by two grid definitions, fall on the same spot out of step.
+     - serious
+     - Open. The stacks' top cuts in step with the straps' arrays, or no strap
+       array where a stack stands.
+     - open, see ``signoff/pending``
 
 Runs named above
 ================
@@ -292,6 +356,8 @@ Runs named above
      - |run-floorplan|
    * - clock script after clock tree synthesis
      - |run-clock|
+   * - clean run of the full flow and sign-off
+     - |run-second|
 
 The twelve ``+test`` runs are those of the testbench, each of which the
 sign-off's bench check runs. The run records are in ``runs/``.
@@ -309,4 +375,5 @@ sign-off's bench check runs. The run records are in ``runs/``.
 .. |wrap| replace:: ``+test=wrap``
 .. |wheels| replace:: ``+test=wheels``
 .. |run-floorplan| replace:: the routed runs ``route-first`` and ``second-pass`` (``runs/route_first.rst``, ``runs/second_pass.rst``)
+.. |run-second| replace:: the clean run of ``second-pass`` (``runs/second_pass.rst``)
 .. |run-clock| replace:: the tree trials ``cts-gates`` (``runs/cts_gates.rst``) and the routed runs ``route-first`` and ``second-pass`` (``runs/route_first.rst``, ``runs/second_pass.rst``)

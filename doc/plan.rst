@@ -28,9 +28,13 @@ margins.
 Targets
 =======
 
+The measured figures are from the clean run of ``second-pass`` (commit
+``0d41ac5``, ``runs/second_pass.rst``), with extracted parasitics and 5% OCV,
+unless the entry names another run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 46 36
+   :widths: 18 42 40
 
    * - Item
      - Target
@@ -38,13 +42,17 @@ Targets
    * - ``core_clk``
      - 1.176 ns (850 MHz) at SS, 0.63 V and 100 C with 5% OCV, hold also at
        FF, with 35 ps of setup and 8 ps of hold uncertainty
-     - to be measured
+     - setup -17.6 ps at SS (35 endpoints, at clock-gate enables), +168.4 ps
+       at TT, +256.5 ps at FF; hold -3.1 ps at FF (4 endpoints), +21.7 ps at
+       SS
    * - ``ring_clk``
      - 10 ns (100 MHz), asynchronous to ``core_clk``
-     - to be measured
+     - timed at 10 ns; ring port paths +4.78 ns and more at SS; 56 crossings,
+       each listed with its scheme (sign-off's crossing check passes)
    * - Modes
      - functional, and scan shift at 100 MHz with 16 chains balanced within 5%
-     - to be measured
+     - shift setup +4.52 ns at SS, shift hold -45.3 ps at FF at the two reset
+       ports; 16 chains of 803 to 804 flops, shifted through in simulation
    * - Throughput
      - four updates and one snapshot every five cycles, sustained
      - 800 updates and 200 snapshots per 1,000 cycles in the workload run,
@@ -52,32 +60,39 @@ Targets
    * - Latency
      - at most 8 cycles from a due pop to the first egress beat without
        contention, with a one-cycle snapshot read
-     - 3 cycles from the pop to the header at the port in every snapshot of
-       the snapshot-path unit simulation
+     - 3 cycles from the pick to the header, one-cycle read in 16 of 16 banks,
+       on the RTL (the own check ``latency``); on the final netlist to be
+       measured
    * - Clock
      - enters at the southwest corner, with at most 350 ps of insertion and
        80 ps of skew, and port registers within 30 ps of the mean arrival
-     - to be measured
+     - insertion 240.5 to 297.9 ps, skew 57.4 ps, port registers within
+       28.7 ps of the mean, at SS
    * - Vt mix
      - SLVT on at most 25% of cells, LVT unrestricted
-     - to be measured
+     - 7.2% (4,751 of 66,015 cells)
    * - Outline
      - rectangle, 1.3:1 landscape, 53% starting utilization, fixed at RTL freeze
-     - to be measured
+     - die 231.822 x 178.740 um, core 229.662 x 176.580 um, 53.03% at the
+       floorplan (fixed at RTL freeze, ``runs/rtl_freeze.rst``)
    * - Layers
      - signals on M1 to M7, power grid on M8 and M9
-     - to be measured
+     - no signal net above M7; the grid's straps on M8 and M9, with M1 and M2
+       rails and M5 stripes on the macros (see Power grid)
    * - Static IR drop
      - within 2.5% per rail, for 2 mW per depth or last-publish macro and
        1 mW per other macro
-     - to be measured
+     - 2.94% on VDD (at the ingest buffer) and 2.20% on VSS, an estimate
 
 The workload and bursty figures are from the testbench's ``+test=workload``
-and ``+test=bursty`` runs in ``signoff run --only design,bench`` on the current
-RTL, where all twelve runs pass. The snapshot-path unit simulation drives the
-sweeper, depth store and egress alone with ``egress_ready`` high and a due
-entry at every opportunity. It is a unit-level check made while the RTL was
-written and is not one of the testbench runs.
+and ``+test=bursty`` runs, which pass with the other ten in the sign-off of
+``second-pass``, on the RTL and on both netlists. The 3 cycles were first seen
+in the snapshot-path unit simulation, which drives the sweeper, depth store
+and egress alone with ``egress_ready`` high and a due entry at every
+opportunity. It is a unit-level check made while the RTL was written and is
+not one of the testbench runs. The own check ``latency`` repeats the count on
+the whole RTL (``scripts/rtl_ports.sh``). No run has measured it on the final
+netlist yet, and no run has read the GDS for the withdrawn view.
 
 Units
 =====
@@ -631,26 +646,42 @@ not depend on it. The flop counts below are those of the RTL.
      - not recorded
      - not recorded
      - not recorded
-   * - placed, at RTL freeze
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+   * - 64, synthesized at RTL freeze
+     - 57,569
+     - 7,834 um2
+     - 229.662 x 176.580
+     - 406 um
+   * - 64, placed at RTL freeze (run ``place-ring-fix``)
+     - 55,112
+     - 8,675 um2
+     - 229.662 x 176.580
+     - 406 um
+   * - 64, routed (run ``second-pass``)
+     - 66,015
+     - 9,824 um2
+     - 229.662 x 176.580
+     - 406 um
 
 The estimate is ``29,500 + 352 * WHEEL_SLOTS`` cells and
 ``4,740 + 66.6 * WHEEL_SLOTS`` um2, with flops at 0.29 um2 before scan and the
 other cells at about 0.128 um2. It counted 33 flops per slot, six more than the
 wheels as built keep. The first synthesis row is the flow's first synthesis of
 an earlier RTL, in which the append queue had 32 entries and U3 had no skid
-entries. It came out 12% above the estimate.
+entries. It came out 12% above the estimate. The frozen RTL synthesizes 11%
+above it and places 6% above it. The routed count adds the clock gates'
+copies, the tree, and the hold and repair buffers (``runs/second_pass.rst``).
+The core is the one fixed at RTL freeze (see Outline), and the pin-to-corner
+path is its width plus its height.
 
 We plan for 64 slots. With 32 the core is too narrow for the north macro row at
 53% (see the floorplan below), and the saving is small against the macros.
 With 128 the path from the clock pin to the far corner grows by about 37 um,
 which costs about 17 ps of insertion and leaves almost none of the clock
 margin, and each slot read multiplexer gains a level in the one-cycle slot
-loop. The final value of ``WHEEL_SLOTS`` is set from the placed cell count
-(to be measured).
+loop. The final value of ``WHEEL_SLOTS`` was set from the placed cell count
+in run ``wheel-slots``: 64 slots placed 55,876 cells, 7% above the planned
+52,000, while 32 slots would have been about 16% below it and did not fit the
+north row.
 
 The sign-off limits hold the synthesized cell count under 104,000. That is
 a ceiling at twice the planned size, set that high because synthesis settings
@@ -661,7 +692,9 @@ each run's measured counts against that figure.
 Scan replacement adds about 0.073 um2 per flop (about 940 um2) after the
 outline is fixed, and placement, hold and timing repair add more. The cells
 then fill about 40% of the area left beside the macros, which leaves room for
-the channels' hold buffers.
+the hold buffers at the macro pins. In run ``second-pass`` the routed cells
+take 9,824 um2, 36.5% of the 26,881 um2 of core beside the macros, and 58.1%
+utilization with the macros.
 
 Vt mix
 ------
@@ -723,13 +756,20 @@ core and is 1.3:1. With ``A`` the measured cell area in um2:
      - 240.786 x 185.220 um
      - 42,776 um2
      - 53.0%
-   * - measured, at RTL freeze
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+   * - measured, 7,834 um2 at RTL freeze (57,569 cells)
+     - 229.662 x 176.580 um (654 rows)
+     - 231.822 x 178.740 um
+     - 40,554 um2
+     - 53.03%
 
-The outline is fixed at RTL freeze from the measured row.
+The outline is fixed at RTL freeze from the measured row (``runs/rtl_freeze.rst``).
+
+As built, ``flow/floorplan.tcl`` makes the core 1.3:1 rather than the die,
+with a margin of 1.08 um (``CORE_MARGIN_UM``): ``W = sqrt(1.3 * C)`` rounded
+to a site, and ``H = C / W`` rounded to a row. For the measured row that gives
+``C`` = 40,577 um2, 4,253 sites and 654 rows. The core is then 1.301:1 and
+the die 1.297:1, and the floorplan check in CI holds the core to 1.3 within 1%
+and the utilization to 53% within one point.
 
 Macros and channels
 -------------------
@@ -817,6 +857,73 @@ The middle band between the rows is ``180.900 - 84`` = 96.9 um high. The west
 column of the last-publish SRAM (42 um) and the ingest buffer (28 um) with their
 halos takes y 46 to 120 um of it, and the ingest pins use the 19 um above.
 
+Macros as built
+---------------
+
+``flow/macros.tcl`` finds the macros by instance name and places them in whole
+sites and rows, every one on a row of the form 4 + 8k from the core's bottom
+so that its M4 pins lie on the M4 tracks (run ``cts-designed`` found pins 30 to
+36 nm off the tracks, which the detailed router could not reach). It differs
+from the planned table above in four ways:
+
+* The backs of neighbouring pairs are abutted, with no 2 um gap. A macro takes
+  310 sites (16.74 um) and a channel 186 sites (10.04 um), so a bank row is
+  174.10 um long, flush with the east core edge.
+* The banks run from west to east in number order, bank 0 (MY) and bank 1
+  (R0) forming the west pair of the south row and banks 8 and 9 that of the
+  north row.
+* The link channels take the room left in the north row before the bank row,
+  at most a full channel. At this outline that is 145 sites (7.83 um), and a
+  gap of 4.05 um is left before the first bank.
+* The ingest buffer sits below the last-publish SRAM, both flush with the west
+  core edge and pins east, centred in the band between the rows. The ingest
+  pins lie on the west edge below the buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macros (run ``second-pass``)
+     - x of the lower left corner (um)
+     - y (um)
+   * - banks 0 to 7 (south row), MY and R0 by turns
+     - 56.646, 83.430, 100.170, 126.954, 143.694, 170.478, 187.218, 214.002
+     - 2.160 to 44.160
+   * - banks 8 to 15 (north row), MY and R0 by turns
+     - the same as banks 0 to 7
+     - 133.920 to 175.920
+   * - link SRAMs of classes 0 to 3, MY and R0 by turns
+     - 1.080, 17.874, 26.838, 43.632
+     - 133.920 to 175.920
+   * - last-publish SRAM, MY
+     - 1.080
+     - 84.240 to 126.240
+   * - ingest buffer, MY
+     - 1.080
+     - 51.840 to 79.840
+
+The rows of standard cells end 5.4 um from a macro's side
+(``MACRO_ROWS_HALO_X``) and 2 um above and below it (``MACRO_ROWS_HALO_Y``).
+That is more than half a channel, so the pin channels hold no rows and carry
+only wiring, and the final DEF of ``second-pass`` has no standard cell inside
+the eight depth channels. The capture slices and the hold buffers of the bank
+inputs are therefore placed in the middle band, not in the channels as
+planned. The channel's 641 tracks for about 205 nets are
+unchanged by this. The placer spreads each capture slice over 23 to 82 um of
+x. The bid-side slices take y 44 to 104 um above the south row, while the
+ask-side slices are pressed into a strip at y 126 to 131 um under the north
+row, where the global route finds its busiest tiles (see Known risks).
+
+The north row as built needs ``3,224 + 4 * 166 + 75`` sites for the banks,
+the link SRAMs and the gap, plus two link channels of at least 75 sites
+(4.05 um), which ``flow/macros.tcl`` enforces. That is 4,113 sites or 222.1 um
+of core width. With the core 1.3:1 at 53%, the floor on the synthesized cell
+area is about 6,440 um2. The 32-slot synthesis of run ``wheel-slots`` (5,895 um2)
+gave a core 219.078 um wide and failed there, and the frozen RTL (7,834 um2)
+clears it by 7.6 um.
+
+The middle band between the bank rows is ``133.92 - 44.16`` = 89.76 um high.
+
 Regions
 -------
 
@@ -828,22 +935,28 @@ Regions
      - Content
    * - bank rows, east end of the north and south edges
      - depth banks in facing pairs
-   * - channel mouths
-     - capture slice of the pair (128 flops) with its clock gate, hold buffers
-       of the bank inputs inside the channel
+   * - channel mouths, in the middle band
+     - capture slice of the pair (128 flops) with its clock gate copies (the
+       channels hold no rows)
    * - north row, west end
      - the four link SRAMs in two facing pairs, above their wheels
    * - west edge, middle
-     - last-publish SRAM and ingest buffer with pins east, and the ingest input
-       and ready flops between the buffer and the north row
+     - last-publish SRAM above the ingest buffer, both with pins east, and the
+       ingest input and ready flops east of the buffer
    * - middle band, west
      - ingest decode, conflation with its flags and append queue, the four
        wheels, sweeper
    * - middle band, east end
      - beat multiplexers, output and skid registers, ahead of the egress pins
-   * - south row, west end (54.7 um)
+   * - south row, west end (55.6 um)
      - clock entry, reset synchronizers, time-base register, ring node, bridge
        and ``control_regs``, under the south pins
+
+The regions are where the macros and pins draw the logic. The flow fences no
+region, and the placer of ``second-pass`` kept the ring node and the core
+reset synchronizer in the southwest corner, but put the time-base register,
+``control_regs`` and part of the bridge in the middle band above it
+(y 47 to 97 um), and wheel 0's slots partly into the corner.
 
 The 1,024 capture outputs converge on the beat multiplexers at the east end of
 the middle band. They run east on M4 and M6 in the band (about 2,000 and 1,500
@@ -853,28 +966,50 @@ region and the channel mouths.
 Pins
 ----
 
+``flow/pins.tcl`` places ``core_clk`` itself and gives every other group a
+stretch of its edge, found from the macros' boxes. The pin placer then picks
+the slots, on M4 for the west and east edges and on M5 for the south and
+north ones. The planned placement and what the final DEF of ``second-pass``
+holds:
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 35 45
+   :widths: 14 30 28 28
 
    * - Edge
      - Ports
-     - Placement
+     - Planned
+     - Run ``second-pass``
    * - west
      - ``ingest_valid``, ``ingest_data[63:0]``, ``ingest_ready``
-     - y 122 to 136 um, between the ingest buffer and the north row, on M4 and
-       M6
+     - y 122 to 136 um, between the ingest buffer and the north row, on M4
+       and M6
+     - y 43.6 to 49.8 um, below the ingest buffer, on M4 (allowed from 4 um
+       to 2 um below the buffer)
    * - east
      - ``egress_*`` (260 ports)
      - y 50 to 131 um, middle band, on M4 and M6
+     - y 89.1 to 128.6 um, on M4 (allowed over the whole band, 2 um clear of
+       each bank row)
    * - south
      - ``core_clk`` at the southwest corner, then ``core_rst_n``,
        ``ring_rst_n``, ``ring_clk``, ``time_base[15:0]``, ``ring_in_*``,
        ``ring_out_*``
      - x 1 to 52 um, west of the bank row, on M5 and M7
+     - ``core_clk`` at x 1.98 um, the resets and ``ring_clk`` at x 9.8 to
+       10.0 um, ``time_base`` and the ring ports at x 45.3 to 54.6 um, all on
+       M5 (allowed up to 2 um west of the bid row)
    * - north
      - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - x 60 to 180 um on M5, routed over the macros
+     - x 16.0 to 212.5 um on M5 (allowed from 4 um to 4 um short of the east
+       edge)
+
+Within its stretch the pin placer puts each pin near its logic, so the
+ingest pins end just below the buffer and the egress pins lie level with the
+output registers (y 86 to 127 um). The ingest pins are below the buffer
+rather than above it because the buffer stands below the last-publish SRAM
+as built.
 
 Clocking
 ========
@@ -884,13 +1019,13 @@ Clocking
 
 The clock enters at the southwest corner, while the farthest sinks (the north
 bank row and capture slices at the east end, the egress registers) lie about
-417 um of Manhattan path away. Every sink of a balanced tree sees about that
-path. A buffered LVT trunk of BUFx12f on M6 and M7 runs from the pin to the
-centre of the core, and two branch levels of BUFx12f split it to 16 regions.
-Below them, leaf buffers feed the clock gates and the macros' clock pins. The
-budget below is an estimate from the kit's SS LVT Liberty, with wires at
-12 ohm/um and 0.16 fF/um on M6 and M7 and 19 ohm/um and 0.17 fF/um on M5, and
-without derate.
+417 um of Manhattan path away in the planned core, and 406 um in the core as
+built. Every sink of a balanced tree sees about that path. A buffered LVT trunk
+of BUFx12f on M6 and M7 runs from the pin to the centre of the core, and two
+branch levels of BUFx12f split it to 16 regions. Below them, leaf buffers feed
+the clock gates and the macros' clock pins. The budget below is an estimate
+from the kit's SS LVT Liberty, with wires at 12 ohm/um and 0.16 fF/um on M6 and
+M7 and 19 ohm/um and 0.17 fF/um on M5, and without derate.
 
 .. list-table::
    :header-rows: 1
@@ -989,8 +1124,9 @@ The flow builds the tree with ``flow/cts_prepare.tcl``, ``flow/cts.tcl`` and
   and test enable as its original. Every gate then moves to its registers'
   centre and drives them with no buffer below it: ICGx2 for up to 8
   registers, ICGx3 up to 16, ICGx4 above (an ICGx2 over 12 registers reached
-  60.8 ps of clock slew at TT in run ``route-first``). At 64 slots this gives
-  about 1,800 gates.
+  60.8 ps of clock slew at TT in run ``route-first``). Run ``second-pass``
+  made 1,058 copies of the netlist's 733 gates, 1,791 gates in all (1,316
+  ICGx2, 459 ICGx3, 16 ICGx4).
 * The tree builder runs on the two clock ports' nets alone, with SLVT
   BUFx12f, BUFx6f and BUFx4f. It buffers the wire from the corner pin to its
   root itself; the LVT trunk on M6 and M7 of the budget above is not built.
@@ -1004,12 +1140,53 @@ The flow builds the tree with ``flow/cts_prepare.tcl``, ``flow/cts.tcl`` and
   than 15 ps early get a BUFx4f for each leaf net, in place of the gate's
   delay.
 
+In run ``second-pass`` the tree builder made 502 SLVT buffers on ``core_clk``,
+six on every path from the pin to a clock gate or an SRAM's buffer, and 31 on
+the tree of the 309 ungated registers, three on each path. ``flow/cts.tcl``
+then added the 22 SRAM buffers (one serves both pins of the register file)
+and four BUFx4f for 22 early ungated registers. The figures, at SS with the
+SDC's 5% derate, against the budget above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``core_clk``, every register and macro clock pin
+     - Budget
+     - After the tree (placement parasitics)
+     - Routed (extracted)
+   * - insertion
+     - 287 to 324 ps (estimate), at most 350 ps
+     - 269.0 to 321.3 ps
+     - 240.5 to 297.9 ps (mean 269.2)
+   * - skew
+     - at most 80 ps
+     - 52.3 ps
+     - 57.4 ps
+   * - port registers from the mean
+     - within 30 ps
+     - not recorded
+     - 28.7 ps over 407
+   * - clock slew at TT (sign-off)
+     - at most 60 ps
+     - not measured
+     - 51.2 ps
+
+The routed figures are from ``6_clocks.log`` and agree with the own check
+``clock``. The latest sinks are the flops of capture slice 2 (297.9 ps) and
+the earliest the egress output register (240.5 ps). That leaves 52 ps of the
+insertion limit, 22.6 ps of the skew limit and 1.3 ps of the port-register
+window. Sign-off's own port-skew check, which counts 324 port registers and
+allows 5% of the period around the mean (58.8 ps), reads at most 26.0 ps.
+
 ``ring_clk`` and shift mode
 ---------------------------
 
 ``ring_clk`` serves about 200 flops in the southwest corner region (the ring
 node, the ring half of the bridge and the synchronizers in that domain). Its
 tree is one BUFx12f and a few leaf buffers, about 80 ps of insertion (estimate).
+As built in run ``second-pass`` it serves 112 registers through 12 buffers,
+with 82.3 to 97.0 ps of insertion and 14.7 ps of skew (extracted).
 
 In shift mode both clock ports carry the 100 MHz tester clock in phase and are
 timed together. Their trees differ by about 170 ps (258 against 88 ps of mean
@@ -1022,7 +1199,12 @@ does (``ring_clk`` at ``core_clk``'s period and phase, the two hold exceptions
 lifted) and puts HB4xp67 delay cells before each receiver under 20 ps of hold
 slack, one a round: 120 cells at 33 receivers in run ``second-pass``. The
 functional mode bounds the same paths by the one-period ``set_max_delay``
-below, which the added delay leaves far inside.
+below, which the added delay leaves far inside. In ``second-pass`` the trees
+differ by 181 ps (269.2 against 88.6 ps), and the crossing receivers pass.
+What misses is the path from each reset port into the first stage of its
+synchronizer (``ring_rst_n`` to ``u_ring_reset_to_core.stage1``, -45.3 ps at
+FF). The flow keeps the functional SDC's hold exception on the resets and so
+never repairs it, while shift mode times it.
 
 Crossings
 ---------
@@ -1112,6 +1294,57 @@ For hold, inputs have a minimum external delay of 0 ps. Each input path needs
 about 53 ps at FF (hold uncertainty 8 ps, port offset 30 ps, OCV 10 ps, flop
 hold 5 ps), which takes two to four hold buffers.
 
+The budgets as met in run ``second-pass`` (sign-off timing reports, extracted
+parasitics, func mode unless named):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Interface
+     - Setup at SS
+     - Hold at FF
+     - Worst path
+   * - ``ingest_valid``, ``ingest_data``
+     - +166.1 ps
+     - +12.1 ps
+     - ``ingest_valid`` to the buffer's count (setup), ``ingest_data[59]`` to
+       the register file's write data (hold)
+   * - ``ingest_ready``
+     - +287.1 ps
+     - +86.2 ps
+     - second stage of the core reset synchronizer to the pin (setup)
+   * - ``egress_ready``
+     - +7.6 ps
+     - +30.5 ps
+     - pin to the enable of a skid register's gate copy (setup)
+   * - ``egress_valid``, ``egress_first``, ``egress_last``, ``egress_data``
+     - +160.0 ps
+     - +39.3 ps
+     - second stage of the core reset synchronizer to ``egress_valid``
+       (setup)
+   * - ``time_base``
+     - +253.1 ps
+     - -3.1 ps
+     - ``time_base[10]`` to ``now[10]`` (hold, a pending row)
+   * - ``ring_in_*``
+     - +4.78 ns
+     - +11.3 ps
+     - pin to the ring node's output register (setup and hold)
+   * - ``ring_out_*``
+     - +5.27 ns
+     - +40.2 ps
+     - ring reset synchronizer to ``ring_out_valid`` (setup)
+   * - scan ports, shift mode
+     - +7.76 ns
+     - +0.6 ps
+     - ``scan_in[15]`` to a capture slice's scan input (hold)
+
+``egress_ready`` is the tightest port, at a clock-gate enable. A gate copy is
+clocked about a gate's delay before its registers, so its enable has that
+much less time than the 455 ps derived for the flops. The hold miss at
+``time_base`` is one of the pending rows (see Known risks).
+
 Power grid and IR drop
 ======================
 
@@ -1136,6 +1369,21 @@ Every via array is drawn at a cut pitch of 0.114 um, since pdngen's default
 arrays break the V6 and V8 spacing rules. The stacks take a column of tracks
 on M3 to M7 under each M9 strap.
 
+The rails of each net repeat every 0.54 um, and the M8 pitch of 5.4 um is
+ten of those, so every M8 strap stays centred on a rail of its own net. The
+M9 pitch is below the narrowest macro (8.36 um), so both nets cross every
+macro. In run ``second-pass`` 33 M8 straps of VDD and 32 of VSS cross the
+whole die, and no M8 pad of a rail stack overlaps an M8 strap of the other
+net (2,812 did in the grid of ``route-first``).
+
+The grid leaves one class of DRC error in ``second-pass``, 1,719 V8 spacing
+markers (57 nm) in 87 of the 432 windows that the deck ran on. Each lies at a
+rail stack under an M8 strap of its own net, where the stack's two V8 cuts
+(from the rail grid) and the strap's own 3 by 11 V8 array (from the strap
+grid) stand on the same spot out of step. It is a row of ``signoff/pending``.
+The cure is to put the stack's top cuts in step with the strap's array, or to
+leave out the strap's array where a stack stands.
+
 The analysis assumes 2 mW for each of the seventeen ``fakeram_256x64`` (depth
 banks and last-publish SRAM) and 1 mW for each of the other five macros, 39 mW
 in all. The cells are estimated at 20 mW until the workload's activity gives
@@ -1146,7 +1394,14 @@ measured 107.3 and 107.5 mW at the workload's activity (estimates, with the
 macros' typical power), about twice the planned draw; 94.7 mW of the second
 is the macros'. With the grid as built, ``second-pass`` measured a worst drop
 of 2.94% on VDD (at the ingest buffer on the west edge) and 2.20% on VSS,
-and 0.41% and 0.52% on average.
+and 0.41% and 0.52% on average. The check feeds VDD at 132 points and VSS at
+100 (``signoff/mdp_slice.power.toml``, generated from the M9 straps). The worst
+VDD point, 20.6 mV at the ingest buffer's register file, lies 13 um from the
+nearest column of VDD feed points, so its current reaches it along the
+0.32 um M8 straps. The rest of the die stays under 14 mV, and the worst VSS
+point is the link SRAM of class 1 (15.4 mV). The VDD figure is over the limit
+and is a row of ``signoff/pending``. All of these are estimates, since the
+macros have typical power only.
 
 .. list-table::
    :header-rows: 1
@@ -1188,7 +1443,113 @@ Scan
 Every flop except those of the reset synchronizers becomes a scan flop, about
 12,850 at 64 slots, stitched into 16 chains of about 800 flops balanced within
 5%. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en``
-on their test enable, and ``scan_mode`` bypasses the reset synchronizers.
+on their test enable, and ``scan_mode`` bypasses the reset synchronizers. In
+run ``second-pass`` the chains hold 803 to 804 flops each, and the own check
+``scan`` shifts a pattern through every chain of the final netlist.
+
+Known risks
+===========
+
+The hand-off sheet names three risks. Their figures in run ``second-pass``
+come from the sign-off timing reports at SS with 5% OCV, where paths that touch
+an SRAM carry a further 10% derate for its typical-only view and are
+estimates.
+
+Read bus
+--------
+
+The sixteen banks are read in one cycle into eight capture slices, and the
+1,024 outputs then run east to the beat multiplexers and the egress
+registers. The read holds one cycle with a wide margin, and no part of the
+bus is among the misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Paths
+     - Endpoints
+     - Worst setup at SS
+   * - bank read data into the capture registers
+     - 1,024
+     - +746.2 ps
+   * - enables of the capture slices' gate copies
+     - 105
+     - +181.4 ps
+   * - beat multiplexers into the output and skid registers
+     - 768
+     - +151.0 ps
+   * - address, ``ce_in`` and ``we_in`` of the depth banks
+     - 160
+     - +223.6 ps
+
+Hold into the capture registers is +123.8 ps at SS, its worst corner. The global
+route of ``second-pass`` has no overflow on any layer and uses 34 to 35% of
+M2 to M4, and the detailed route ends with no violation. Its busiest tiles
+lie south of the north bank row between x = 110 and 140 um, where the ask-side
+capture slices, pressed into a strip under the row (see Macros as built),
+take the read buses of their banks.
+
+Wheel slot loop
+---------------
+
+Each wheel's slot head and tail read-modify-write, with the bypass for a pop
+and an append on one slot, must close in one cycle with SLVT on at most 25% of
+the cells. In ``second-pass`` its data paths close, and the miss lies at the
+clock gates of the slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Endpoints (four wheels)
+     - Count
+     - Worst setup at SS
+   * - slot head and tail registers
+     - 6,656
+     - +331.4 ps
+   * - slot nonempty flags
+     - 256
+     - +34.2 ps
+   * - cursors
+     - 64
+     - +13.5 ps
+   * - enables of the slots' head and tail gates
+     - 1,292
+     - -17.6 ps
+
+The func setup miss has 35 endpoints: 21 enables of slot tail gates and 4 of
+head gate copies, 7 enables of the gates of the skid entries beside U3, and
+3 in the append queue. The worst runs from ``g_wheel[2].u_wheel.cursor[2]`` to
+the enable of ``g_slot[59].u_tail_gate``. Most of them start at a cursor,
+since the cursor decides the pop and through ``append_ready`` whether U3
+moves. A gate is clocked about a gate's delay before its registers, and each
+copy sits at its registers' centre away from the enable logic, so the enables
+have less time than the registers behind them.
+
+The SLVT cap does not bind. The routed share is 7.2%, and the Vt-swap ECO of
+``second-pass`` met setup at SS (+11.0 ps) with 39 swaps at a share of 7.3%.
+Its database lost the routing of the swapped cells' nets, so the ECO is out
+of the flow until it routes them again (``runs/history.rst``). The miss is a
+row of ``signoff/pending``.
+
+Clock from one corner
+---------------------
+
+``core_clk`` enters on M5 at (1.98, 0.14) um, and most sinks lie across the
+die beside the macros. In ``second-pass`` the insertion is 240.5 to 297.9 ps
+and the skew 57.4 ps, so 52 ps of the insertion limit and 22.6 ps of the skew
+limit are left. The port-register window binds hardest, with 1.3 ps left at
+28.7 ps. The latest sinks are not the farthest ones but the flops of capture
+slice 2 in the middle band, since every gate and SRAM buffer hangs six tree
+buffers below the pin and the spread comes from the gate level and the
+wires. The corner entry also makes the ``core_clk``
+tree 181 ps later than the ``ring_clk`` tree, which shift mode sees as hold
+on the paths between the domains (see ``ring_clk`` and shift mode). The two
+hold misses that remain are rows of ``signoff/pending``: -45.3 ps at FF from
+the reset ports into their synchronizers in shift mode, and -3.1 ps at FF from
+``time_base`` to the ``now`` register in func mode, which the repair after
+global routing had met on its estimate.
 
 Sources of the figures
 ======================
@@ -1197,5 +1558,6 @@ Apart from the measured figures, each of which names its run, the figures in
 this plan are derived by hand from the kit's LEF and its SS, TT and FF Liberty
 for the cells, and from cycle counts of the memory schedules.
 Every figure that rests on the SRAMs' timing or power uses their typical-only
-views and is an estimate. The entries marked "to be measured" are filled from
-the run records as the runs are made.
+views and is an estimate. The measured figures are from the runs named with
+them (records in ``runs/``). What no run has measured yet is the latency on
+the final netlist and the withdrawn view in the GDS.

@@ -112,3 +112,12 @@ run is in the file named in the first column.
      - routing check: 121 open nets and 8,700 rule violations left by the ECO; lvs and parasitics fail
      - 9,824
      - 66,015
+   * - ``history`` (history.rst)
+     - every run above in order, with what each decided, and the two builds of ``second-pass`` before and after
+     - as in the rows above
+     -
+     -
+     -
+     -
+     -
+     -

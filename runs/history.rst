@@ -1,0 +1,207 @@
+=====================================================
+history: from the first placement to ``second-pass``
+=====================================================
+
+The runs below took the slice from its first full-size placement to a routed
+layout that misses four sign-off checks. Each run has its own record in this
+folder. This one keeps them in order with what each decided, and gives the
+two builds of ``second-pass`` and the figures before and after them.
+
+Runs in order
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 36 34
+
+   * - Run
+     - Commit
+     - Result
+     - What followed
+   * - ``place-w64-q32``
+     - not recorded
+     - detailed placement, setup -68.0 ps at the last-publish SRAM's address
+       behind the 32-entry append queue
+     - the queue grown to 88 entries for the worst burst, and a setup repair
+       after resizing
+   * - ``wheel-slots``
+     - not recorded
+     - at 32 slots the floorplan fails (the north row leaves 2.54 um for the
+       link SRAM channels); at 64 slots 55,876 placed cells
+     - ``WHEEL_SLOTS`` stays at the planned 64
+   * - ``place-w64``
+     - not recorded
+     - +9.1 ps with ideal clocks, 55,876 cells
+     - the ring node fixes
+   * - ``place-ring-fix``
+     - ``53686ce``
+     - +4.4 ps, 55,112 cells
+     - RTL freeze at ``53686ce`` (``rtl_freeze.rst``)
+   * - ``bench-mutants``
+     - ``53686ce``
+     - twelve bench runs pass, coverage 98.8%, mutants 29 of 30 and 18 of 20
+     - three survivors kept with their reasons
+   * - ``cts-trial-stock``
+     - not recorded
+     - stock tree: insertion 452 to 642 ps, skew 189 ps
+     - the designed tree, the SDC read again after the tree, repair at SS
+       and FF
+   * - ``cts-designed``
+     - not recorded
+     - insertion 340.5 to 470.4 ps, skew 129.9 ps; detailed routing stops,
+       the macros' M4 pins 30 to 36 nm off the tracks
+     - every macro on a row that puts its pins on the tracks (``e419cbc``)
+   * - ``gatesim-synth``
+     - ``e419cbc``
+     - the bench fails on the synthesized netlist from random starts, then
+       passes 12 of 12 after two bench fixes for power-up
+     - the bench judges no transfer before each reset is first sampled high
+   * - ``cts-gates``
+     - ``e419cbc``
+     - trials e1 to e9; with gates cloned to their registers, insertion 260.2
+       to 311.8 ps and skew 51.6 ps
+     - the committed tree (``be05b1e``)
+   * - ``route-first``
+     - ``f9773ff``
+     - GDS and the full sign-off, ``SIGNOFF OPEN`` with 22 checks passing
+     - the supply grid rebuilt, gates sized by load, a fanout limit, delay
+       cells for shift-mode hold (``0d41ac5``)
+   * - ``second-pass``
+     - ``0d41ac5``, ``8b14119``
+     - a clean run, ``SIGNOFF FAIL`` with 24 checks passing; an ECO run on
+       its routed database
+     - the ECO taken out of the final stage; four pending rows
+
+Both builds of second-pass
+==========================
+
+The clean run was ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout
+of commit ``0d41ac5`` in an empty build folder: every stage from synthesis to
+GDS, then the whole sign-off in both modes at SS, TT and FF and the own
+checks. Its verdict::
+
+    SIGNOFF FAIL mdp_slice (not signed off): 24 passed; failed: drc,
+    electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+drc and electrical count as failed because their rows had been taken out of
+``signoff/pending`` ahead of the run, in the expectation that the grid and
+repair fixes would clear them. Their misses are rows now. The make process
+was stopped while the own checks ran after the sign-off, and ``make
+own-checks`` then ran them on the same build: 6 of 6 pass.
+
+For the ECO run, commit ``8b14119`` added a setup ECO by Vt swaps to the final
+stage (``flow/eco_vt.tcl``). A clean checkout of it took a copy of the clean
+run's build folder once detailed routing had ended, ``make final`` rebuilt
+the final stage alone (the content stamps of every earlier stage matched),
+and ``make signoff`` ran on it at commit ``4b4fd03``, whose pending list names
+the clean run's misses. A first start at commit ``6c0b0e9`` was stopped
+part-way and gave no verdict. The 39 swaps met setup in every mode and corner
+(+11.0 ps at SS in func), but the sign-off found the database damaged::
+
+    fail opens: 121 of 67217 nets open: u_conflation.g_queue[50].u_entry_gate.enable
+    (_98256_/Y on M1 at 195.372 67.718 um does not reach
+    u_conflation.g_queue[50].u_entry_gate.u_icg/ENA), ...
+
+    SIGNOFF FAIL mdp_slice (not signed off): 21 passed; failed: routing,
+    lvs, parasitics; open: ir, drc, slack, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+The 121 open nets are those of the swapped cells. Each swap marks its nets
+dirty for the incremental global router that the ECO starts, the router
+dropped their detailed wiring, and nothing routed them again. The routing
+check also found 8,700 rule violations. The final stage therefore runs
+without the ECO again, and the figures in the README are the clean run's.
+The ECO needs a detailed route of the touched nets after the incremental
+global route, and a check of the whole database after it, before it goes
+back into the flow.
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``route-first``
+     - ``second-pass``, clean run
+     - ``second-pass``, ECO run
+   * - func setup at SS
+     - -42.2 ps, 226 endpoints
+     - -17.6 ps, 35 endpoints
+     - +11.0 ps
+   * - func hold at FF
+     - +0.2 ps
+     - -3.1 ps, 4 endpoints
+     - as the clean run
+   * - shift hold, worst corner
+     - -127 ps at SS, 35 endpoints
+     - -45.3 ps at FF, 6 endpoints
+     - as the clean run
+   * - data slew over 320 ps at SS
+     - 30 pins, worst 327.8 ps
+     - 91 pins, worst 393.1 ps
+     - 86 pins
+   * - clock slew at TT
+     - 60.8 ps (limit 60)
+     - 51.2 ps
+     - not read
+   * - static IR drop, VDD and VSS (estimates)
+     - 28.3% and 11.5%
+     - 2.94% and 2.20%
+     - 2.94% on VDD
+   * - DRC markers judged
+     - 7,752 (V6 and V8 spacing)
+     - 1,719 (V8 spacing)
+     - further markers (M2 and M3 corner spacing, V1 enclosure)
+   * - supply shorts
+     - 2
+     - 0
+     - not read
+   * - routing check
+     - 0 violations, 1 short
+     - 0 violations, 0 open nets
+     - 8,700 violations, 121 open nets
+   * - ``core_clk`` insertion, skew (extracted)
+     - 228.1 to 283.7 ps, 55.6 ps
+     - 240.5 to 297.9 ps, 57.4 ps
+     - 240.4 to 297.8 ps (flow's view)
+   * - SLVT share
+     - 7.4%
+     - 7.2%
+     - 7.3%
+   * - standard cells, routed
+     - 63,141
+     - 66,015
+     - 66,015
+   * - sign-off checks passing
+     - 22
+     - 24
+     - 21
+
+The clean run's cells grew by 2,874 over ``route-first``, most of them the
+2,134 buffers that the placement's repair put into 1,165 nets once the fanout
+limit of 24 applied. The ECO run's slack was read from its sign-off report,
+the clock figures from its final stage's own view.
+
+One question left open at RTL freeze is settled by the clean run. The
+last-publish SRAM's address path, behind the append queue's head select,
+missed by 15.7 ps at the global route of ``route-first``, and its sign-off
+figure was not read out then. In the clean run of ``second-pass`` it has
++9.9 ps of setup at SS (sign-off timing reports), so the registered queue head
+that ``rtl_freeze.rst`` keeps in reserve is not needed for now.
+
+Not run or not checked
+======================
+
+* The DRC deck ran on 87 of the die's 432 windows, and 52,298 markers in 16
+  rules that stock blocks break too are not judged.
+* The kit has no antenna rules, so the antenna check does not apply.
+* The latency from a due pop to the first egress beat is measured only on the
+  RTL, from the sweeper's pick to the header. No run has measured it on the
+  final netlist.
+* The withdrawn-view check reads the netlist, the floorplan DEF and the kit
+  copy. No run has read the GDS for the withdrawn view.
+* 128 wheel slots were never run, and the global route of ``cts-trial-stock``
+  was stopped before it finished.
