@@ -4,6 +4,9 @@ set -u
 
 log_dir=${OWN_LOG_DIR:-build/own_checks}
 mkdir -p $log_dir
+export SCAN_DIR=${SCAN_DIR:-$log_dir/scan}
+export PORTS_DIR=${PORTS_DIR:-$log_dir/rtl}
+export LATENCY_DIR=${LATENCY_DIR:-$log_dir/latency}
 passed=0
 failed=0
 
@@ -20,7 +23,7 @@ check() {
     echo "FAIL $name (log: $log)"
     failed=$((failed + 1))
   fi
-  grep -E '^(SCAN|PORTS|check_final_cells:|check_floorplan:|clock_figures:|scan_shift:|rtl_ports:) ' $log | cut -c1-300
+  grep -E '^(SCAN|PORTS|LATENCY [0-9]+ snapshots:|check_final_cells:|check_floorplan:|check_withdrawn:|check_withdrawn_gds:|clock_figures:|scan_shift:|rtl_ports:|latency:) ' $log | cut -c1-300
 }
 
 check "scan shift through every chain" scan "^scan_shift: passed" \
@@ -35,6 +38,12 @@ check "floorplan, scan and memory views of the final database and netlist" final
   openroad -no_init -exit scripts/check_floorplan.tcl
 check "clock insertion, skew and port register offsets" clock "^clock_figures: passed" \
   openroad -no_init -exit scripts/clock_figures.tcl
+check "no withdrawn memory view in the final netlist, floorplan and final databases, and GDS" withdrawn "^check_withdrawn: passed" \
+  sh scripts/check_withdrawn.sh
+check "due pop to first egress beat within 8 cycles, one-cycle snapshot read (RTL)" latency_rtl "^latency: rtl passed" \
+  sh scripts/latency.sh rtl
+check "due pop to first egress beat within 8 cycles, one-cycle snapshot read (final netlist)" latency_netlist "^latency: netlist passed" \
+  sh scripts/latency.sh netlist
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
