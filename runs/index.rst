@@ -121,3 +121,12 @@ run is in the file named in the first column.
      -
      -
      -
+   * - ``rebank`` (rebank.rst)
+     - own checks of the two rebank results on the final builds of ``second-pass`` (ECO run and clean run): no ``fakeram_256x128`` in the netlist, databases or GDS; due pop to first egress beat 3 cycles and a one-cycle, 16-bank depth read on the RTL and the final netlist
+     - as ``second-pass``
+     -
+     -
+     -
+     -
+     -
+     -
