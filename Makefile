@@ -11,7 +11,7 @@ REPORTS      = $(WORK_HOME)/reports
 STAMPS       = $(WORK_HOME)/stamps
 
 # Placement and repair results depend on the thread count, so it is fixed.
-override NUM_CORES = 8
+override NUM_CORES = 12
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
@@ -124,7 +124,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, report and GDS
-FINAL_INPUTS = flow/layout.mk flow/final.tcl $(DESIGN_CONFIG) flow/config.mk
+FINAL_INPUTS = flow/layout.mk flow/final.tcl flow/eco_vt.tcl $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final

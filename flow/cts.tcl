@@ -200,13 +200,18 @@ foreach entry $port_buffers {
 }
 
 # Repair at both corners, then legalize
+# The clock-gate copies made before the tree (flow/cts_prepare.tcl) stretch
+# the enable and scan-enable nets that placement had buffered, so the design
+# repair runs again ahead of the timing repair.
 global_connect
+estimate_parasitics -placement
+repair_design_helper
 estimate_parasitics -placement
 repair_timing_helper
 # Hold between the two domains as shift mode times it (flow/shift_hold.tcl),
 # then the functional SDC again
 source flow/shift_hold.tcl
-shift_hold_repair 20 16
+shift_hold_repair 20 16 $core
 source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 set_max_fanout 24 [current_design]

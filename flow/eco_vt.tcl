@@ -1,29 +1,20 @@
 # Setup ECO on the routed and filled database: Vt swaps only
 #
-# NOT SOURCED BY THE FLOW. In run second-pass the final stage sourced it from
-# flow/final.tcl: its 39 swaps took func setup at SS from -17.6 ps to a pass,
-# but sign-off then found the routed database damaged: 121 signal nets open,
-# the nets of the swapped cells (each swap marks its nets dirty for the
-# incremental global router started below, which dropped their detailed
-# wiring), and 8,700 routing rule violations that the run without it does
-# not have. A working round needs global_route -end_incremental, a detailed
-# route of the touched nets and a check of the whole database; until then
-# the final stage runs without this script.
+# The Vt flavours of a cell differ only in their implant layers, so a swap
+# keeps every pin shape and every wire. The swap is a plain master change
+# (replace_cell), with no global router behind it: in run second-pass the
+# resizer's swaps went through the incremental global router, which dropped
+# the detailed wiring of the swapped cells' nets (121 nets open).
 #
-# Each cell and its twins of the other Vt flavours share footprint and pins in
-# this library. The design is extracted with the
-# platform's rules (those of 6_final.spef), read into both corners, and
-# repair_timing swaps Vt along the failing setup paths of the functional SDC
-# until each has the margin or no swap is left. On the routed database of run
-# route-first, whose func setup at SS the flow's extraction put at -42.2 ps
-# like sign-off, this took 109 swaps and 84 s to reach +10.5 ps, with hold
-# unchanged (+3.8 ps).
-#
-# global_route -start_incremental sets up the router's callbacks, which a
-# swap calls (without them swapMaster crashes in GlobalRouter::addDirtyNet).
+# Timing is read on the platform's extraction of this database (that of
+# 6_final.spef, which matched sign-off in run second-pass) at both corners.
+# Each round takes the setup paths under the margin, and moves every cell on
+# them one step faster (R to L, L to SL). A swap that leaves a hold path
+# through the cell under the hold margin is undone.
 
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -32,14 +23,77 @@ write_spef $eco_spef
 foreach corner {slow fast} {
     read_spef -corner $corner $eco_spef
 }
+
+# Registers, clock gates, delay cells and the tree's buffers keep their
+# flavour. A register swapped in place crashed the timer at its next update.
+proc faster_master {inst} {
+    set name [get_property [get_lib_cells -of_objects $inst] name]
+    if {[regexp {^(ICG|HB|DLL|DHL|SDF|DFF|ASYNC)} $name]} { return "" }
+    if {[regexp {^(clkbuf|clkload|register_clock|clock_)} [get_full_name $inst]]} { return "" }
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            set base [string range $name 0 end-[string length $from]]
+            set cells [get_lib_cells -quiet */$base$to]
+            if {[llength $cells]} { return [lindex $cells 0] }
+        }
+    }
+    return ""
+}
+
+proc worst_hold_through {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set setup_margin 10
+set hold_margin 5
 puts "eco_vt: before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 10 -verbose
+set swaps 0
+set undone 0
+for {set round 1} {$round <= 12} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
+    if {[llength $paths] == 0} break
+    # Path objects do not survive a netlist change, so read them first.
+    set worst [get_property [lindex $paths 0] slack]
+    set count [llength $paths]
+    set candidates {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_hierarchical]} continue
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {![dict exists $candidates $name]} { dict set candidates $name $inst }
+        }
+    }
+    set round_swaps 0
+    dict for {name inst} $candidates {
+        set master [faster_master $inst]
+        if {$master eq ""} continue
+        set before [get_lib_cells -of_objects $inst]
+        replace_cell $inst $master
+        if {[worst_hold_through $inst] < $hold_margin} {
+            replace_cell $inst $before
+            incr undone
+            continue
+        }
+        incr round_swaps
+    }
+    incr swaps $round_swaps
+    puts [format "eco_vt: round %d, %d paths under %d ps, worst %.1f ps, %d swaps" $round \
+        $count $setup_margin $worst $round_swaps]
+    if {$round_swaps == 0} break
+}
 
+puts "eco_vt: $swaps swaps, $undone undone for hold"
 puts "eco_vt: after"
 report_worst_slack -max
 report_worst_slack -min

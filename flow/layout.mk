@@ -27,8 +27,19 @@ export POST_CTS_TCL = flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Run second-pass lost 18.1 ps of setup between the repair after global
+# routing (+0.5 ps) and sign-off (-17.6 ps), and up to 13.1 ps of hold
+# between the tree's repair (10 ps margin) and sign-off (-3.1 ps at a
+# time_base input). The margins cover those losses.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 18
+
+# Slew and capacitance repair
+# The same run's repair after global routing saw the clock-gate copies'
+# enable nets under the 320 ps limit, and sign-off read up to 393 ps on them
+# (a BUFx2 driving 46 fF over 150 um). Repair aims 25% under the limits.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/route_prepare.tcl

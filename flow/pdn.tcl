@@ -31,13 +31,23 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch $cut_pitch
 # and stops on channels it cannot repair (PDN-0179). In a grid of its own it
 # does not see the rail grid's via stacks, so each strap is drawn narrow and
 # centred on a rail of its own net: VDD rails lie at 1.35 + 0.54 k um and VSS
-# rails at 1.08 + 0.54 k um, the offset counts from the core's edge to the
-# first (VDD) strap's centre, and a 0.32 um strap clears the M8 pads of the
+# rails at 1.08 + 0.54 k um, and a 0.32 um strap clears the M8 pads of the
 # other net's stacks, 0.27 um away, by 62 nm (M8 spacing 40 nm). Wide straps
 # ran through those pads and shorted VDD to VSS.
+#
+# M8 carries no signals, so the straps stand every 2.16 um a net. They carry
+# the current sideways from the bump straps to the M9 straps between them,
+# and at 5.4 um the ingest buffer's register file (5.7 mW, 13 um from the
+# nearest VDD bump column) dropped 20.6 mV in run second-pass.
+#
+# Where a strap crosses an M9 strap it lies on a rail of its own net, whose
+# stack already has two V8 cuts there (0.057 um either side of the M9 strap's
+# centre). The strap's own array is kept to ten columns, so its cuts fall on
+# the same spots: with eleven, centred, the two arrays stood half a pitch
+# apart and broke the V8 spacing rule (1,719 markers in run second-pass).
 define_pdn_grid -name straps -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid straps -layer M8 -width 0.32 -spacing 2.11 -pitch 5.4 -offset 2.43 -extend_to_boundary
-add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch $cut_pitch
+add_pdn_stripe -grid straps -layer M8 -width 0.32 -spacing 0.49 -pitch 2.16 -offset 2.43 -extend_to_boundary
+add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch $cut_pitch -max_columns 10
 
 # Macros: M5 stripes across their M4 supply pins, joined to the M8 straps above.
 # A macro grid that joined the M4 pins straight to M9 cut every M8 strap at the
