@@ -32,12 +32,12 @@ make place > $log_dir/flow.log 2>&1
 flow_status=$?
 step "flow through detailed placement" $log_dir/flow.log $flow_status
 
+# The early sign-off and the floorplan checks read the placed database side
+# by side.
 if [ $flow_status -eq 0 ]; then
   signoff run signoff/mdp_slice.toml --early build/flow/results/asap7/mdp_slice/base/3_place.odb -j 8 \
-    --out build/signoff/ci_early > $log_dir/early.log 2>&1
-  status=$?
-  grep -q "^SIGNOFF PARTIAL" $log_dir/early.log || status=1
-  step "early sign-off on the placed database" $log_dir/early.log $status
+    --out build/signoff/ci_early > $log_dir/early.log 2>&1 &
+  early_pid=$!
 
   openroad -no_init -exit scripts/check_floorplan.tcl > $log_dir/floorplan.log 2>&1
   status=$?
@@ -46,6 +46,11 @@ if [ $flow_status -eq 0 ]; then
 
   sh scripts/check_floorplan_faults.sh > $log_dir/floorplan_faults.log 2>&1
   step "floorplan check on planted faults" $log_dir/floorplan_faults.log $?
+
+  wait $early_pid
+  status=$?
+  grep -q "^SIGNOFF PARTIAL" $log_dir/early.log || status=1
+  step "early sign-off on the placed database" $log_dir/early.log $status
 fi
 
 wait $function_pid
