@@ -142,7 +142,22 @@ signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/mdp_slice.toml -j $(NUM_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
+
+# Hand-off views of the final results (GDS, abstract LEF, netlists, SPEF, SDC
+# and timing models), each read back once; a failing read-back fails the
+# target. make views [WORK_HOME=... VIEWS_DIR=...]
+VIEWS_DIR ?= build/views
+VIEWS_SETTINGS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_RESULTS=$(RESULTS) \
+	VIEWS_RUN='$(RUN) NUM_CORES=1 LOG_DIR=$(abspath $(VIEWS_DIR))/logs'
+.PHONY: views views-faults
+views:
+	$(VIEWS_SETTINGS) sh scripts/views/build.sh
+
+# Each read-back of the views seen to fail on a bad view
+views-faults:
+	$(VIEWS_SETTINGS) sh scripts/views/faults.sh
 
 # Bump feed points of the IR-drop check, read off the floorplan's M9 straps.
 # The generated file is committed; run this after a change to the grid.

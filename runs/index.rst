@@ -130,3 +130,12 @@ run is in the file named in the first column.
      -
      -
      -
+   * - ``views`` (views.rst)
+     - hand-off views of the ECO run's final build of ``second-pass`` (GDS, abstract LEF, netlists, SPEF, boundary SDC, timing models at SS, TT and FF), each read back: LEF and netlists match the database's 464 pins and 66,037 instances; the models within 75 ps of the flat block at every port for setup and every input for hold (up to 67 ps apart), output hold not judged (up to 255 ps too well)
+     - as ``second-pass``
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,0 +1,262 @@
+=====================================================
+views: the hand-off views of the block, read back
+=====================================================
+
+``make views`` builds what the top-level owner takes from the final results
+(``$(RESULTS)``, so ``WORK_HOME=...`` on make's command line picks another
+build) into ``VIEWS_DIR`` (``build/views`` by default), and ``make signoff``
+now builds them after the sign-off and the own checks, so that a failing view
+fails the target without hiding the checks before it. The scripts are in
+``scripts/views/``. Every view is read back once in the tool that the top
+would use, and ``make views-faults`` shows each read-back failing on a bad
+view. No view is committed.
+
+What ran
+========
+
+``make views`` ran once, with the scripts as committed here, on the build of
+``second-pass``'s ECO run: the clean run's build of ``0d41ac5`` up to detailed
+routing, with the final stage rebuilt at ``8b14119`` with the Vt-swap ECO.
+That database is the one whose sign-off found 121 signal nets open and 8,700
+routing rule violations (``second_pass.rst``), so these views are of a
+damaged layout and serve to test the views, not to hand over. The clean
+run's build was not run through ``make views``. The sessions ran on one
+thread each, three at a time, and the whole target took 14 minutes 5 seconds. The layout script was
+changed in form only after that run; run alone again, it wrote the same LEF,
+netlist and counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - How it is made
+   * - ``mdp_slice.gds``
+     - the flow's ``6_final.gds``, copied once a check in KLayout has found
+       one top cell ``mdp_slice`` the size of the die and a layout for every
+       standard cell that the database places. The kit gives the three SRAM
+       masters no layout, so their cells are empty, as in the flow's merge.
+   * - ``mdp_slice.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, then rewritten by script.
+       The signal pins are kept as written. The supply pins get every M8 and
+       M9 shape of ``VDD`` and ``VSS`` (the full straps and the rail stacks'
+       M8 pads), where the database's pins hold only the M9 straps and the
+       ends of the M8 straps. The obstructions are M1 to M7 over the die, in
+       place of every layer, the implant layers and M8 and M9 included.
+   * - ``mdp_slice.v``, ``mdp_slice_physical.v``
+     - ``write_verilog`` of the final database, without and with the taps,
+       fill and decap cells. The first equals the flow's ``6_final.v``.
+   * - ``mdp_slice_slow.spef``, ``mdp_slice_fast.spef``
+     - one extraction of the final database with the kit's rules and the
+       platform's via resistances. The rules hold a single corner, which
+       sign-off reads at SS, TT and FF alike, so the two files are the same
+       extraction. It equals the flow's ``6_final.spef`` and sign-off's
+       parasitics apart from the date line.
+   * - ``mdp_slice_func_SS.sdc`` and the other five
+     - for each mode of ``signoff/mdp_slice.toml`` (func and shift) and each
+       corner, the mode's SDC with every port delay that it counts from the
+       register nearest the mean clock arrival rewritten as a plain delay from
+       the clock edge at the clock port, and the clocks propagated. The top
+       needs neither the sign-off's helper nor an internal pin to read them.
+   * - ``mdp_slice_SS.lib``, ``_TT``, ``_FF``
+     - ``write_timing_model`` in a session of its own for each corner, with the
+       func SDC less the clock ports' driving cells.
+
+The boundary SDC files add the arrival at the reference register to each budget,
+the late arrival to a ``-max`` delay and the early one to a ``-min`` delay,
+as OpenSTA does with ``-reference_pin``. The arrivals written into the files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 39 39
+
+   * - Mode
+     - Corner
+     - ``core_clk``, late and early (ps)
+     - ``ring_clk``, late and early (ps)
+   * - func
+     - SS
+     - 269.01, 228.48
+     - 84.59, 71.05
+   * - func
+     - TT
+     - 210.65, 179.25
+     - 64.85, 55.04
+   * - func
+     - FF
+     - 180.29, 154.17
+     - 54.69, 46.65
+   * - shift
+     - SS
+     - 264.71, 228.17
+     - 83.73, 70.35
+   * - shift
+     - TT
+     - 209.77, 181.44
+     - 63.95, 54.32
+   * - shift
+     - FF
+     - 182.20, 158.09
+     - 53.67, 45.87
+
+So the ingest inputs, with a budget of 470 ps, get ``-max 739.01`` at SS in
+func mode.
+
+Read-back
+=========
+
+The LEF and the netlists were read in OpenROAD, with the kit's technology,
+cell and macro LEFs, and held to the final database's pins (name, direction,
+layer and shape) and cell counts::
+
+    views: lef: 464 pins read, 464 pins in the database
+    views: lef: VDD M8 pins hold 33 full straps
+    views: lef: VDD M9 pins hold 35 full straps
+    views: lef: VSS M8 pins hold 32 full straps
+    views: lef: VSS M9 pins hold 36 full straps
+    views: lef: mdp_slice_wrapper links the macro, 462 pins connected
+    views: netlist: 462 pins read, 462 signal pins in the database
+    views: netlist: 66037 instances and 0 physical-only cells, the database 66037 and 87591
+    views: physical: 462 pins read, 462 signal pins in the database
+    views: physical: 66037 instances and 87591 physical-only cells, the database 66037 and 87591
+
+Every signal pin of the LEF lies on the die edge with the layer and shape of
+the database. The 66,037 instances are the 66,015 standard cells and the 22
+macros, and the 87,591 physical-only cells are 2,440 taps and 85,151 fill and
+decap cells.
+
+Each timing model was read in OpenSTA as the one cell of a top
+(``mdp_slice_wrapper``), whose 462 pins matched the database's. The top was
+timed with the func boundary SDC of the same corner, and the worst setup and
+hold slack at every port was compared with the flat block's at that corner,
+timed with the sign-off SDC on the extracted parasitics. A difference of slack
+at one port and the same constraints is the difference of the model's setup
+or hold constraint (inputs) or clock-to-output delay (outputs) from the flat
+block's. ``write_timing_model`` writes nominal delays, without the SDC's
+derates, so the model is judged against the flat block timed without them;
+its difference from the flat block with the 5% derates is given beside. The
+two clock ports and the two scan controls held by case analysis have no
+timed path in either, and the two reset ports no hold check.
+
+Slack of the model less that of the flat block, largest difference and its
+port (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 26 26 26
+
+   * - Corner
+     - Ports
+     - Without derates: mean, largest
+     - With derates: mean, largest
+     - Largest at
+   * - SS
+     - input setup
+     - -19.5, -67.4
+     - +16.7, +49.4
+     - ``time_base[12]``; ``ring_rst_n``
+   * - SS
+     - input hold
+     - +0.7, +32.1
+     - +30.3, +61.8
+     - ``time_base[12]``
+   * - SS
+     - output setup
+     - +3.4, +7.6
+     - +11.2, +26.2
+     - ``egress_valid``
+   * - SS
+     - output hold
+     - +39.7, +247.3
+     - +46.8, +255.2
+     - ``egress_valid``
+   * - TT
+     - input setup
+     - -12.9, -44.5
+     - +13.9, +43.3
+     - ``time_base[12]``; ``ring_rst_n``
+   * - TT
+     - input hold
+     - -1.8, +20.3
+     - +20.6, +43.7
+     - ``time_base[12]``
+   * - TT
+     - output setup
+     - +2.4, +4.4
+     - +7.7, +17.8
+     - ``egress_data[34]``; ``egress_valid``
+   * - TT
+     - output hold
+     - +29.9, +196.8
+     - +34.9, +202.2
+     - ``egress_valid``
+   * - FF
+     - input setup
+     - -9.5, +34.7
+     - +12.3, +38.8
+     - ``ring_rst_n``
+   * - FF
+     - input hold
+     - -3.0, +13.6
+     - +15.5, +33.7
+     - ``time_base[12]``
+   * - FF
+     - output setup
+     - +2.3, +3.5
+     - +6.2, +15.0
+     - ``scan_out[10]``; ``egress_valid``
+   * - FF
+     - output hold
+     - +24.3, +169.0
+     - +28.1, +173.1
+     - ``egress_valid``
+
+The read-back passes when every port that the flat block times has a timed
+arc in the model and setup at every port and hold at every input lie within
+75 ps of the flat block without derates. That bound catches a wrong or
+broken view (the fault test below reads 169 ps and 122 ps), and it is wide
+because the model itself is that far off. The outputs' hold is reported and
+not judged: the model has one clock-to-output arc an output, taken from the
+latest path, so an output whose earliest path is much shorter
+(``egress_valid``, 148.9 ps of hold slack flat at SS, 396.2 ps in the model)
+reads far too well.
+
+For the top this means that the models do not carry the block's on-chip
+variation and hide hold at the block's outputs. Against the flat block with
+the 5% derates, as sign-off times it, the model reads hold up to 61.8 ps too
+well at an input and 255 ps at an output at SS, and setup up to 49 ps too
+well. Until the models carry both, hold across the boundary must be judged
+on flat timing (the netlist and SPEF of this folder), not on the models.
+
+Fault test
+==========
+
+``make views-faults`` plants one fault a read-back, each in a copy of the
+views, and expects a ``views: FAIL`` line and a failing exit::
+
+    views-faults: caught lef_pin: views: FAIL lef: pin egress_last of the database is missing
+    views-faults: caught lef_obstruction: views: FAIL lef: no obstruction over the die on M3
+    views-faults: caught netlist_direction: views: FAIL netlist: pin egress_last is INOUT, OUTPUT in the database
+    views-faults: caught physical_cells: views: FAIL physical: 0 physical-only cells, 87591 expected
+    views-faults: caught model_corner: views: FAIL model SS: egress_data[0] setup: flat 382.04 ps, model 550.92 ps, difference +168.88 ps
+    views-faults: caught sdc_corner: views: FAIL model SS: core_rst_n setup: flat 863.27 ps, model 985.28 ps, difference +122.01 ps
+    views-faults: 6 caught, 0 missed
+
+It ran in 42 seconds on the views of the run above.
+
+Not checked
+===========
+
+* The GDS check was not seen to fail on a bad GDS; no fault of it is planted.
+* No model was written for shift mode, so the top has no timing view of the
+  scan paths; the shift boundary SDC are written.
+* The views of the clean run's build (the layout that the flow builds now)
+  were not built.
+* The LEF was read and linked in a top, not placed and routed there, and no
+  top-level LVS read the physical netlist.
+* Whether ``write_timing_model`` reads the port delays of the SDC was not
+  tried; the model session reads the sign-off SDC's own, counted from the
+  reference register.
+* The causes of the model's setup and hold differences at ``time_base[12]``
+  (67 ps at SS) and ``ring_rst_n`` (a reset with a ``set_max_delay``
+  exception) were not traced.
