@@ -207,7 +207,10 @@ global_connect
 estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -placement
-repair_timing_helper
+# The hold repair stops at a buffer count of 20% of the instances by default.
+# At the 18 ps margin its first pass used all 10,930 of them and left the
+# ingest buffer's 64 data pins at -49 ps, which only a second pass reaches.
+repair_timing_helper -max_buffer_percent 40
 # Hold between the two domains as shift mode times it (flow/shift_hold.tcl),
 # then the functional SDC again
 source flow/shift_hold.tcl
