@@ -335,6 +335,7 @@ module mdp_slice_tb;
   reg           order_record = 1'b0;
   integer       order_count = 0;
   reg [1:0]     order_class [0:255];
+  reg [7:0]     order_instrument [0:255];
 
   initial begin : clear_pairs
     integer pair;
@@ -383,6 +384,7 @@ module mdp_slice_tb;
         model.note_header(egress_data, tick, cycle);
         if (order_record && order_count < 256) begin
           order_class[order_count] = egress_data[9:8];
+          order_instrument[order_count] = egress_data[7:0];
           order_count = order_count + 1;
         end
         beat_index = 1;
@@ -1511,6 +1513,104 @@ module mdp_slice_tb;
              test_name, model.wrapped_headers);
   endtask
 
+  // Entry H of class C waits 2^16 - WHEEL_SLOTS ticks and is popped in the
+  // last tick in which it is due, and the time base steps before its publish
+  // point. Entry J, one lap later in the same slot, is due throughout, and a
+  // partner class holds due entries. Round robin must take J right after the
+  // partner's next header, so H's refill must not move the cursor off the
+  // slot. The step is requested when the partner's first header shows, which
+  // lands it between H's due test and its publish point.
+  task automatic refill_boundary_trial(input integer class_number);
+    integer    partner;
+    integer    held;
+    integer    behind;
+    integer    blocker;
+    integer    k;
+    integer    waited;
+    integer    position;
+    reg [31:0] origin;
+    reg [15:0] ahead;
+    partner = (class_number + 1) % 4;
+    held = 64 + 4 * class_number;
+    behind = held + 1;
+    blocker = held + 2;
+
+    // Core reset with the time base just above zero, where the cursor starts
+    generator = 0;
+    source_mode = 2;
+    ready_mode = 2;
+    tick_period = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    tick_load = {tick[31:16] + 16'd1, 16'h0004};
+    loads_requested = loads_requested + 1;
+    repeat (50) @(posedge core_clk);
+    core_reset_release(0.5);
+    wait_clear;
+    write_config(ADDRESS_SUBSCRIBE + 16 * class_number + held / 16, 16'h0007 << (held % 16));
+    write_config(ADDRESS_SUBSCRIBE + 16 * partner + 8, 16'hFFFF);
+
+    // A blocker fills egress, then H at tick T0 and J at T0 + WHEEL_SLOTS
+    update_queue.push_back(make_update(blocker, 1, price_serial, 20'h90));
+    waited = 0;
+    while (!egress_valid && waited < 200) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (!egress_valid)
+      check_failed($sformatf("bench: refill boundary, class %0d: blocker never presented", class_number));
+    origin = tick;
+    update_queue.push_back(make_update(held, 2, price_serial + 1, 20'h91));
+    wait_accepted(accepted_updates + 1);
+    repeat (30) @(negedge core_clk);
+    tick_load = origin + wheel_slots;
+    loads_requested = loads_requested + 1;
+    repeat (8) @(negedge core_clk);
+    update_queue.push_back(make_update(behind, 3, price_serial + 2, 20'h92));
+    wait_accepted(accepted_updates + 1);
+    repeat (30) @(negedge core_clk);
+
+    // H's last due tick, and sixteen partner entries released there
+    tick_load = origin + 32'h0001_0000 - wheel_slots;
+    loads_requested = loads_requested + 1;
+    repeat (8) @(negedge core_clk);
+    for (k = 0; k < 16; k = k + 1)
+      update_queue.push_back(make_update(128 + k, k, price_serial + 3 + k, 20'h93));
+    price_serial = price_serial + 19;
+    wait_accepted(accepted_updates + 16);
+    repeat (100) @(negedge core_clk);
+
+    order_count = 0;
+    order_record = 1'b1;
+    ready_mode = 0;
+    waited = 0;
+    while (!(egress_valid && egress_first && egress_data[9:8] == partner) && waited < 200) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    steps_requested = steps_requested + 1;
+    wait_idle(3000, "refill boundary");
+    order_record = 1'b0;
+
+    ahead = pair_release[held * 4 + class_number] - pair_publish[held * 4 + class_number];
+    if (ahead != wheel_slots - 1 && ahead != wheel_slots - 2)
+      check_failed($sformatf("bench: refill boundary, class %0d: entry released at %h published at %h, not in its last due tick",
+                             class_number, pair_release[held * 4 + class_number], pair_publish[held * 4 + class_number]));
+    position = -1;
+    for (k = 0; k < order_count; k = k + 1)
+      if (order_class[k] == class_number && order_instrument[k] == held)
+        position = k;
+    if (position < 0 || position + 2 >= order_count)
+      check_failed($sformatf("bench: refill boundary, class %0d: %0d headers, the held entry at %0d", class_number, order_count, position));
+    else if (order_class[position + 1] != partner || order_class[position + 2] != class_number ||
+             order_instrument[position + 2] != behind)
+      check_failed($sformatf("refill boundary, class %0d: headers after the held entry are class %0d instrument %0d, then class %0d instrument %0d; expected class %0d, then instrument %0d of class %0d, which is due",
+                             class_number, order_class[position + 1], order_instrument[position + 1],
+                             order_class[position + 2], order_instrument[position + 2], partner, behind, class_number));
+    $display("%s: refill boundary, class %0d: held entry released at %h published at %h, %0d headers", test_name, class_number,
+             pair_release[held * 4 + class_number], pair_publish[held * 4 + class_number], order_count);
+  endtask
+
   // egress_ready low across more than 2^15 ticks of a fast time base
   task automatic run_long_stall;
     integer c;
@@ -1540,6 +1640,9 @@ module mdp_slice_tb;
     repeat (1000) @(negedge core_clk);
     drain(60000);
     due_boundary;
+    for (c = 0; c < 4; c = c + 1)
+      refill_boundary_trial(c);
+    drain(20000);
   endtask
 
   // Release rule after the clear pass, interval and subscription changes
