@@ -1594,7 +1594,7 @@ module mdp_slice_tb;
 
     ahead = pair_release[held * 4 + class_number] - pair_publish[held * 4 + class_number];
     if (ahead != wheel_slots - 1 && ahead != wheel_slots - 2)
-      check_failed($sformatf("bench: refill boundary, class %0d: entry released at %h published at %h, not in its last due tick",
+      check_failed($sformatf("bench: refill boundary, class %0d: entry released at %h published at %h, the time base did not step between its due test and its publish point",
                              class_number, pair_release[held * 4 + class_number], pair_publish[held * 4 + class_number]));
     position = -1;
     for (k = 0; k < order_count; k = k + 1)
