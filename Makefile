@@ -108,7 +108,7 @@ cts-trial: $(RESULTS)/3_place.odb
 	$(LAYOUT) run RESULTS_DIR=$(TRIAL_DIR) STAGE=4_cts RUN_SCRIPT=flow/clocks.tcl \
 		FLOW_REPORTS=$(TRIAL_DIR) RUN_LOG_NAME_STEM=cts_trial_clocks_$(TRIAL)
 
-GRT_INPUTS = flow/layout.mk flow/route_prepare.tcl $(DESIGN_CONFIG) flow/config.mk
+GRT_INPUTS = flow/layout.mk flow/route_prepare.tcl flow/route_hold.tcl $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,grt,$(RESULTS)/4_cts.odb,$(GRT_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
