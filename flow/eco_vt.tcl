@@ -12,9 +12,11 @@
 # them one step faster (R to L, L to SL). A swap that leaves a hold path
 # through the cell under the hold margin is undone.
 
-set ::clock_tree_built 1
-source $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
+# The constraints are the stage's own, as the final report loads them: the
+# functional SDC as the tree stage left it, with propagated clocks and scan_en
+# free. Sourcing the functional SDC again over them stops OpenROAD (ORD-2018,
+# at an input delay's reference pin).
+set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
