@@ -124,7 +124,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, report and GDS
-FINAL_INPUTS = flow/layout.mk flow/final.tcl flow/eco_vt.tcl $(DESIGN_CONFIG) flow/config.mk
+FINAL_INPUTS = flow/layout.mk flow/final.tcl flow/eco_vt.tcl flow/eco_extract.tcl $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final

@@ -18,10 +18,13 @@
 # at an input delay's reference pin).
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction reorders the wires of the database it runs on. Written after
+# it, the filled database of run closure-pass kept 469 of its 120,191 RECT
+# patches in the DEF, and 12 pin-access patches of scan flops were missing
+# from the GDS. The extraction therefore runs in a session of its own, and
+# this one keeps its wires as routed.
 set eco_spef $::env(RESULTS_DIR)/6_eco.spef
-write_spef $eco_spef
+exec $::env(OPENROAD_EXE) -no_init -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
     read_spef -corner $corner $eco_spef
 }
