@@ -13,11 +13,11 @@ of the plan and the interface document. Where the RTL carries out a fix in
 another way than the plan first gave it (R6, R7 and R17), or the flow does (R5
 and R11), the table gives the fix as built.
 
-R21 to R25 are not review findings. The closure runs found them in the
-layout, and each stays open, with its figure in ``signoff/pending``, until a
-run shows its fix.
+R21 to R25 are not review findings. The routed run ``second-pass`` found
+them in the layout, and run ``closure-pass`` shows each fix at sign-off (the
+class records in ``runs/`` give the figures before and after).
 
-Every ``+test`` run named below passes in the sign-off of run ``second-pass``,
+Every ``+test`` run named below passes in the sign-off of run ``closure-pass``,
 on the RTL and on the synthesized and final netlists.
 
 .. list-table::
@@ -277,10 +277,10 @@ on the RTL and on the synthesized and final netlists.
        and is clocked a gate's delay before them, so its enable has less time
        than the registers behind it.
      - serious
-     - Open. A Vt-swap ECO on the routed database met setup (+11.0 ps at SS)
-       with 39 swaps, but left the swapped cells' nets without detailed
-       wiring. It needs a detailed route of those nets before it can stay.
-     - open, see ``signoff/pending``
+     - Fixed in the flow. The repairs keep a 20 ps setup margin, and the
+       final stage swaps Vt along the paths under 10 ps as plain master
+       swaps that keep every wire (31 swaps). Setup at SS is +15.2 ps.
+     - |run-closure|, ``runs/closure_setup.rst``
    * - R22
      - Hold misses at two kinds of port path in |run-second|. In shift mode,
        ``ring_rst_n`` and ``core_rst_n`` into the first stages of their reset
@@ -290,9 +290,11 @@ on the RTL and on the synthesized and final netlists.
        3.1 ps (three ``time_base`` inputs, and one path between two capture
        slices by 0.9 ps).
      - moderate
-     - Open. Hold buffers on both port paths, the reset ports in a flow view
-       that times them as shift mode does.
-     - open, see ``signoff/pending``
+     - Fixed in the flow. The tree stage's shift-mode view times the reset
+       ports as shift mode does and puts delay cells before the misses, and
+       the repairs keep an 18 ps hold margin. Hold is +4.9 ps (func) and
+       +4.0 ps (shift) at FF.
+     - |run-closure|, ``runs/closure_hold.rst``
    * - R23
      - Data slew at SS is over 320 ps at 91 pins in |run-second| (worst
        393 ps, at the test enable of a capture slice's gate). 82 of them are
@@ -300,26 +302,29 @@ on the RTL and on the synthesized and final netlists.
        makes the copies and extends those nets after the placement's repair,
        and the repair after global routing saw them under the limit.
      - moderate
-     - Open. A slew repair of the copies' enable and test-enable nets once
-       the tree has built them.
-     - open, see ``signoff/pending``
+     - Fixed in the flow. Design repair runs after the gate copies and
+       before the tree's timing repair, with 25% slew and 20% capacitance
+       margins. No pin is over the limit, the worst 290 ps at SS.
+     - |run-closure|, ``runs/closure_slew.rst``
    * - R24
      - The static drop on VDD is 2.94% (20.6 mV) at the ingest buffer's
        register file on the west edge in |run-second|, against 2.5% (an
        estimate). The buffer lies 13 um from the nearest column of VDD feed
        points, and its current comes along the 0.32 um M8 straps.
      - moderate
-     - Open. More supply at the west edge.
-     - open, see ``signoff/pending``
+     - Fixed in the grid. M8 straps every 2.16 um a net (5.4 um before), so
+       each M5 stripe over a macro meets a strap of each net every 2.16 um.
+       VDD drops 1.68% (11.8 mV), at the same macro (estimate).
+     - |run-closure|, ``runs/closure_ir.rst``
    * - R25
      - The DRC deck finds 1,719 V8 spacing markers in 87 of 432 windows in
        |run-second|. Each lies at a rail stack under an M8 strap of its own
        net, where the stack's two V8 cuts and the strap's 3 by 11 V8 array,
        drawn by two grid definitions, fall on the same spot out of step.
      - serious
-     - Open. The stacks' top cuts in step with the straps' arrays, or no strap
-       array where a stack stands.
-     - open, see ``signoff/pending``
+     - Fixed in the grid. The straps' V8 arrays are kept to ten columns,
+       in step with the stacks' cuts. No V8 marker is left, and the deck finds no marker beyond the rules that stock blocks break.
+     - |run-closure|, ``runs/closure_drc.rst``
 
 Runs named above
 ================
@@ -358,6 +363,8 @@ Runs named above
      - |run-clock|
    * - clean run of the full flow and sign-off
      - |run-second|
+   * - closure run of the full flow and sign-off
+     - |run-closure|
 
 The twelve ``+test`` runs are those of the testbench, each of which the
 sign-off's bench check runs. The run records are in ``runs/``.
@@ -376,4 +383,5 @@ sign-off's bench check runs. The run records are in ``runs/``.
 .. |wheels| replace:: ``+test=wheels``
 .. |run-floorplan| replace:: the routed runs ``route-first`` and ``second-pass`` (``runs/route_first.rst``, ``runs/second_pass.rst``)
 .. |run-second| replace:: the clean run of ``second-pass`` (``runs/second_pass.rst``)
+.. |run-closure| replace:: run ``closure-pass`` (``runs/closure_pass.rst``)
 .. |run-clock| replace:: the tree trials ``cts-gates`` (``runs/cts_gates.rst``) and the routed runs ``route-first`` and ``second-pass`` (``runs/route_first.rst``, ``runs/second_pass.rst``)

@@ -28,9 +28,10 @@ margins.
 Targets
 =======
 
-The measured figures are from the clean run of ``second-pass`` (commit
-``0d41ac5``, ``runs/second_pass.rst``), with extracted parasitics and 5% OCV,
-unless the entry names another run.
+The measured figures are from run ``closure-pass`` (commit ``1dcb609``
+through the clock tree, ``066001b`` for global and detailed routing,
+``c824803`` for the final stage and the sign-off), with
+extracted parasitics and 5% OCV, unless the entry names another run.
 
 .. list-table::
    :header-rows: 1
@@ -42,17 +43,18 @@ unless the entry names another run.
    * - ``core_clk``
      - 1.176 ns (850 MHz) at SS, 0.63 V and 100 C with 5% OCV, hold also at
        FF, with 35 ps of setup and 8 ps of hold uncertainty
-     - setup -17.6 ps at SS (35 endpoints, at clock-gate enables), +168.4 ps
-       at TT, +256.5 ps at FF; hold -3.1 ps at FF (4 endpoints), +21.7 ps at
-       SS
+     - setup +15.2 ps at SS (at a clock-gate enable in conflation),
+       +184.0 ps at TT, +259.6 ps at FF; hold +4.9 ps at FF (at a
+       ``time_base`` input), +24.4 ps at SS
    * - ``ring_clk``
      - 10 ns (100 MHz), asynchronous to ``core_clk``
-     - timed at 10 ns; ring port paths +4.78 ns and more at SS; 56 crossings,
+     - timed at 10 ns; ring port paths +4.76 ns and more at SS; 56 crossings,
        each listed with its scheme (sign-off's crossing check passes)
    * - Modes
      - functional, and scan shift at 100 MHz with 16 chains balanced within 5%
-     - shift setup +4.52 ns at SS, shift hold -45.3 ps at FF at the two reset
-       ports; 16 chains of 803 to 804 flops, shifted through in simulation
+     - shift setup +4.51 ns at SS, shift hold +4.0 ps at FF (from
+       ``ring_rst_n``); 16 chains of 803 to 804 flops, shifted through in
+       simulation
    * - Throughput
      - four updates and one snapshot every five cycles, sustained
      - 800 updates and 200 snapshots per 1,000 cycles in the workload run,
@@ -66,11 +68,11 @@ unless the entry names another run.
    * - Clock
      - enters at the southwest corner, with at most 350 ps of insertion and
        80 ps of skew, and port registers within 30 ps of the mean arrival
-     - insertion 240.5 to 297.9 ps, skew 57.4 ps, port registers within
-       28.7 ps of the mean, at SS
+     - insertion 239.3 to 296.7 ps, skew 57.4 ps, port registers within
+       28.8 ps of the mean, at SS
    * - Vt mix
      - SLVT on at most 25% of cells, LVT unrestricted
-     - 7.2% (4,751 of 66,015 cells)
+     - 7.2% (5,239 of 73,148 cells)
    * - Outline
      - rectangle, 1.3:1 landscape, 53% starting utilization, fixed at RTL freeze
      - die 231.822 x 178.740 um, core 229.662 x 176.580 um, 53.03% at the
@@ -82,11 +84,12 @@ unless the entry names another run.
    * - Static IR drop
      - within 2.5% per rail, for 2 mW per depth or last-publish macro and
        1 mW per other macro
-     - 2.94% on VDD (at the ingest buffer) and 2.20% on VSS, an estimate
+     - 1.68% on VDD and 1.18% on VSS, both at the ingest buffer, an
+       estimate
 
 The workload and bursty figures are from the testbench's ``+test=workload``
 and ``+test=bursty`` runs, which pass with the other ten in the sign-off of
-``second-pass``, on the RTL and on both netlists. The 3 cycles were first seen
+``closure-pass``, on the RTL and on both netlists. The 3 cycles were first seen
 in the snapshot-path unit simulation, which drives the sweeper, depth store
 and egress alone with ``egress_ready`` high and a due entry at every
 opportunity. It is a unit-level check made while the RTL was written and is
@@ -656,9 +659,9 @@ not depend on it. The flop counts below are those of the RTL.
      - 8,675 um2
      - 229.662 x 176.580
      - 406 um
-   * - 64, routed (run ``second-pass``)
-     - 66,015
-     - 9,824 um2
+   * - 64, routed (run ``closure-pass``)
+     - 73,148
+     - 10,373 um2
      - 229.662 x 176.580
      - 406 um
 
@@ -669,7 +672,9 @@ wheels as built keep. The first synthesis row is the flow's first synthesis of
 an earlier RTL, in which the append queue had 32 entries and U3 had no skid
 entries. It came out 12% above the estimate. The frozen RTL synthesizes 11%
 above it and places 6% above it. The routed count adds the clock gates'
-copies, the tree, and the hold and repair buffers (``runs/second_pass.rst``).
+copies, the tree, and the hold and repair buffers. Most of it is hold buffers
+for the 18 ps hold margin (see Timing repair): run ``closure-pass`` put 10,930
+of them in after the tree and 2,769 after global routing.
 The core is the one fixed at RTL freeze (see Outline), and the pin-to-corner
 path is its width plus its height.
 
@@ -692,9 +697,9 @@ each run's measured counts against that figure.
 Scan replacement adds about 0.073 um2 per flop (about 940 um2) after the
 outline is fixed, and placement, hold and timing repair add more. The cells
 then fill about 40% of the area left beside the macros, which leaves room for
-the hold buffers at the macro pins. In run ``second-pass`` the routed cells
-take 9,824 um2, 36.5% of the 26,881 um2 of core beside the macros, and 58.1%
-utilization with the macros.
+the hold buffers at the macro pins. In run ``closure-pass`` the routed cells
+take 10,373 um2, 38.6% of the 26,881 um2 of core beside the macros, and 59.5%
+utilization with the macros and taps.
 
 Vt mix
 ------
@@ -706,7 +711,8 @@ of each wheel (about 20 cells per slot on the critical cone, about 5,100 cells
 at 64 slots) and the flag test-and-set at U2. The limit is 25% of all cells,
 13,000 at the planned count. We plan for at most 15% after synthesis and keep
 the remaining 10 points for repair after the clock tree and after routing. The
-flow reports the SLVT share at each of those stages.
+flow reports the SLVT share after placement, and the own checks report it on
+the final database.
 
 .. list-table::
    :header-rows: 1
@@ -720,10 +726,10 @@ flow reports the SLVT share at each of those stages.
      - 12.4% (7,136 of 57,569 cells, the frozen RTL's synthesis)
    * - after clock tree and repair
      - at most 22%
-     - 6.7% (4,396 of 65,229 cells, run ``second-pass``)
+     - not reported in run ``closure-pass``
    * - routed
      - at most 25%
-     - 7.2% (4,751 of 66,015 cells, run ``second-pass``)
+     - 7.2% (5,239 of 73,148 cells, run ``closure-pass``)
 
 Floorplan
 =========
@@ -883,7 +889,7 @@ from the planned table above in four ways:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Macros (run ``second-pass``)
+   * - Macros (run ``closure-pass``)
      - x of the lower left corner (um)
      - y (um)
    * - banks 0 to 7 (south row), MY and R0 by turns
@@ -905,7 +911,7 @@ from the planned table above in four ways:
 The rows of standard cells end 5.4 um from a macro's side
 (``MACRO_ROWS_HALO_X``) and 2 um above and below it (``MACRO_ROWS_HALO_Y``).
 That is more than half a channel, so the pin channels hold no rows and carry
-only wiring, and the final DEF of ``second-pass`` has no standard cell inside
+only wiring, and the final DEF of ``closure-pass`` has no standard cell inside
 the eight depth channels. The capture slices and the hold buffers of the bank
 inputs are therefore placed in the middle band, not in the channels as
 planned. The channel's 641 tracks for about 205 nets are
@@ -953,7 +959,7 @@ Regions
        and ``control_regs``, under the south pins
 
 The regions are where the macros and pins draw the logic. The flow fences no
-region, and the placer of ``second-pass`` kept the ring node and the core
+region, and the placer of ``closure-pass`` kept the ring node and the core
 reset synchronizer in the southwest corner, but put the time-base register,
 ``control_regs`` and part of the bridge in the middle band above it
 (y 47 to 97 um), and wheel 0's slots partly into the corner.
@@ -969,7 +975,7 @@ Pins
 ``flow/pins.tcl`` places ``core_clk`` itself and gives every other group a
 stretch of its edge, found from the macros' boxes. The pin placer then picks
 the slots, on M4 for the west and east edges and on M5 for the south and
-north ones. The planned placement and what the final DEF of ``second-pass``
+north ones. The planned placement and what the final DEF of ``closure-pass``
 holds:
 
 .. list-table::
@@ -979,7 +985,7 @@ holds:
    * - Edge
      - Ports
      - Planned
-     - Run ``second-pass``
+     - Run ``closure-pass``
    * - west
      - ``ingest_valid``, ``ingest_data[63:0]``, ``ingest_ready``
      - y 122 to 136 um, between the ingest buffer and the north row, on M4
@@ -1124,7 +1130,7 @@ The flow builds the tree with ``flow/cts_prepare.tcl``, ``flow/cts.tcl`` and
   and test enable as its original. Every gate then moves to its registers'
   centre and drives them with no buffer below it: ICGx2 for up to 8
   registers, ICGx3 up to 16, ICGx4 above (an ICGx2 over 12 registers reached
-  60.8 ps of clock slew at TT in run ``route-first``). Run ``second-pass``
+  60.8 ps of clock slew at TT in run ``route-first``). Run ``closure-pass``
   made 1,058 copies of the netlist's 733 gates, 1,791 gates in all (1,316
   ICGx2, 459 ICGx3, 16 ICGx4).
 * The tree builder runs on the two clock ports' nets alone, with SLVT
@@ -1140,7 +1146,7 @@ The flow builds the tree with ``flow/cts_prepare.tcl``, ``flow/cts.tcl`` and
   than 15 ps early get a BUFx4f for each leaf net, in place of the gate's
   delay.
 
-In run ``second-pass`` the tree builder made 502 SLVT buffers on ``core_clk``,
+In run ``closure-pass`` the tree builder made 502 SLVT buffers on ``core_clk``,
 six on every path from the pin to a clock gate or an SRAM's buffer, and 31 on
 the tree of the 309 ungated registers, three on each path. ``flow/cts.tcl``
 then added the 22 SRAM buffers (one serves both pins of the register file)
@@ -1157,27 +1163,30 @@ SDC's 5% derate, against the budget above:
      - Routed (extracted)
    * - insertion
      - 287 to 324 ps (estimate), at most 350 ps
-     - 269.0 to 321.3 ps
-     - 240.5 to 297.9 ps (mean 269.2)
+     - 269.0 to 321.2 ps
+     - 239.3 to 296.7 ps (mean 268.1)
    * - skew
      - at most 80 ps
      - 52.3 ps
      - 57.4 ps
    * - port registers from the mean
      - within 30 ps
-     - not recorded
-     - 28.7 ps over 407
+     - 26.0 ps over 407
+     - 28.8 ps over 407
    * - clock slew at TT (sign-off)
      - at most 60 ps
      - not measured
-     - 51.2 ps
+     - 50.9 ps
 
-The routed figures are from ``6_clocks.log`` and agree with the own check
-``clock``. The latest sinks are the flops of capture slice 2 (297.9 ps) and
-the earliest the egress output register (240.5 ps). That leaves 52 ps of the
-insertion limit, 22.6 ps of the skew limit and 1.3 ps of the port-register
-window. Sign-off's own port-skew check, which counts 324 port registers and
-allows 5% of the period around the mean (58.8 ps), reads at most 26.0 ps.
+The figures after the tree are from ``4_clocks.log`` and the routed ones from
+``6_clocks.log``. The own check ``clock`` reads the same on the final
+database (239 to 297 ps, skew 57 ps). The latest sinks are slot registers of wheel 0
+(296.7 ps), which the placer put at the west edge below the ingest buffer,
+about 45 um from the clock pin, and the earliest is the egress output register
+(239.3 ps). That leaves 53.3 ps of the insertion limit, 22.6 ps of the skew
+limit and 1.2 ps of the port-register window. Sign-off's own port-skew check,
+which counts 324 port registers and allows 5% of the period around the mean
+(58.8 ps), reads at most 26.2 ps.
 
 ``ring_clk`` and shift mode
 ---------------------------
@@ -1185,8 +1194,8 @@ allows 5% of the period around the mean (58.8 ps), reads at most 26.0 ps.
 ``ring_clk`` serves about 200 flops in the southwest corner region (the ring
 node, the ring half of the bridge and the synchronizers in that domain). Its
 tree is one BUFx12f and a few leaf buffers, about 80 ps of insertion (estimate).
-As built in run ``second-pass`` it serves 112 registers through 12 buffers,
-with 82.3 to 97.0 ps of insertion and 14.7 ps of skew (extracted).
+As built in run ``closure-pass`` it serves 112 registers through 12 buffers,
+with 82.2 to 96.2 ps of insertion and 14.0 ps of skew (extracted).
 
 In shift mode both clock ports carry the 100 MHz tester clock in phase and are
 timed together. Their trees differ by about 170 ps (258 against 88 ps of mean
@@ -1196,15 +1205,17 @@ ring-to-core crossing paths miss hold in shift mode by up to 127 ps at 35
 receivers (run ``route-first``), paths whose hold the functional mode does not
 time. After the tree's repair, ``flow/shift_hold.tcl`` times them as shift mode
 does (``ring_clk`` at ``core_clk``'s period and phase, the two hold exceptions
-lifted) and puts HB4xp67 delay cells before each receiver under 20 ps of hold
-slack, one a round: 120 cells at 33 receivers in run ``second-pass``. The
-functional mode bounds the same paths by the one-period ``set_max_delay``
-below, which the added delay leaves far inside. In ``second-pass`` the trees
-differ by 181 ps (269.2 against 88.6 ps), and the crossing receivers pass.
-What misses is the path from each reset port into the first stage of its
-synchronizer (``ring_rst_n`` to ``u_ring_reset_to_core.stage1``, -45.3 ps at
-FF). The flow keeps the functional SDC's hold exception on the resets and so
-never repairs it, while shift mode times it.
+between the domains lifted) and puts HB4xp67 delay cells before each receiver
+under 20 ps of hold slack, one a round. Shift mode also times the two reset
+ports into the first stages of their synchronizers for hold, which the
+functional SDC excepts, so the script lifts that exception too and repairs
+those paths the same way. Run ``closure-pass`` took 133 cells at 35 receivers
+in six rounds. The functional mode bounds the same paths by the one-period
+``set_max_delay`` below, which the added delay leaves far inside. In
+``closure-pass`` the trees differ by 180 ps (268.1 against 88.2 ps), and
+shift-mode hold is met at every corner. The reset ports reach the first
+stages of their synchronizers with +24.8 ps at FF, and the closest path is
++4.0 ps at FF, from ``ring_rst_n`` to the bridge's ``request_seen`` flop.
 
 Crossings
 ---------
@@ -1294,7 +1305,7 @@ For hold, inputs have a minimum external delay of 0 ps. Each input path needs
 about 53 ps at FF (hold uncertainty 8 ps, port offset 30 ps, OCV 10 ps, flop
 hold 5 ps), which takes two to four hold buffers.
 
-The budgets as met in run ``second-pass`` (sign-off timing reports, extracted
+The budgets as met in run ``closure-pass`` (sign-off timing reports, extracted
 parasitics, func mode unless named):
 
 .. list-table::
@@ -1306,44 +1317,110 @@ parasitics, func mode unless named):
      - Hold at FF
      - Worst path
    * - ``ingest_valid``, ``ingest_data``
-     - +166.1 ps
-     - +12.1 ps
-     - ``ingest_valid`` to the buffer's count (setup), ``ingest_data[59]`` to
+     - +166.2 ps
+     - +31.0 ps
+     - ``ingest_valid`` to the buffer's count (setup), ``ingest_data[45]`` to
        the register file's write data (hold)
    * - ``ingest_ready``
-     - +287.1 ps
-     - +86.2 ps
+     - +287.9 ps
+     - +85.5 ps
      - second stage of the core reset synchronizer to the pin (setup)
    * - ``egress_ready``
-     - +7.6 ps
-     - +30.5 ps
-     - pin to the enable of a skid register's gate copy (setup)
+     - +46.8 ps
+     - +29.5 ps
+     - pin to the enable of an output register's gate copy (setup)
    * - ``egress_valid``, ``egress_first``, ``egress_last``, ``egress_data``
-     - +160.0 ps
-     - +39.3 ps
+     - +150.4 ps
+     - +38.9 ps
      - second stage of the core reset synchronizer to ``egress_valid``
        (setup)
    * - ``time_base``
-     - +253.1 ps
-     - -3.1 ps
-     - ``time_base[10]`` to ``now[10]`` (hold, a pending row)
+     - +259.4 ps
+     - +4.9 ps
+     - ``time_base[11]`` to ``now[11]`` (hold)
    * - ``ring_in_*``
-     - +4.78 ns
-     - +11.3 ps
-     - pin to the ring node's output register (setup and hold)
+     - +4.76 ns
+     - +18.5 ps
+     - pin to the ring node's output register (setup), ``ring_in_valid`` to
+       the node's frame valid flop (hold)
    * - ``ring_out_*``
      - +5.27 ns
-     - +40.2 ps
+     - +40.6 ps
      - ring reset synchronizer to ``ring_out_valid`` (setup)
    * - scan ports, shift mode
-     - +7.76 ns
-     - +0.6 ps
-     - ``scan_in[15]`` to a capture slice's scan input (hold)
+     - +7.75 ns
+     - +8.4 ps
+     - ``scan_in[3]`` to a wheel slot register's scan input (hold)
 
-``egress_ready`` is the tightest port, at a clock-gate enable. A gate copy is
-clocked about a gate's delay before its registers, so its enable has that
-much less time than the 455 ps derived for the flops. The hold miss at
-``time_base`` is one of the pending rows (see Known risks).
+``egress_ready`` is the tightest port for setup, at a clock-gate enable. A gate
+copy is clocked about a gate's delay before its registers, so its enable has
+that much less time than the 455 ps derived for the flops. ``time_base`` is the
+tightest for hold. Its inputs reach the ``now`` register through little
+logic, and the hold repair leaves them a few picoseconds above zero.
+
+Timing repair
+=============
+
+The flow repairs timing at three points, all at SS and FF with the macros'
+typical views at both corners (``flow/layout.mk``):
+
+* After the tree (``flow/cts.tcl``), a design repair runs first, because the
+  clock-gate copies stretch the enable and scan-enable nets that placement
+  had buffered. It aims 25% under the slew limit and 20% under the
+  capacitance limit. A timing repair with a setup margin of 20 ps and a hold
+  margin of 18 ps follows, and it may add hold buffers up to 40% of the
+  instances. ``flow/shift_hold.tcl`` then repairs shift-mode hold (see
+  ``ring_clk`` and shift mode).
+* After global routing, a design and timing repair with the same margins runs
+  on the global-route parasitics. ``flow/route_hold.tcl`` then puts one
+  HB4xp67 delay cell before every hold endpoint still under the 18 ps margin,
+  one per endpoint a round, where setup has 120 ps of room. The resizer
+  builds hold delay from small buffers and can stall at the ingest buffer's
+  register file, whose data pins are fed straight from the ports and need
+  over 110 ps of delay at FF.
+* In the final stage, ``flow/eco_vt.tcl`` swaps cells on the setup paths under
+  10 ps to a faster Vt flavour (RVT to LVT, LVT to SLVT) on the routed and
+  filled database, timed on an extraction of it. The flavours share their
+  footprint and pins, so a swap touches no wire. Registers, clock gates, delay
+  cells and the tree's buffers keep their flavour, and a swap that leaves a
+  hold path through the cell under 5 ps is undone.
+
+The margins cover what run ``second-pass`` lost between the flow's estimates
+and sign-off: 18.1 ps of setup after the repair at global routing, and up to
+13.1 ps of hold after the tree's repair. The slew and capacitance margins
+follow the same run, where sign-off read 393 ps on gate-copy enables that the
+repair had seen under 320 ps. In run ``closure-pass`` the repairs went as
+follows, on the flow's own timing over both corners and, in the last row, on
+sign-off's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Step
+     - Worst setup
+     - Worst hold
+   * - repair after the tree, placement parasitics
+     - +14.1 ps
+     - -49.1 ps at the register file's data pins, after 10,930 hold buffers
+   * - repair after global routing
+     - -36.0 ps at 1,004 endpoints before, +20.2 ps after
+     - -50.6 ps before, +18.0 ps after 2,769 hold buffers
+   * - ``flow/route_hold.tcl``
+     - +20.0 ps
+     - 7 endpoints at +17.2 ps, 7 delay cells, +18.0 ps after
+   * - Vt-swap ECO, on the stage's extraction
+     - +4.1 ps before, +15.2 ps after 31 swaps in three rounds
+     - +8.0 ps, unchanged
+   * - sign-off
+     - +15.2 ps
+     - +4.9 ps at FF in func mode, +4.0 ps at FF in shift mode
+
+Sign-off finds no pin over the slew or capacitance limit at any corner (worst
+290 ps against 320 ps, and 12.7 fF against 23.0 fF, at SS). The hold margin
+was nearly used up. Every hold path stood at +18.0 ps or more on the
+global-route estimate, the extraction in the final stage read +8.0 ps, and
+sign-off +4.0 ps.
 
 Power grid and IR drop
 ======================
@@ -1353,9 +1430,11 @@ Rails run on M1 and M2 with the cell rows. The grid's straps are on M9
 of VDD and VSS alternate, 2.04 um apart, and each net repeats every 6.48 um
 over the full height, crossing both macro rows and every channel; via stacks
 join them to the M2 rails at each crossing, at most two columns wide. M8 straps
-of each net repeat every 5.4 um over the full width and join the M9 straps.
-Each M8 strap is centred on a rail of its own net and is narrow enough to
-clear the M8 pads of the other net's stacks, which stand on the rails 0.27 um
+of each net repeat every 2.16 um over the full width and join the M9 straps.
+M8 carries no signals, so the straps can stand that close. They carry the
+current sideways from the M9 straps that the bumps feed to those between
+them. Each M8 strap is centred on a rail of its own net and is narrow enough
+to clear the M8 pads of the other net's stacks, which stand on the rails 0.27 um
 away: the M8 straps lie in a grid of their own (in the rail grid pdngen takes
 them for the rails' first strap layer), so pdngen does not steer the stacks
 round them, and the 1.2 um straps of the first layout ran through those pads
@@ -1369,39 +1448,40 @@ Every via array is drawn at a cut pitch of 0.114 um, since pdngen's default
 arrays break the V6 and V8 spacing rules. The stacks take a column of tracks
 on M3 to M7 under each M9 strap.
 
-The rails of each net repeat every 0.54 um, and the M8 pitch of 5.4 um is
-ten of those, so every M8 strap stays centred on a rail of its own net. The
+The rails of each net repeat every 0.54 um, and the M8 pitch of 2.16 um is
+four of those, so every M8 strap stays centred on a rail of its own net. The
 M9 pitch is below the narrowest macro (8.36 um), so both nets cross every
-macro. In run ``second-pass`` 33 M8 straps of VDD and 32 of VSS cross the
-whole die, and no M8 pad of a rail stack overlaps an M8 strap of the other
-net (2,812 did in the grid of ``route-first``).
+macro. In run ``closure-pass`` 81 M8 straps of each net cross the whole die,
+and sign-off's routing check finds no short between the nets (2,812 M8 pads of
+rail stacks overlapped a strap of the other net in the grid of
+``route-first``).
 
-The grid leaves one class of DRC error in ``second-pass``, 1,719 V8 spacing
-markers (57 nm) in 87 of the 432 windows that the deck ran on. Each lies at a
-rail stack under an M8 strap of its own net, where the stack's two V8 cuts
-(from the rail grid) and the strap's own 3 by 11 V8 array (from the strap
-grid) stand on the same spot out of step. It is a row of ``signoff/pending``.
-The cure is to put the stack's top cuts in step with the strap's array, or to
-leave out the strap's array where a stack stands.
+Where an M8 strap crosses an M9 strap, it lies on a rail of its own net whose
+stack already has two V8 cuts there, 0.057 um either side of the M9 strap's
+centre. The strap's own V8 array is kept to ten columns, so its cuts fall on
+the same spots. With eleven columns, centred, the two arrays stood half a
+pitch apart and broke the V8 spacing rule (57 nm) in run ``second-pass``. The
+DRC deck of ``closure-pass`` finds no V8 marker in the 87 of the 432 windows
+that it ran on.
 
 The analysis assumes 2 mW for each of the seventeen ``fakeram_256x64`` (depth
 banks and last-publish SRAM) and 1 mW for each of the other five macros, 39 mW
 in all. The cells are estimated at 20 mW until the workload's activity gives
 their figure, so the slice draws about 59 mW, 1.3 W/mm2 on average and about
 2.9 W/mm2 over a depth bank. At the 0.7 V of the typical corner, 2.5% is
-17.5 mV per rail. The sign-off runs of ``route-first`` and ``second-pass``
-measured 107.3 and 107.5 mW at the workload's activity (estimates, with the
-macros' typical power), about twice the planned draw; 94.7 mW of the second
-is the macros'. With the grid as built, ``second-pass`` measured a worst drop
-of 2.94% on VDD (at the ingest buffer on the west edge) and 2.20% on VSS,
-and 0.41% and 0.52% on average. The check feeds VDD at 132 points and VSS at
-100 (``signoff/mdp_slice.power.toml``, generated from the M9 straps). The worst
-VDD point, 20.6 mV at the ingest buffer's register file, lies 13 um from the
-nearest column of VDD feed points, so its current reaches it along the
-0.32 um M8 straps. The rest of the die stays under 14 mV, and the worst VSS
-point is the link SRAM of class 1 (15.4 mV). The VDD figure is over the limit
-and is a row of ``signoff/pending``. All of these are estimates, since the
-macros have typical power only.
+17.5 mV per rail. The sign-off runs of ``route-first`` and ``closure-pass``
+measured 107.3 and 107.6 mW at the workload's activity (estimates, with the
+macros' typical power), about twice the planned draw. Of the second, 94.7 mW
+is the macros'. With the grid as built, ``closure-pass`` measured a worst drop
+of 1.68% (11.8 mV) on VDD and 1.18% (8.2 mV) on VSS, both at the ingest
+buffer's register file on the west edge, and 0.23% and 0.28% on average. The
+check feeds VDD at 132 points and VSS at 100 (``signoff/mdp_slice.power.toml``,
+generated from the M9 straps). The register file draws 5.7 mW and lies 13 um
+from the nearest column of VDD feed points, so its current reaches it along
+the M8 straps. The rest of the die stays under 7.1 mV on VDD (at depth bank 9)
+and 8.0 mV on VSS (at depth bank 7). Both rails are within the limit, but VDD
+is above the 1% that we plan for the slice (see below). All of these are
+estimates, since the macros have typical power only.
 
 .. list-table::
    :header-rows: 1
@@ -1425,9 +1505,13 @@ macros have typical power only.
 
 The estimate was made for a sparser first plan of the grid (1.6 um straps of
 each net every 20 um on M9 and every 14 um on M8). The built grid has more
-metal on M9 and less on M8 (0.32 um straps every 5.4 um), so the estimate does
-not bound its mesh part. The measured drop is the sign-off run's (``runs/``). The mesh figure comes from a sheet solve of the M8 and M9 straps with the
-macro and cell currents above, fed from 16 um bump pads on a 50 um grid of each
+metal on both layers (1.2 um straps every 6.48 um on M9, 0.32 um straps every
+2.16 um on M8). Away from the ingest buffer the measured drop (7.1 mV at most)
+is close to the estimate, which spreads the current evenly. At the register
+file, which draws its 5.7 mW at the edge of the feed pattern, it is about twice
+the estimate. The measured drop is the sign-off run's (``runs/``). The mesh
+figure comes from a sheet solve of the M8 and M9 straps with the macro and
+cell currents above, fed from 16 um bump pads on a 50 um grid of each
 net. The feed model matters. Fed at single points, the same grid reads about
 2% on the mesh alone, because the current crowds round each point. The
 analysis therefore feeds each bump over its pad.
@@ -1444,13 +1528,13 @@ Every flop except those of the reset synchronizers becomes a scan flop, about
 12,850 at 64 slots, stitched into 16 chains of about 800 flops balanced within
 5%. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en``
 on their test enable, and ``scan_mode`` bypasses the reset synchronizers. In
-run ``second-pass`` the chains hold 803 to 804 flops each, and the own check
+run ``closure-pass`` the chains hold 803 to 804 flops each, and the own check
 ``scan`` shifts a pattern through every chain of the final netlist.
 
 Known risks
 ===========
 
-The hand-off sheet names three risks. Their figures in run ``second-pass``
+The hand-off sheet names three risks. Their figures in run ``closure-pass``
 come from the sign-off timing reports at SS with 5% OCV, where paths that touch
 an SRAM carry a further 10% derate for its typical-only view and are
 estimates.
@@ -1461,7 +1545,7 @@ Read bus
 The sixteen banks are read in one cycle into eight capture slices, and the
 1,024 outputs then run east to the beat multiplexers and the egress
 registers. The read holds one cycle with a wide margin, and no part of the
-bus is among the misses.
+bus is among the tightest paths.
 
 .. list-table::
    :header-rows: 1
@@ -1472,31 +1556,31 @@ bus is among the misses.
      - Worst setup at SS
    * - bank read data into the capture registers
      - 1,024
-     - +746.2 ps
+     - +743.0 ps
    * - enables of the capture slices' gate copies
      - 105
-     - +181.4 ps
+     - +259.0 ps
    * - beat multiplexers into the output and skid registers
      - 768
-     - +151.0 ps
+     - +161.9 ps
    * - address, ``ce_in`` and ``we_in`` of the depth banks
      - 160
-     - +223.6 ps
+     - +232.8 ps
 
-Hold into the capture registers is +123.8 ps at SS, its worst corner. The global
-route of ``second-pass`` has no overflow on any layer and uses 34 to 35% of
-M2 to M4, and the detailed route ends with no violation. Its busiest tiles
-lie south of the north bank row between x = 110 and 140 um, where the ask-side
-capture slices, pressed into a strip under the row (see Macros as built),
-take the read buses of their banks.
+Hold into the capture registers is +126.2 ps at SS, its worst corner. The
+global route of ``closure-pass`` has no overflow on any layer and uses 34 to
+36% of M2 to M4, and the detailed router reports no violation at its end. The
+busiest tiles lie south of the north bank row between x = 110 and 140 um, where
+the ask-side capture slices, pressed into a strip under the row (see Macros as
+built), take the read buses of their banks.
 
 Wheel slot loop
 ---------------
 
 Each wheel's slot head and tail read-modify-write, with the bypass for a pop
 and an append on one slot, must close in one cycle with SLVT on at most 25% of
-the cells. In ``second-pass`` its data paths close, and the miss lies at the
-clock gates of the slots.
+the cells. In ``closure-pass`` the loop closes, and it has the least room at
+the clock gates of the slots.
 
 .. list-table::
    :header-rows: 1
@@ -1507,49 +1591,47 @@ clock gates of the slots.
      - Worst setup at SS
    * - slot head and tail registers
      - 6,656
-     - +331.4 ps
+     - +332.7 ps
    * - slot nonempty flags
      - 256
-     - +34.2 ps
+     - +56.6 ps
    * - cursors
      - 64
-     - +13.5 ps
+     - +30.1 ps
    * - enables of the slots' head and tail gates
      - 1,292
-     - -17.6 ps
+     - +17.9 ps
 
-The func setup miss has 35 endpoints: 21 enables of slot tail gates and 4 of
-head gate copies, 7 enables of the gates of the skid entries beside U3, and
-3 in the append queue. The worst runs from ``g_wheel[2].u_wheel.cursor[2]`` to
-the enable of ``g_slot[59].u_tail_gate``. Most of them start at a cursor,
-since the cursor decides the pop and through ``append_ready`` whether U3
-moves. A gate is clocked about a gate's delay before its registers, and each
-copy sits at its registers' centre away from the enable logic, so the enables
-have less time than the registers behind them.
+No endpoint misses setup. The 13 endpoints under 20 ps are all clock-gate
+enables: three copies of the gate of the first skid entry beside U3, five
+gates of append-queue entries, three of pending-flag blocks, and two head gate
+copies of wheel slots. They start at U4's release ticks (``append_release``),
+at U2's update register or at the sweeper's publish class. The worst, +15.2 ps,
+runs from ``u_conflation.append_release[32]`` to the enable of a copy of
+``u_conflation.u_first_gate``. A gate is clocked about a gate's delay before
+its registers, and each copy sits at its registers' centre away from the
+enable logic, so the enables have less time than the registers behind them.
 
-The SLVT cap does not bind. The routed share is 7.2%, and the Vt-swap ECO of
-``second-pass`` met setup at SS (+11.0 ps) with 39 swaps at a share of 7.3%.
-Its database lost the routing of the swapped cells' nets, so the ECO is out
-of the flow until it routes them again (``runs/history.rst``). The miss is a
-row of ``signoff/pending``.
+The SLVT cap does not bind. The routed share is 7.2% (5,239 of 73,148 cells),
+after the final stage's Vt-swap ECO took setup at SS from +4.1 to +15.2 ps on
+the stage's extraction in 31 swaps (see Timing repair).
 
 Clock from one corner
 ---------------------
 
 ``core_clk`` enters on M5 at (1.98, 0.14) um, and most sinks lie across the
-die beside the macros. In ``second-pass`` the insertion is 240.5 to 297.9 ps
-and the skew 57.4 ps, so 52 ps of the insertion limit and 22.6 ps of the skew
-limit are left. The port-register window binds hardest, with 1.3 ps left at
-28.7 ps. The latest sinks are not the farthest ones but the flops of capture
-slice 2 in the middle band, since every gate and SRAM buffer hangs six tree
-buffers below the pin and the spread comes from the gate level and the
-wires. The corner entry also makes the ``core_clk``
-tree 181 ps later than the ``ring_clk`` tree, which shift mode sees as hold
-on the paths between the domains (see ``ring_clk`` and shift mode). The two
-hold misses that remain are rows of ``signoff/pending``: -45.3 ps at FF from
-the reset ports into their synchronizers in shift mode, and -3.1 ps at FF from
-``time_base`` to the ``now`` register in func mode, which the repair after
-global routing had met on its estimate.
+die beside the macros. In ``closure-pass`` the insertion is 239.3 to 296.7 ps
+and the skew 57.4 ps, so 53.3 ps of the insertion limit and 22.6 ps of the
+skew limit are left. The port-register window binds hardest, with 1.2 ps left
+at 28.8 ps. The latest sinks are not the farthest ones but slot registers of
+wheel 0 at the west edge, about 45 um from the pin, since every gate and SRAM
+buffer hangs six tree buffers below the pin and the spread comes from the gate
+level and the wires. The corner entry also makes the ``core_clk`` tree 180 ps
+later than the ``ring_clk`` tree, which shift mode sees as hold on the paths
+between the domains (see ``ring_clk`` and shift mode). Hold is met at the
+ports beside the entry: the reset ports reach their synchronizers in shift
+mode with +24.8 ps at FF, and ``time_base`` reaches the ``now`` register in
+func mode with +4.9 ps at FF.
 
 Sources of the figures
 ======================
@@ -1559,5 +1641,6 @@ this plan are derived by hand from the kit's LEF and its SS, TT and FF Liberty
 for the cells, and from cycle counts of the memory schedules.
 Every figure that rests on the SRAMs' timing or power uses their typical-only
 views and is an estimate. The measured figures are from the runs named with
-them (records in ``runs/``). What no run has measured yet is the latency on
-the final netlist and the withdrawn view in the GDS.
+them (records in ``runs/``). The latency on the final netlist and the
+absence of the withdrawn view in the GDS are measured by the own checks of
+``rebank`` and ``closure-pass``.

@@ -139,3 +139,21 @@ run is in the file named in the first column.
      -
      -
      -
+   * - ``closure-pass`` (closure_pass.rst)
+     - GDS and the full sign-off run, both modes, in a build started empty and carried on at two later commits that left the earlier stages' inputs alone; SIGNOFF PASS
+     - +15.2 (func, SS, extracted)
+     - 0
+     - met in both modes at SS, TT and FF (+4.9 ps func and +4.0 ps shift at FF)
+     - 0
+     - 0 router violations; 0 judged DRC markers (87 of 432 windows); no short, no open
+     - 10,373
+     - 73,148
+   * - class records of ``closure-pass``: ``closure-setup`` (closure_setup.rst), ``closure-hold`` (closure_hold.rst), ``closure-slew`` (closure_slew.rst), ``closure-ir`` (closure_ir.rst), ``closure-drc`` (closure_drc.rst)
+     - each miss of ``second-pass`` with its cause, fix and figures before and after: setup -17.6 to +15.2 ps; hold at FF -3.1 to +4.9 ps (func) and -45.3 to +4.0 ps (shift); 91 to 0 pins over the slew limit; VDD drop 2.94% to 1.68%; 1,719 to 0 V8 markers
+     - as ``closure-pass``
+     -
+     -
+     -
+     -
+     -
+     -

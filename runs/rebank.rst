@@ -207,6 +207,20 @@ with the expected message.
 
 The nine earlier fault cases of the file passed in the same run.
 
+On closure-pass
+===============
+
+The same checks ran again in ``make own-checks`` after the sign-off of run
+``closure-pass`` (flow of commit ``c824803``, ``closure_pass.rst``), on its
+final build. Both pass with the same figures::
+
+    check_withdrawn: netlist build/flow/results/asap7/mdp_slice/base/6_final.v: 0 lines naming fakeram_256x128, 16 depth banks of fakeram_256x64
+    check_withdrawn_gds: build/flow/results/asap7/mdp_slice/base/6_final.gds: 0 cells and 0 labels naming fakeram_256x128, fakeram_256x64 placed 17 times in mdp_slice
+    LATENCY 8 snapshots: pop to first egress beat at most 3 cycles (limit 8), depth read over at most 1 cycle, at least 16 of 16 banks in it
+    latency: netlist passed
+
+The fault cases were not run again on that build.
+
 Not checked
 ===========
 
