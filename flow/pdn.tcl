@@ -45,8 +45,14 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch $cut_pitch
 # centre). The strap's own array is kept to ten columns, so its cuts fall on
 # the same spots: with eleven, centred, the two arrays stood half a pitch
 # apart and broke the V8 spacing rule (1,719 markers in run second-pass).
+#
+# No strap may straddle a macro's lower or upper edge, or pdngen stretches the
+# macro's M5 stripes off the macro to reach it. At an offset of 2.43 um the VSS
+# straps were centred on four such edges (y = 51.84, 79.84, 84.24 and
+# 133.92 um) and 46 stripe ends stood 0.16 to 0.24 um off their macros in run
+# closure-pass. Two rail pitches further up, every strap clears every edge.
 define_pdn_grid -name straps -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid straps -layer M8 -width 0.32 -spacing 0.49 -pitch 2.16 -offset 2.43 -extend_to_boundary
+add_pdn_stripe -grid straps -layer M8 -width 0.32 -spacing 0.49 -pitch 2.16 -offset 2.97 -extend_to_boundary
 add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch $cut_pitch -max_columns 10
 
 # Macros: M5 stripes across their M4 supply pins, joined to the M8 straps above.
