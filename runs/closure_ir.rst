@@ -73,5 +73,8 @@ grid generator extends the macro's M5 stripes by 0.16 um (0.24 um at the
 ingest buffer's upper edge) to reach it, so 46 M5 stripe ends over 14
 macros lie off the macros (``check_floorplan: FAIL 46 M5 shapes of the
 power grid lie off the macros``). Sign-off's routing, drc and lvs checks
-find nothing there. The check stays failed until the straps are placed so
-that none straddles a macro edge, which needs a run from the floorplan.
+find nothing there. Commit ``e5d4c8e``, after this run, moves the straps
+0.54 um (two rail pitches, so that each stays on a rail of its own net), and
+no strap then straddles a macro edge: the floorplan check passes on the
+floorplan and placement of a build of that commit. That grid has not been
+routed or signed off, so its drop is not measured.

@@ -192,16 +192,27 @@ figure was not read out then. In the clean run of ``second-pass`` it has
 +9.9 ps of setup at SS (sign-off timing reports), so the registered queue head
 that ``rtl_freeze.rst`` keeps in reserve is not needed for now.
 
+After second-pass
+=================
+
+Run ``closure-pass`` (``closure_pass.rst``) took each miss of
+``second-pass`` to its cause, with a record for each class
+(``closure_setup.rst``, ``closure_hold.rst``, ``closure_slew.rst``,
+``closure_ir.rst``, ``closure_drc.rst``), and its sign-off passed. Two faults
+of the flow showed only in that run and were fixed in it: the final stage's
+ECO sourced the functional SDC over the stage's own and stopped OpenROAD
+(found on the tree-stage database before the final stage ran), and its
+extraction in the same session dropped the router's patch shapes from the
+written database, which failed routing, drc and lvs at the first sign-off.
+
 Not run or not checked
 ======================
 
 * The DRC deck ran on 87 of the die's 432 windows, and 52,298 markers in 16
   rules that stock blocks break too are not judged.
 * The kit has no antenna rules, so the antenna check does not apply.
-* The latency from a due pop to the first egress beat is measured only on the
-  RTL, from the sweeper's pick to the header. No run has measured it on the
-  final netlist.
-* The withdrawn-view check reads the netlist, the floorplan DEF and the kit
-  copy. No run has read the GDS for the withdrawn view.
+* Up to ``second-pass``, the latency from a due pop to the first egress beat
+  was measured only on the RTL, and no run had read the GDS for the
+  withdrawn view. Both were measured afterwards (``rebank.rst``).
 * 128 wheel slots were never run, and the global route of ``cts-trial-stock``
   was stopped before it finished.

@@ -260,3 +260,33 @@ Not checked
 * The causes of the model's setup and hold differences at ``time_base[12]``
   (67 ps at SS) and ``ring_rst_n`` (a reset with a ``set_max_delay``
   exception) were not traced.
+
+On closure-pass
+===============
+
+``make signoff`` built the views again on the final build of run
+``closure-pass`` (flow of commit ``c824803``), 1,132 s on one thread a
+session. The GDS, the LEF (81 M8 straps of each net now) and both netlists
+read back clean (73,170 instances, 86,625 physical-only cells, as in the
+database). The timing models fail their read-back at the two reset ports, so
+``make views`` ends with ``views: FAIL``::
+
+    views: FAIL model SS: core_rst_n setup: flat 723.62 ps, model 896.29 ps, difference +172.67 ps
+    views: FAIL model SS: ring_rst_n setup: flat 898.45 ps, model 1078.65 ps, difference +180.20 ps
+    views: FAIL model TT: core_rst_n setup: flat 842.20 ps, model 967.33 ps, difference +125.13 ps
+    views: FAIL model TT: ring_rst_n setup: flat 979.33 ps, model 1110.56 ps, difference +131.23 ps
+    views: FAIL model FF: core_rst_n setup: flat 902.84 ps, model 1003.11 ps, difference +100.27 ps
+    views: FAIL model FF: ring_rst_n setup: flat 1020.86 ps, model 1126.52 ps, difference +105.66 ps
+
+Every other input is within the 75 ps bound for setup and hold at every
+corner (the nominal flat figures), and output setup within 8 ps; output hold
+is again too good in the model (up to 260 ps), as before. The models give
+the reset ports 100 to 180 ps more setup slack than the flat block. In this
+run the tree stage's shift-mode pass put HB4xp67 delay cells on the paths
+from both reset ports into their synchronizers, which ``second-pass`` did
+not have, and the difference is close to two such cells at SS (about 85 ps
+each). That the model leaves out the delay cells on these paths is the
+likely cause, but it was not traced in the model, and the read-back stays
+failed. Until it is mended, the models must not be used for setup at
+``core_rst_n`` and ``ring_rst_n``; the flat block's figures for those
+ports are in the sign-off's timing reports.
