@@ -9,32 +9,68 @@ classes. It is one flat block with 22 SRAM macros on the rebanked memories, so
 the withdrawn 256x128 SRAM is not instantiated, and the flow deletes its views
 from its own copy of the kit.
 
-![Routed layout](runs/second_pass_layout.png)
+![Routed layout](runs/closure_pass_layout.png)
 
-The routed layout of run `second-pass` (supply nets hidden): depth banks in
+The routed layout of run `closure-pass` (supply nets hidden): depth banks in
 the north and south rows at the east end, link SRAMs at the north-west, ingest
 buffer and last-publish SRAM on the west edge, logic in the middle band. Its
-congestion map is in `runs/second_pass.rst`.
+congestion map is in `runs/closure_pass.rst`.
+
+## Release 1.0
+
+Release 1.0 is signed off by `signoff`. One own check and the read-back of
+the timing models fail on it (below).
+Its flow and RTL are those of commit `c824803`, on which the final stage and
+the sign-off of run `closure-pass` were made. The commits after it change
+documents and run records, except `e5d4c8e` (below). The verdict of
+`make signoff SIGNOFF_ARGS=--record` there:
+
+    SIGNOFF PASS mdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release bars, `signoff run signoff/mdp_slice.toml --release` on the same
+build with its own output folder, pass too, with the record check comparing
+18 figures against `runs/signoff.csv`:
+
+    SIGNOFF PASS mdp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+`signoff/pending` has no open row. The project's own checks pass 8
+of 9 on the release layout: the floorplan check finds 46 M5 grid stripe ends
+0.16 to 0.24 um off their macros. Commit `e5d4c8e`, made after the release
+run, moves the M8 straps 0.54 um so that the check passes; that grid has been
+built through placement and checked there, but not routed or signed off
+(Open, below). The release build was not made in one piece from an empty
+folder at `c824803`; how it was made is under Status.
 
 ## Status
 
-**Not signed off.** The last full run is `second-pass`: `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit `0d41ac5`, synthesis to
-GDS and the whole sign-off in both modes at SS, TT and FF. Its verdict was
-`SIGNOFF FAIL mdp_slice (not signed off): 24 passed; failed: drc, electrical;
-open: ir, slack`. drc and electrical count as failed only because their
-pending rows had been taken out ahead of the run, and each is a pending row
-now. The record is `runs/second_pass.rst` (committed at `3fc9df7`), its
-figures are in `runs/signoff.csv`, and how the layout got here is in
-`runs/history.rst`. The RTL is that of commit `53686ce`, frozen. The flow
-stages at the head of `main` are those of the run, since the Vt-swap ECO tried
-after it (`flow/eco_vt.tcl`) is not in the final stage.
+The release layout is **signed off** by `signoff` (`SIGNOFF PASS`). The head
+of `main` differs from it in the grid's strap offset (`e5d4c8e`), whose
+layout has been built through placement only and is **not signed off**.
+
+The run is `closure-pass`, recorded in `runs/closure_pass.rst`
+with one record for each class of miss that `second-pass` left (setup, hold,
+slew, IR drop and DRC, each with its figures before and after). Its figures
+are in `runs/signoff.csv`. The build folder started empty on a clean
+checkout of commit `1dcb609`, which built synthesis, floorplan, placement and
+the clock tree. The same checkout was then moved to `066001b` (a hold pass
+after the global-route repair) and `fb129e2` (the final stage's ECO on the
+stage's own constraints), and `make signoff SIGNOFF_ARGS=--record` carried on
+from global route. Its first final stage extracted the database in the
+session that then wrote it, which dropped the router's patch shapes, and its
+sign-off failed routing, drc and lvs on that alone. The build was copied
+after detailed routing, and a checkout of `c824803`, whose final stage
+extracts in a session of its own, rebuilt the final stage and ran the whole
+sign-off, the own checks and the views. Each stage's content stamp matched
+the one a clean build of `c824803` computes, so only the stages whose inputs
+changed ran again, but no single build of `c824803` from an empty folder has
+been made. The RTL is that of commit `53686ce`, frozen, and the run history
+is in `runs/history.rst`.
 
 ## Targets and results
 
-Every figure is from the clean run of `second-pass` unless the source names
-another run. The source names where the figure is printed: a sign-off check
-(its items in `build/signoff/full/report.json`, paths in
+Every figure is from run `closure-pass` unless the source names another run.
+The source names where the figure is printed: a sign-off check (its items in
+`build/signoff/full/report.json`, paths in
 `build/signoff/full/timing/MODE/CORNER/`), a flow log
 (`build/flow/logs/asap7/mdp_slice/base/`), or one of the project's own checks
 (`build/own_checks/`). A new run's figures are read off in the same places.
@@ -44,81 +80,95 @@ another run. The source names where the figure is printed: a sign-off check
 | sustained updates per 1,000 cycles | at least 800 | 800 | sign-off `goals`, bench `workload` |
 | sustained snapshots per 1,000 cycles | at least 200 | 200 | sign-off `goals`, bench `workload` |
 | bursty last-publish load, updates per 1,000 cycles | at least 800 | 800.0 | sign-off `bench`, log of `test=bursty` |
-| due pop to first egress beat without contention, snapshot read in one cycle, on the RTL and on the final netlist | at most 8 cycles, one cycle | to be measured | none yet (the RTL-only own check `latency` prints 3 cycles from the pick to the header) |
-| withdrawn view (`fakeram_256x128`) in the netlist, floorplan or GDS | none | to be measured | none yet (the own check `final_floorplan` reads the netlist, the DEF and the kit copy, not the GDS) |
+| due pop to first egress beat without contention, snapshot read in one cycle, on the RTL and on the final netlist | at most 8 cycles, one cycle | 3 cycles and one 16-bank read in 8 of 8 uncontended snapshots, on the RTL and on the final netlist | own checks `latency_rtl`, `latency_netlist`; `runs/rebank.rst` |
+| withdrawn view (`fakeram_256x128`) in the netlist, floorplan or GDS | none | none in the final netlist, the floorplan and final databases or the GDS; 16 depth banks of `fakeram_256x64` in each | own check `withdrawn`; `runs/rebank.rst` |
 | `WHEEL_SLOTS` | 32 to 128, planned 64 | 64 | run `wheel-slots` |
-| standard cells | about 52,000 planned | 57,569 synthesized; 57,135 placed (plus 2,440 taps); 66,015 routed | sign-off `size`; `runs/second_pass.rst` (placement, final) |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | -17.6 ps, 35 of 28,993 endpoints, worst at a wheel slot's gate enable | sign-off `slack` setup/func/SS |
-| `core_clk` setup at TT and FF | met | +168.4 ps (TT), +256.5 ps (FF) | sign-off `slack` setup/func/TT, FF |
-| `core_clk` hold at FF, 8 ps uncertainty | met | -3.1 ps, 4 endpoints, three from `time_base` | sign-off `slack` hold/func/FF |
-| `core_clk` hold at SS and TT | met | +21.7 ps (SS), +8.6 ps (TT) | sign-off `slack` hold/func/SS, TT |
+| standard cells | about 52,000 planned | 57,569 synthesized (51,515 logic cells without buffers and ties); 57,135 placed (plus 2,440 taps); 73,148 routed | sign-off `size`; `runs/closure_pass.rst` (placement, final) |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | +15.2 ps, worst at the conflation stage's first clock-gate enable | sign-off `slack` setup/func/SS |
+| `core_clk` setup at TT and FF | met | +184.0 ps (TT), +259.6 ps (FF) | sign-off `slack` setup/func/TT, FF |
+| `core_clk` hold at FF, 8 ps uncertainty | met | +4.9 ps, `time_base[11]` to `now[11]` | sign-off `slack` hold/func/FF |
+| `core_clk` hold at SS and TT | met | +24.4 ps (SS), +17.0 ps (TT) | sign-off `slack` hold/func/SS, TT |
 | `ring_clk` | 10 ns (100 MHz), asynchronous to `core_clk` | 56 crossings, every one listed with its scheme | sign-off `crossings` |
-| scan shift mode | 100 MHz, setup and hold met | setup +4.52 ns at SS; hold -45.3 ps at FF (-43.1 ps at SS), from the two reset ports into their synchronizers | sign-off `slack` setup/shift/SS, hold/shift/* |
+| scan shift mode | 100 MHz, setup and hold met | setup +4.51 ns at SS; hold +4.0 ps at FF (`ring_rst_n` into the ring bridge), +24.4 ps at SS | sign-off `slack` setup/shift/SS, hold/shift/* |
 | scan chains | 16, balanced within 5% | 16 chains of 803 to 804 flops, shifted through in simulation | own checks `scan`, `final_floorplan` |
-| clock gating | throughout | 1,791 clock gates after cloning (733 in the netlist); 309 `core_clk` registers have no gate | `4_1_cts.log` |
-| ingest port budget | 470 ps in and out | inputs +166.1 ps, `ingest_ready` +287.1 ps at SS; hold +12.1 ps at FF | sign-off timing reports, func SS and FF |
-| egress port budget | 590 ps in and out | outputs +160.0 ps, `egress_ready` +7.6 ps at SS; hold +30.5 ps at FF | sign-off timing reports, func SS and FF |
-| time-base input budget | 650 ps | +253.1 ps at SS; hold -3.1 ps at FF (the miss above) | sign-off timing reports, func SS and FF |
-| ring port budget | 4.5 ns on `ring_clk` | inputs +4.78 ns, outputs +5.27 ns at SS; hold +11.3 ps at FF | sign-off timing reports, func SS and FF |
+| clock gating | throughout | 1,791 clock gates after cloning (1,058 copies); 309 `core_clk` registers have no gate | `4_1_cts.log` |
+| port budgets (ingest 470 ps, egress 590 ps, time base 650 ps, ring 4.5 ns) | met | met at SS, TT and FF in both modes; output setup +150.4 ps and output hold +38.9 ps at the worst corners | sign-off `slack`; `doc/integration.rst` |
 | clock entry | southwest corner pin | `core_clk` on M5 at (1.98, 0.14) um | `6_final.def` |
-| clock insertion and skew, every register and macro clock pin | at most 350 ps and 80 ps | 240.5 to 297.9 ps, skew 57.4 ps (SS, extracted) | `6_clocks.log`; own check `clock` |
-| port registers from the mean arrival | within 30 ps | 28.7 ps over 407 port registers | `6_clocks.log` |
-| clock slew | at most 60 ps at TT | 51.2 ps | sign-off `clocks` |
-| data slew | at most 320 ps | 91 pins over at SS (worst 393 ps); TT and FF within | sign-off `electrical` |
-| SLVT share of cells | at most 25% | 7.2% (4,751 of 66,015) | own check `final_cells` |
-| outline | rectangle, 1.3:1 landscape, 53% at the start, fixed at RTL freeze; die at most 41,436 um2 | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um, 53.03% | `2_outline.txt`; `runs/rtl_freeze.rst` |
+| clock insertion and skew, every register and macro clock pin | at most 350 ps and 80 ps | 239.3 to 296.7 ps, skew 57.4 ps (SS, extracted) | `6_clocks.log`; own check `clock` |
+| port registers from the mean arrival | within 30 ps | 28.8 ps over 407 port registers (flow); 26.2 ps at SS in sign-off | `6_clocks.log`; sign-off `clocks` |
+| clock slew | at most 60 ps at TT | 50.9 ps | sign-off `clocks` |
+| data slew | at most 320 ps | 0 pins over; worst 290.1 ps at SS | sign-off `electrical` |
+| SLVT share of cells | at most 25% | 7.2% (5,239 of 73,148) | own check `final_cells` |
+| outline | rectangle, 1.3:1 landscape, 53% at the start, fixed at RTL freeze; die at most 41,436 um2 | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um, 53.03% at the start, 59.5% after routing | `2_outline.txt`; sign-off `goals`; `runs/rtl_freeze.rst` |
 | pin edges | ingest west, egress east, time base and ring south | as specified (scan north) | `6_final.def`; own check `final_floorplan` |
-| layers | signals on M1 to M7, grid on M8 and M9 | 0 nets above M7; straps on M8 and M9, with the M1 and M2 rails and M5 stripes on the macros | sign-off `routing`; `flow/pdn.tcl` |
-| static IR drop per rail, 2 mW per depth macro, 1 mW per other macro | within 2.5% | VDD 2.94% (20.6 mV at the ingest buffer), VSS 2.20% (estimate) | sign-off `ir` |
-| routing | no overflow, no violation | 0 overflow, 0 violations, no short | `5_1_grt.log`; sign-off `routing` |
-| DRC | no class of error beyond a stock block's | 1,719 V8 spacing markers | sign-off `drc` |
-| LVS | clean | passes | sign-off `lvs` |
-| power at the workload | no limit | 107.5 mW, 94.7 mW of it in the macros (estimate) | sign-off `power` |
+| layers | signals on M1 to M7, grid on M8 and M9 | 0 nets above M7; straps on M8 (every 2.16 um a net) and M9, with the M1 and M2 rails and M5 stripes on the macros | sign-off `routing`; `flow/pdn.tcl` |
+| static IR drop per rail, 2 mW per depth macro, 1 mW per other macro | within 2.5% | VDD 1.68% (11.8 mV at the ingest buffer), VSS 1.18% (estimate) | sign-off `ir` |
+| routing | no overflow, no violation | 0 overflow; 0 violations, no short, 0 of 74,348 signal nets open | `5_1_grt.log`; sign-off `routing` |
+| DRC | no class of error beyond a stock block's | no marker beyond the rules that stock blocks break (53,915 such markers in 19 rules, not judged), on the 87 of 432 windows that the deck ran | sign-off `drc` |
+| LVS | clean | passes (the kit has no LVS deck: the GDS metal is traced to the cells' pins) | sign-off `lvs` |
+| power at the workload | no limit | 107.6 mW, 94.7 mW of it in the macros (estimate) | sign-off `power` |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 items, each from four starts | sign-off `gatesim` |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 98.8% and 98.8%; 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.4% and 99.4%; 29 of 30, 19 of 20 | sign-off `coverage`, `mutants`; `runs/bench_mutants.rst` |
 
 The sign-off limits allow 104,000 synthesized cells. That figure is a ceiling
 at twice the planned size and not a second estimate, so the counts above are
-given against the planned 52,000. The die-area goal joined the limits after
-`second-pass`, so that run did not judge it. Figures that rest on the SRAM
-timing or power views are estimates, because the kit gives the fakeram and
+given against the planned 52,000. Figures that rest on the SRAM timing or
+power views are estimates, because the kit gives the fakeram and
 fakeregfile macros a typical corner only.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the full-size RTL (frozen at `53686ce`,
-see `runs/rtl_freeze.rst`), the reference model and the testbench with twelve
-runs, constraints for the func and shift modes, the flow from synthesis to GDS
-with scan (16 chains, lockup latches), and the project's own checks (scan
-shift, four-state control outputs, latency on the RTL, Vt share, withdrawn
-views, clock figures, floorplan and scan), each seen to fail on a planted
-fault. In `second-pass` these sign-off checks pass: lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, grid, routing, lvs, parasitics, corners, power, clocks, sdc,
-constrained, exceptions and goals. The kit has no antenna rules, so antenna
-does not apply. The own checks pass 6 of 6 on the same build.
+review table (`doc/design_review.rst`, R1 to R25, each with the test or run
+that shows it), the full-size RTL (frozen at `53686ce`, see
+`runs/rtl_freeze.rst`), the reference model and the testbench with twelve
+runs, constraints for the func and shift modes, the flow from synthesis to
+GDS with scan (16 chains, lockup latches), the hand-off views (`make views`,
+`runs/views.rst`; the timing models fail one read-back, below), the
+integration notes (`doc/integration.rst`) and the
+sign-off of run `closure-pass`, in which every check of `signoff` passes or
+does not apply (the kit has no antenna rules, and nothing is frozen, rebuilt
+or a hardened block). `signoff/pending` has no row.
 
-Open, each a row of `signoff/pending` with its figure:
+Open:
 
-- slack: func setup at SS misses by 17.6 ps at 35 endpoints, the worst at the
-  enable of a wheel slot's clock gate. Func hold at FF misses by 3.1 ps at 4
-  endpoints, three from `time_base`. Shift hold misses by 45 ps at FF from
-  `ring_rst_n` and `core_rst_n` into the first stages of their reset
-  synchronizers (2 to 6 endpoints).
-- electrical: data slew at SS over 320 ps at 91 pins (worst 393 ps), 82 of
-  them the enable and test-enable pins of clock-gate copies.
-- ir: 2.94% static drop on VDD at the ingest buffer's register file on the
-  west edge (an estimate).
-- drc: 1,719 V8 spacing markers where the rail stacks' V8 cuts and the M8
-  straps' own V8 arrays, from two grid definitions, meet out of step.
+- On the release layout the own check `final_floorplan` fails on one item:
+  `check_floorplan: FAIL 46 M5 shapes of the power grid lie off the macros`.
+  With the M8 straps every 2.16 um a net, the VSS straps were centred on four
+  macro edges (y = 51.84, 79.84, 84.24 and 133.92 um), and the grid generator
+  stretched those macros' M5 stripes by 0.16 um (0.24 um at the ingest
+  buffer's upper edge) to reach them: 46 stripe ends over 14 macros. Sign-off's
+  routing, drc and lvs checks find nothing there. Commit `e5d4c8e` moves the
+  straps 0.54 um (two rail pitches, so each stays on a rail of its own net),
+  after which no strap straddles a macro edge and the floorplan check passes
+  on the floorplan and placement of a build of that commit. The layout of
+  `e5d4c8e` has not been routed or signed off, so the next full run must
+  confirm its IR drop and DRC.
+- The timing models of the hand-off views fail their read-back at the two
+  reset ports at SS, TT and FF: they give `core_rst_n` and `ring_rst_n` 100
+  to 180 ps more setup slack than the flat block (bound 75 ps), so `make
+  views`, and with it `make signoff`, exits non-zero after the checks. The
+  likely cause, not traced, is that the models leave out the delay cells that
+  the tree stage now puts on those paths (`runs/views.rst`). The GDS, LEF,
+  netlists, SPEF and SDC read back clean.
 
-Not measured yet: the two rows marked "to be measured" above. Not built yet:
-the abstract LEF and the timing model for the hand-off (the final stage
-writes the GDS, netlist, SPEF and SDC). The next work is a setup ECO whose
-swapped cells are routed again, the V8 cuts of the rail stacks in step with
-the straps, hold buffers on the two port paths, a slew repair of the gate
-copies' nets after the tree, and more supply at the west edge.
+Weak points that pass but are worth knowing:
+
+- Hold at FF keeps 4.9 ps in func mode (`time_base[11]` into `now[11]`) and
+  4.0 ps in shift mode (`ring_rst_n` into the ring bridge), and setup at SS
+  15.2 ps. A change to the routed block spends these first.
+- The DRC deck ran on 87 of the die's 432 windows, the draw that sign-off
+  makes; the other windows were not checked.
+- Two mutants survive (`runs/bench_mutants.rst` gives the argument for
+  each): the reset value of the bridge's `request_seen`, which the 40 ns
+  reset rule makes unreachable from the ports, and the hold of the first
+  skid entry in conflation, which no input reaches.
+- The timing models are too good on output hold (up to 260 ps), since they
+  carry no derates (`runs/views.rst`).
+- The comment in `flow/cts.tcl` that gives the hold repair's buffer budget
+  as the reason for raising it to 40% is wrong: in `closure-pass` the
+  repair stopped at the same point with the larger budget
+  (`runs/closure_hold.rst`). The setting does no harm and was left as run.
 
 ## Repository
 
@@ -130,7 +180,7 @@ copies' nets after the tree, and more supply at the west edge.
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | the flow's settings and Tcl, synthesis to GDS (macros, pins, grid, scan, clock tree, pictures) |
-| `scripts/` | own checks (floorplan and scan, scan shift, four-state outputs, latency, final cells, clock figures), the bump generator and the landing checks |
+| `scripts/` | own checks (floorplan and scan, scan shift, four-state outputs, latency, final cells, clock figures, withdrawn views), the view builders and read-backs (`scripts/views/`), the integration tables, the bump generator and the landing checks |
 | `tests/cases/` | inputs of the own checks' planted faults |
 | `signoff/` | sign-off configuration, the locked limits, the generated power settings and the pending list |
 | `doc/` | the plan (the specification, with floorplan and clocking), the interface, the integration notes and the design review |
@@ -149,9 +199,10 @@ the withdrawn `fakeram_256x128` views from the copy.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the flow through detailed placement; the early sign-off on the placed database; the floorplan and scan check with its planted faults (about 21 minutes) |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
-| `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the database of the one before; a stage runs again only when the content of its inputs changes (detailed routing takes about 2 hours at eight threads) |
-| `make signoff` | the flow to GDS, then the whole sign-off run (`build/signoff/full`) and the own checks (about 4 hours from a clean checkout); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make own-checks` | the own checks on the final results |
+| `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the database of the one before; a stage runs again only when the content of its inputs changes (detailed routing takes about 1.5 hours at twelve threads) |
+| `make signoff` | the flow to GDS, then the whole sign-off run (`build/signoff/full`), the own checks and the hand-off views (about 4 hours from a clean checkout at twelve threads); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make own-checks` | the own checks on the final results (scan shift, four-state outputs, latency on the RTL and on the final netlist, cells and Vt share, floorplan and scan, clock figures, withdrawn views); `make own-checks-faults` plants a fault for each |
+| `make views` | the hand-off views into `build/views` (GDS, abstract LEF, netlists, SPEF, boundary SDC and timing models at SS, TT and FF), each read back; `make views-faults` plants a fault for each read-back |
 | `make cts-trial TRIAL=name` | the clock tree alone on the placed database, no repair, and its clock figures |
 | `make power-sources` | writes `signoff/mdp_slice.power.toml` (bump feed points) from the floorplan's M9 straps |
 | `make run-pictures RUN_NAME=name` | small copies of the routed layout and congestion pictures for `runs/` |
