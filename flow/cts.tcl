@@ -207,9 +207,11 @@ global_connect
 estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -placement
-# The hold repair stops at a buffer count of 20% of the instances by default.
-# At the 18 ps margin its first pass used all 10,930 of them and left the
-# ingest buffer's 64 data pins at -49 ps, which only a second pass reaches.
+# Hold repair. At the 18 ps margin it stops near -49 ps at the ingest
+# buffer's 64 data pins, fed straight from the ports, after about 10,930
+# buffers, whether its buffer budget is the default 20% of the instances or
+# the 40% set here (the same count and slack in both); the global-route
+# stage's repair and its delay cells (flow/route_hold.tcl) reach those pins.
 repair_timing_helper -max_buffer_percent 40
 # Hold between the two domains as shift mode times it (flow/shift_hold.tcl),
 # then the functional SDC again

@@ -7,9 +7,10 @@ set work $views/work
 set design mdp_slice
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODEL_MODE)
-# Largest slack difference at a port, model against flat (ps). The model
-# itself was up to 67 ps from the flat block (time_base[12], setup at SS), so
-# this bound finds a wrong or broken view, not the model's own error.
+# Largest slack difference at a port, model against flat (ps). On
+# closure-pass's layout the model was within 13 ps of the flat block on
+# setup and 19 ps on input hold at every corner, so this bound finds a wrong
+# or broken view, not the model's own error.
 set tolerance 75.0
 set failures 0
 

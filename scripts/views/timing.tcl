@@ -26,18 +26,35 @@ foreach line $source_lines {
 }
 set ::clock_tree_built 1
 
+# Character range of a pin's group in a Liberty text, braces included
+proc pin_group {text name} {
+  set start [string first "pin(\"$name\")" $text]
+  if {$start < 0} { error "model: no pin group of $name" }
+  set open [string first "\{" $text $start]
+  set depth 0
+  for {set index $open} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" { incr depth }
+      "\}" { if {[incr depth -1] == 0} { return [list $start $index] } }
+    }
+  }
+  error "model: pin group of $name is not closed"
+}
+
 # Timing model
-# write_timing_model counts a clock port's driving cell into every arc of the
-# model, and OpenSTA can't take a driving cell off again, so the model has a
-# session of its own with the sign-off SDC less the clock ports' drivers.
+# write_timing_model counts a port's driving cell into the port's arcs (into
+# every arc for a clock port), and OpenSTA can't take a driving cell off
+# again, so the model has a session of its own with the sign-off SDC less
+# every set_driving_cell. The top times the model's pins with its own
+# drivers and the pin capacitance of the model. On closure-pass's layout,
+# with the data ports' drivers kept, the model's input setup came out 20 ps
+# under the flat block's on average at SS (48 ps at egress_ready), each
+# input's drive counted twice; without them, 7 ps (13 ps at most).
 if {$::env(VIEW_TASK) eq "model"} {
   set model_sdc $work/${mode}_$corner.model.sdc
   set channel [open $model_sdc w]
   foreach line $source_lines {
-    if {[regexp {^\s*set_driving_cell\s.*\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> ports]
-        && [llength [lmap port $ports { expr {$port in $clock_ports ? $port : [continue]} }]]} {
-      continue
-    }
+    if {[regexp {^\s*set_driving_cell\s} $line]} continue
     puts $channel $line
   }
   close $channel
@@ -46,8 +63,48 @@ if {$::env(VIEW_TASK) eq "model"} {
   set channel [open $work/libraries_$corner.txt w]
   puts $channel [join $libs \n]
   close $channel
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-  puts "views: [file tail $views/${design}_$corner.lib] written"
+  set model $views/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+  # write_timing_model takes the capture clock's insertion delay off every
+  # setup arc. An input that the SDC bounds only by a path delay with
+  # -ignore_clock_latency (the asynchronous resets) is timed without that
+  # delay, so in the model it would gain the latency of its synchronizers
+  # (about 230 ps for core_clk at SS). Those ports take their arcs from a
+  # second model of ideal clocks, whose arcs are the data path and the setup
+  # time alone, as the path delay counts them.
+  set latency_free {}
+  foreach line $source_lines {
+    if {![regexp {^\s*set_max_delay\s.*-ignore_clock_latency\s.*-from\s+(\$\w+|\[[^\]]+\])} $line -> from]} continue
+    foreach object [uplevel #0 [list subst $from]] {
+      if {[catch {get_full_name $object} name] || ![llength [get_ports -quiet $name]]} continue
+      if {$name ni $clock_ports && $name ni $latency_free} { lappend latency_free $name }
+    }
+  }
+  if {[llength $latency_free]} {
+    set ideal $work/${design}_${corner}_ideal.lib
+    unset_propagated_clock [all_clocks]
+    write_timing_model -library_name ${design}_$corner -cell_name $design $ideal
+    set channel [open $model]
+    set text [read $channel]
+    close $channel
+    set channel [open $ideal]
+    set ideal_text [read $channel]
+    close $channel
+    foreach name $latency_free {
+      lassign [pin_group $text $name] first last
+      lassign [pin_group $ideal_text $name] ideal_first ideal_last
+      set group [string range $ideal_text $ideal_first $ideal_last]
+      set note "/* Setup arcs without the clock insertion delay: the port is bounded by a path delay that ignores it. */"
+      regsub {\{\n} $group "\{\n      $note\n" group
+      set text [string replace $text $first $last $group]
+    }
+    set channel [open $model w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "views: arcs of [join $latency_free {, }] taken from the model of ideal clocks"
+  }
+  puts "views: [file tail $model] written"
   exit
 }
 
