@@ -10,7 +10,9 @@ missed=0
 [ -s $views/work/pins.tsv ] || { echo "views-faults: FAIL no views in $views (run make views first)"; exit 1; }
 
 # A copy of the views, linked file by file, with one view replaced by the
-# output of a filter: fault NAME FILE COMMAND...
+# output of a filter: fault NAME FILE COMMAND... The model read-back's own
+# port slack tables are left out, so that a fault's read-back writes its
+# own and not, through the link, over those of the views.
 fault() {
   name=$1
   file=$2
@@ -19,6 +21,7 @@ fault() {
   rm -rf $copy
   mkdir -p $copy/work
   for entry in $views/$design* $views/work/*; do
+    case $entry in */work/model_*.tsv) continue ;; esac
     ln -s $(realpath $entry) $copy/${entry#$views/}
   done
   rm $copy/$file
