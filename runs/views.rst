@@ -259,7 +259,8 @@ Not checked
   reference register.
 * The causes of the model's setup and hold differences at ``time_base[12]``
   (67 ps at SS) and ``ring_rst_n`` (a reset with a ``set_max_delay``
-  exception) were not traced.
+  exception) were not traced. (Later traced for the reset ports, and the
+  driving cells taken out of the model's SDC: see The reset ports traced.)
 
 On closure-pass
 ===============
@@ -290,3 +291,107 @@ likely cause, but it was not traced in the model, and the read-back stays
 failed. Until it is mended, the models must not be used for setup at
 ``core_rst_n`` and ``ring_rst_n``; the flat block's figures for those
 ports are in the sign-off's timing reports.
+
+The reset ports traced
+======================
+
+The cause given above was wrong. Traced after the run in scratch sessions
+on the final build of ``closure-pass`` (the flat block at SS without
+derates in OpenROAD, the SS model in OpenSTA), the model leaves out no
+cell: its setup arc from ``core_rst_n`` to ``core_clk`` is -62.77 ps
+(rise) and -41.34 ps (fall). The flat path is the pin, the input buffer,
+the two HB4xp67 delay cells and the D pin of
+``u_core_reset_sync.stage1`` (181.9 ps from the pin at the fall) with a
+setup time of 3.0 ps, so the arc is the path less some 226 ps, the
+``core_clk`` insertion delay at that flop. ``write_timing_model`` takes the
+capture clock's insertion delay off every setup arc, which is right for a
+port timed against its clock, while the SDC bounds both reset ports by
+``set_max_delay 1176 -ignore_clock_latency``, which does not count it. The
+model therefore gave each reset port the insertion delay of its worst
+synchronizer. In ``second-pass`` the reset paths had no delay cells, the
+model's worst arc was the one into a ``ring_clk`` synchronizer (about 80 ps
+of insertion delay), and the models gave ``ring_rst_n`` up to 34.7 ps too
+much (FF, nominal), inside the bound; the delay cells of ``closure-pass``
+made a ``core_clk`` synchronizer the flat block's worst end, and the error
+grew to that clock's insertion delay less the ``ring_clk`` arc's margin.
+
+Commit ``adda464`` writes, in the model session, a second model with the
+clocks ideal, and takes from it the pin groups of every input that the SDC
+bounds only by a path delay with ``-ignore_clock_latency`` (found in the
+SDC's own lines): their arcs are then the data path and the setup time
+alone, as the path delay counts them, and each such group carries a
+comment saying so. The same commit drops every ``set_driving_cell`` from
+the model's SDC, as ``signoff help closing`` advises, since a port's
+driving cell is counted into its arcs and the read-back (like the top)
+counts the drive again from the model's pin capacitance.
+
+Both steps were tried on the final build of ``closure-pass`` by running the
+model sessions of ``scripts/views/timing.tcl`` (as committed in
+``adda464``) and ``scripts/views/read_model.tcl`` on that build, with its
+boundary SDC and flat port slack tables. Model slack less flat slack
+(nominal, ps) at the reset ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - as built in ``closure-pass``
+     - reset arcs from the ideal-clock model
+     - and no driving cells
+   * - SS
+     - +172.67, +180.20
+     - -30.13, -21.78
+     - -13.09, -4.23
+   * - TT
+     - +125.13, +131.23
+     - -22.00, -15.42
+     - -10.23, -3.32
+   * - FF
+     - +100.27, +105.66
+     - -16.99, -11.30
+     - -8.67, -2.76
+
+(first figure ``core_rst_n``, second ``ring_rst_n``). With both steps, the
+read-back passed at every corner, with the largest differences (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold (not judged)
+   * - SS
+     - -13.09 (``core_rst_n``)
+     - -18.53 (``time_base[15]``)
+     - +8.78 (``egress_valid``)
+     - +257.38 (``egress_valid``)
+   * - TT
+     - -10.23 (``core_rst_n``)
+     - -14.91 (``time_base[15]``)
+     - +5.04 (``egress_valid``)
+     - +210.05 (``egress_valid``)
+   * - FF
+     - -9.79 (``scan_in[8]``)
+     - -12.25 (``time_base[11]``)
+     - +3.98 (``egress_valid``)
+     - +180.95 (``egress_valid``)
+
+Without the second step, the data ports' drivers had left the model's input
+setup 19.7 ps under the flat block's on average at SS (47.5 ps at
+``egress_ready``). The remaining input differences are on the safe side
+(the model gives less slack). ``make views-faults`` on those views caught 6
+of 6 planted faults; its two model faults now fail first at ``core_rst_n``
+(+76.11 and +76.21 ps) and at 463 and 472 further ports.
+
+That run of the fault test also showed a fault of the test itself: each
+fault's copy of the views linked the views' files one by one, the model
+read-back's port slack tables included, so a fault's read-back wrote
+through the link over the views' own ``work/model_SS.tsv``, and after the
+test the views held the last fault's figures (``core_rst_n`` 799.83 ps in
+place of 710.53). Commit ``e0c0714`` leaves those tables out of the copies;
+run again, the test caught 6 of 6 and left the views' tables unchanged
+(same checksums before and after).
