@@ -248,6 +248,7 @@ Not checked
 ===========
 
 * The GDS check was not seen to fail on a bad GDS; no fault of it is planted.
+  (A fault of it was added later: see The reset ports traced.)
 * No model was written for shift mode, so the top has no timing view of the
   scan paths; the shift boundary SDC are written.
 * The views of the clean run's build (the layout that the flow builds now)
@@ -395,3 +396,11 @@ test the views held the last fault's figures (``core_rst_n`` 799.83 ps in
 place of 710.53). Commit ``e0c0714`` leaves those tables out of the copies;
 run again, the test caught 6 of 6 and left the views' tables unchanged
 (same checksums before and after).
+
+The same commit's successor adds a seventh planted fault, for the GDS
+check, which had none: a copy of the GDS in which the first standard-cell
+master that the database places (``ICGx3_ASAP7_75t_L``) is emptied. On
+closure-pass's views the test then gave::
+
+    views-faults: caught gds_cell: views: FAIL GDS ICGx3_ASAP7_75t_L (CORE) is empty in the GDS
+    views-faults: 7 caught, 0 missed

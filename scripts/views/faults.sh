@@ -73,5 +73,24 @@ expect model_corner env VIEW_CORNER=SS VIEW_MODEL_MODE=func sta -no_init -no_spl
 fault sdc_corner ${design}_func_SS.sdc cat $views/${design}_func_FF.sdc
 expect sdc_corner env VIEW_CORNER=SS VIEW_MODEL_MODE=func sta -no_init -no_splash -exit scripts/views/read_model.tcl
 
+# GDS in which the first standard-cell master that the database places has
+# lost its layout
+copy=$views/faults/gds_cell
+rm -rf $copy
+mkdir -p $copy
+master=$(awk '$2 == "CORE" { print $1; exit }' $views/work/masters.tsv)
+$PYTHON_EXE - $views/$design.gds $copy/emptied.gds "$master" <<'END'
+import sys
+
+import klayout.db as db
+
+source, target, master = sys.argv[1:4]
+layout = db.Layout()
+layout.read(source)
+layout.cell(master).clear()
+layout.write(target)
+END
+expect gds_cell $PYTHON_EXE scripts/views/gds.py $copy/emptied.gds $views/work $copy/copied.gds
+
 echo "views-faults: $caught caught, $missed missed"
 [ $missed -eq 0 ]
