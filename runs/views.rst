@@ -397,7 +397,7 @@ place of 710.53). Commit ``e0c0714`` leaves those tables out of the copies;
 run again, the test caught 6 of 6 and left the views' tables unchanged
 (same checksums before and after).
 
-The same commit's successor adds a seventh planted fault, for the GDS
+Commit ``6c7aad7`` adds a seventh planted fault, for the GDS
 check, which had none: a copy of the GDS in which the first standard-cell
 master that the database places (``ICGx3_ASAP7_75t_L``) is emptied. On
 closure-pass's views the test then gave::
