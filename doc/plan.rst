@@ -31,7 +31,15 @@ Targets
 The measured figures are from run ``closure-pass`` (commit ``1dcb609``
 through the clock tree, ``066001b`` for global and detailed routing,
 ``c824803`` for the final stage and the sign-off), with
-extracted parasitics and 5% OCV, unless the entry names another run.
+extracted parasitics and 5% OCV, unless the entry names another run. The
+release build, run ``release-1.0`` (commit ``adda464``, one build from an
+empty folder), has the same netlist, floorplan, placement and clock tree,
+with the grid's M8 straps 0.54 um higher, and its routing and final figures
+differ by a few picoseconds: setup at SS +10.2 ps (+15.2 here), hold at FF
++5.0 ps in func and +3.8 ps in shift mode (+4.9 and +4.0 here), 73,281
+routed cells (73,148), SLVT 7.0% (7.2%) and the same IR drop (1.68% on
+``VDD``). The README and ``runs/release_1_0.rst`` give the release build's
+figures, and ``doc/integration.rst`` is written on them.
 
 .. list-table::
    :header-rows: 1

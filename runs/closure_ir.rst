@@ -78,3 +78,9 @@ find nothing there. Commit ``e5d4c8e``, after this run, moves the straps
 no strap then straddles a macro edge: the floorplan check passes on the
 floorplan and placement of a build of that commit. That grid has not been
 routed or signed off, so its drop is not measured.
+
+Later, on the release build (run ``release-1.0``, ``release_1_0.rst``),
+which carries that grid: the floorplan check passed on the final database,
+and the sign-off measured ``drop/VDD: 1.6804 %`` (11.8 mV at the ingest
+buffer's register file, as here) and ``drop/VSS: 1.1749 %``, with no judged
+DRC marker.

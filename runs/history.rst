@@ -205,11 +205,27 @@ ECO sourced the functional SDC over the stage's own and stopped OpenROAD
 extraction in the same session dropped the router's patch shapes from the
 written database, which failed routing, drc and lvs at the first sign-off.
 
+After closure-pass
+==================
+
+The release build, run ``release-1.0`` (``release_1_0.rst``), is one build
+of commit ``adda464`` from an empty folder. Against ``closure-pass`` it has
+the grid's M8 straps 0.54 um higher (``e5d4c8e``), so that no VSS strap is
+centred on a macro edge and the floorplan check's M5 item passes, and the
+timing models' reset-port arcs mended (``views.rst``, The reset ports
+traced). Up to the clock tree the build repeated ``closure-pass``'s figures;
+the moved straps moved the rail stacks' vias, and global route left setup at
++9.4 ps against +20.2 ps there, with 2,900 hold buffers against 2,769. The
+final stage's ECO took setup from -2.3 to +10.2 ps with 41 swaps. The
+sign-off passed, the own checks passed 9 of 9, and every view read back
+clean.
+
 Not run or not checked
 ======================
 
-* The DRC deck ran on 87 of the die's 432 windows, and 52,298 markers in 16
-  rules that stock blocks break too are not judged.
+* The DRC deck ran on 87 of the die's 432 windows, and the markers in the
+  rules that stock blocks break too are not judged (54,135 in 19 rules in
+  ``release-1.0``).
 * The kit has no antenna rules, so the antenna check does not apply.
 * Up to ``second-pass``, the latency from a due pop to the first egress beat
   was measured only on the RTL, and no run had read the GDS for the

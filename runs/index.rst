@@ -157,3 +157,12 @@ run is in the file named in the first column.
      -
      -
      -
+   * - ``release-1.0`` (release_1_0.rst)
+     - GDS, the full sign-off run, the own checks and the hand-off views, one build of ``adda464`` from an empty folder; SIGNOFF PASS, own checks 9 of 9, views read back clean
+     - +10.2 (func, SS, extracted)
+     - 0
+     - met in both modes at SS, TT and FF (+5.0 ps func and +3.8 ps shift at FF)
+     - 0
+     - 0 router violations; 0 judged DRC markers (87 of 432 windows); no short, no open
+     - 10,382
+     - 73,281

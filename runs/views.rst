@@ -404,3 +404,71 @@ closure-pass's views the test then gave::
 
     views-faults: caught gds_cell: views: FAIL GDS ICGx3_ASAP7_75t_L (CORE) is empty in the GDS
     views-faults: 7 caught, 0 missed
+
+On release-1.0
+==============
+
+``make signoff`` built the views on the release build, run ``release-1.0``
+(commit ``adda464``), in 985 s, one thread a session. Every read-back passed and the target ended
+with ``views: passed``:
+
+* GDS: one top cell ``mdp_slice`` of 231.822 x 178.740 um, 231 cells, a
+  layout for every placed standard-cell master; the three SRAM masters
+  empty, as the kit gives them.
+* LEF: 464 pins read against 464 in the database; 81 full M8 straps of each
+  net, 35 full M9 straps of ``VDD`` and 36 of ``VSS``; the wrapper links
+  the macro with its 462 signal pins.
+* Netlists: 73,303 instances in each, and 0 and 86,603 physical-only
+  cells, as in the database.
+* Timing models, model slack less flat slack without derates (ps), largest
+  at any port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold (not judged)
+   * - SS
+     - -17.49 (``time_base[13]``)
+     - -20.37 (``time_base[9]``)
+     - +8.85 (``egress_valid``)
+     - +247.78 (``egress_valid``)
+   * - TT
+     - -15.98 (``time_base[13]``)
+     - -15.92 (``scan_in[6]``)
+     - +5.11 (``egress_valid``)
+     - +197.80 (``egress_valid``)
+   * - FF
+     - -12.27 (``time_base[13]``)
+     - -12.92 (``scan_in[6]``)
+     - +3.97 (``egress_valid``)
+     - +169.82 (``egress_valid``)
+
+At the reset ports the models give 12.94 (SS), 10.18 (TT) and 8.63 ps (FF)
+less setup slack than the flat block at ``core_rst_n``, and 4.39, 3.40 and
+2.81 ps less at ``ring_rst_n``. Against the flat block with its 5% derates
+the models give up to 39.8 ps more input setup slack (``ingest_data[43]``
+at SS), since the models carry no derates.
+
+``make views-faults`` (the test of ``6c7aad7``) on these views, run from a
+checkout of ``811f2dd`` on the same build, caught 7 of 7 planted faults and
+left the views' model tables unchanged (same checksums before and after)::
+
+    views-faults: caught lef_pin: views: FAIL lef: pin egress_last of the database is missing
+    views-faults: caught lef_obstruction: views: FAIL lef: no obstruction over the die on M3
+    views-faults: caught netlist_direction: views: FAIL netlist: pin egress_last is INOUT, OUTPUT in the database
+    views-faults: caught physical_cells: views: FAIL physical: 0 physical-only cells, 86603 expected
+    views-faults: caught model_corner: views: FAIL model SS: core_rst_n setup: flat 723.02 ps, model 799.28 ps, difference +76.26 ps
+    views-faults: caught sdc_corner: views: FAIL model SS: core_rst_n setup: flat 723.02 ps, model 799.47 ps, difference +76.45 ps
+    views-faults: caught gds_cell: views: FAIL GDS ICGx3_ASAP7_75t_L (CORE) is empty in the GDS
+    views-faults: 7 caught, 0 missed
+
+Still not checked: no model of shift mode; output hold in the models (too
+good by up to 248 ps, one clock-to-output arc from the latest path, no
+derates); one extraction for the slow and fast SPEF; the LEF was linked in a
+top but not placed and routed there, and no top-level LVS read the physical
+netlist.

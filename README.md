@@ -9,66 +9,52 @@ classes. It is one flat block with 22 SRAM macros on the rebanked memories, so
 the withdrawn 256x128 SRAM is not instantiated, and the flow deletes its views
 from its own copy of the kit.
 
-![Routed layout](runs/closure_pass_layout.png)
+![Routed layout](runs/release_1_0_layout.png)
 
-The routed layout of run `closure-pass` (supply nets hidden): depth banks in
+The routed layout of run `release-1.0` (supply nets hidden): depth banks in
 the north and south rows at the east end, link SRAMs at the north-west, ingest
 buffer and last-publish SRAM on the west edge, logic in the middle band. Its
-congestion map is in `runs/closure_pass.rst`.
+congestion map is in `runs/release_1_0.rst`.
 
 ## Release 1.0
 
-Release 1.0 is signed off by `signoff`. One own check and the read-back of
-the timing models fail on it (below).
-Its flow and RTL are those of commit `c824803`, on which the final stage and
-the sign-off of run `closure-pass` were made. The commits after it change
-documents and run records, except `e5d4c8e` (below). The verdict of
-`make signoff SIGNOFF_ARGS=--record` there:
+Release 1.0 is commit `adda464`, **signed off** by `signoff`. Run
+`release-1.0` (`runs/release_1_0.rst`) built it with `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of that commit, in an empty build
+folder, every stage at that commit:
 
     SIGNOFF PASS mdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The release bars, `signoff run signoff/mdp_slice.toml --release` on the same
-build with its own output folder, pass too, with the record check comparing
-18 figures against `runs/signoff.csv`:
+The project's own checks passed 9 of 9 in the same run, and `make views`
+built every hand-off view and read each back (`runs/views.rst`; `make
+views-faults` catches 7 of 7 planted faults on them). The release bars,
+`signoff run signoff/mdp_slice.toml --release` on the same build with its own
+output folder, gave:
 
     SIGNOFF PASS mdp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-`signoff/pending` has no open row. The project's own checks pass 8
-of 9 on the release layout: the floorplan check finds 46 M5 grid stripe ends
-0.16 to 0.24 um off their macros. Commit `e5d4c8e`, made after the release
-run, moves the M8 straps 0.54 um so that the check passes; that grid has been
-built through placement and checked there, but not routed or signed off
-(Open, below). The release build was not made in one piece from an empty
-folder at `c824803`; how it was made is under Status.
+with the record check comparing 18 figures against `runs/signoff.csv`.
+
+`signoff/pending` has no open row. The commits after `adda464` change
+documents, run records (among them `runs/signoff.csv`, as the run wrote it)
+and the views' fault test (`make views-faults`); the flow, the constraints,
+the sign-off configuration and the view builders are as released.
 
 ## Status
 
-The release layout is **signed off** by `signoff` (`SIGNOFF PASS`). The head
-of `main` differs from it in the grid's strap offset (`e5d4c8e`), whose
-layout has been built through placement only and is **not signed off**.
-
-The run is `closure-pass`, recorded in `runs/closure_pass.rst`
-with one record for each class of miss that `second-pass` left (setup, hold,
-slew, IR drop and DRC, each with its figures before and after). Its figures
-are in `runs/signoff.csv`. The build folder started empty on a clean
-checkout of commit `1dcb609`, which built synthesis, floorplan, placement and
-the clock tree. The same checkout was then moved to `066001b` (a hold pass
-after the global-route repair) and `fb129e2` (the final stage's ECO on the
-stage's own constraints), and `make signoff SIGNOFF_ARGS=--record` carried on
-from global route. Its first final stage extracted the database in the
-session that then wrote it, which dropped the router's patch shapes, and its
-sign-off failed routing, drc and lvs on that alone. The build was copied
-after detailed routing, and a checkout of `c824803`, whose final stage
-extracts in a session of its own, rebuilt the final stage and ran the whole
-sign-off, the own checks and the views. Each stage's content stamp matched
-the one a clean build of `c824803` computes, so only the stages whose inputs
-changed ran again, but no single build of `c824803` from an empty folder has
-been made. The RTL is that of commit `53686ce`, frozen, and the run history
-is in `runs/history.rst`.
+Every target of the specification is met on the release build, and every
+check of `signoff` passes or does not apply. The figures below are from run
+`release-1.0` at commit `adda464`, and `runs/signoff.csv` holds the figures
+that its sign-off recorded. The RTL is that of commit `53686ce`, frozen. The
+run before it, `closure-pass` (`runs/closure_pass.rst`), closed each class of
+miss that `second-pass` had left, with one record a class; release-1.0
+repeats its flow from an empty folder with the grid's M8 straps moved 0.54 um
+(so that the floorplan check passes) and the timing models mended at the
+reset ports. The run history is in `runs/history.rst`.
 
 ## Targets and results
 
-Every figure is from run `closure-pass` unless the source names another run.
+Every figure is from run `release-1.0` unless the source names another run.
 The source names where the figure is printed: a sign-off check (its items in
 `build/signoff/full/report.json`, paths in
 `build/signoff/full/timing/MODE/CORNER/`), a flow log
@@ -83,28 +69,28 @@ The source names where the figure is printed: a sign-off check (its items in
 | due pop to first egress beat without contention, snapshot read in one cycle, on the RTL and on the final netlist | at most 8 cycles, one cycle | 3 cycles and one 16-bank read in 8 of 8 uncontended snapshots, on the RTL and on the final netlist | own checks `latency_rtl`, `latency_netlist`; `runs/rebank.rst` |
 | withdrawn view (`fakeram_256x128`) in the netlist, floorplan or GDS | none | none in the final netlist, the floorplan and final databases or the GDS; 16 depth banks of `fakeram_256x64` in each | own check `withdrawn`; `runs/rebank.rst` |
 | `WHEEL_SLOTS` | 32 to 128, planned 64 | 64 | run `wheel-slots` |
-| standard cells | about 52,000 planned | 57,569 synthesized (51,515 logic cells without buffers and ties); 57,135 placed (plus 2,440 taps); 73,148 routed | sign-off `size`; `runs/closure_pass.rst` (placement, final) |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | +15.2 ps, worst at the conflation stage's first clock-gate enable | sign-off `slack` setup/func/SS |
-| `core_clk` setup at TT and FF | met | +184.0 ps (TT), +259.6 ps (FF) | sign-off `slack` setup/func/TT, FF |
-| `core_clk` hold at FF, 8 ps uncertainty | met | +4.9 ps, `time_base[11]` to `now[11]` | sign-off `slack` hold/func/FF |
-| `core_clk` hold at SS and TT | met | +24.4 ps (SS), +17.0 ps (TT) | sign-off `slack` hold/func/SS, TT |
+| standard cells | about 52,000 planned | 57,569 synthesized (51,515 logic cells without buffers and ties); 57,135 placed (plus 2,440 taps); 73,281 routed | sign-off `size`; `runs/release_1_0.rst` (stages) |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | +10.2 ps, `g_wheel[2].u_wheel.cursor[2]` to the conflation stage's first clock-gate enable | sign-off `slack` setup/func/SS |
+| `core_clk` setup at TT and FF | met | +191.4 ps (TT), +266.9 ps (FF) | sign-off `slack` setup/func/TT, FF |
+| `core_clk` hold at FF, 8 ps uncertainty | met | +5.0 ps, `time_base[11]` to `now[11]` | sign-off `slack` hold/func/FF |
+| `core_clk` hold at SS and TT | met | +31.0 ps (SS), +17.8 ps (TT) | sign-off `slack` hold/func/SS, TT |
 | `ring_clk` | 10 ns (100 MHz), asynchronous to `core_clk` | 56 crossings, every one listed with its scheme | sign-off `crossings` |
-| scan shift mode | 100 MHz, setup and hold met | setup +4.51 ns at SS; hold +4.0 ps at FF (`ring_rst_n` into the ring bridge), +24.4 ps at SS | sign-off `slack` setup/shift/SS, hold/shift/* |
+| scan shift mode | 100 MHz, setup and hold met | setup +4.52 ns at SS; hold +3.8 ps at FF (`ring_rst_n` into the ring bridge), +31.0 ps at SS | sign-off `slack` setup/shift/SS, hold/shift/* |
 | scan chains | 16, balanced within 5% | 16 chains of 803 to 804 flops, shifted through in simulation | own checks `scan`, `final_floorplan` |
 | clock gating | throughout | 1,791 clock gates after cloning (1,058 copies); 309 `core_clk` registers have no gate | `4_1_cts.log` |
-| port budgets (ingest 470 ps, egress 590 ps, time base 650 ps, ring 4.5 ns) | met | met at SS, TT and FF in both modes; output setup +150.4 ps and output hold +38.9 ps at the worst corners | sign-off `slack`; `doc/integration.rst` |
+| port budgets (ingest 470 ps, egress 590 ps, time base 650 ps, ring 4.5 ns) | met | met at SS, TT and FF in both modes; output setup +156.0 ps and output hold +40.1 ps at the worst corners | sign-off `slack`; `doc/integration.rst` |
 | clock entry | southwest corner pin | `core_clk` on M5 at (1.98, 0.14) um | `6_final.def` |
-| clock insertion and skew, every register and macro clock pin | at most 350 ps and 80 ps | 239.3 to 296.7 ps, skew 57.4 ps (SS, extracted) | `6_clocks.log`; own check `clock` |
-| port registers from the mean arrival | within 30 ps | 28.8 ps over 407 port registers (flow); 26.2 ps at SS in sign-off | `6_clocks.log`; sign-off `clocks` |
-| clock slew | at most 60 ps at TT | 50.9 ps | sign-off `clocks` |
-| data slew | at most 320 ps | 0 pins over; worst 290.1 ps at SS | sign-off `electrical` |
-| SLVT share of cells | at most 25% | 7.2% (5,239 of 73,148) | own check `final_cells` |
+| clock insertion and skew, every register and macro clock pin | at most 350 ps and 80 ps | 240.4 to 297.9 ps, skew 57.4 ps (SS, extracted) | `6_clocks.log`; own check `clock` |
+| port registers from the mean arrival | within 30 ps | 27.8 ps over 407 port registers (flow); 25.3 ps at SS in sign-off | `6_clocks.log`; sign-off `clocks` |
+| clock slew | at most 60 ps at TT | 50.5 ps | sign-off `clocks` |
+| data slew | at most 320 ps | 0 pins over; worst 286.6 ps at SS | sign-off `electrical` |
+| SLVT share of cells | at most 25% | 7.0% (5,148 of 73,281) | own check `final_cells` |
 | outline | rectangle, 1.3:1 landscape, 53% at the start, fixed at RTL freeze; die at most 41,436 um2 | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um, 53.03% at the start, 59.5% after routing | `2_outline.txt`; sign-off `goals`; `runs/rtl_freeze.rst` |
 | pin edges | ingest west, egress east, time base and ring south | as specified (scan north) | `6_final.def`; own check `final_floorplan` |
-| layers | signals on M1 to M7, grid on M8 and M9 | 0 nets above M7; straps on M8 (every 2.16 um a net) and M9, with the M1 and M2 rails and M5 stripes on the macros | sign-off `routing`; `flow/pdn.tcl` |
-| static IR drop per rail, 2 mW per depth macro, 1 mW per other macro | within 2.5% | VDD 1.68% (11.8 mV at the ingest buffer), VSS 1.18% (estimate) | sign-off `ir` |
-| routing | no overflow, no violation | 0 overflow; 0 violations, no short, 0 of 74,348 signal nets open | `5_1_grt.log`; sign-off `routing` |
-| DRC | no class of error beyond a stock block's | no marker beyond the rules that stock blocks break (53,915 such markers in 19 rules, not judged), on the 87 of 432 windows that the deck ran | sign-off `drc` |
+| layers | signals on M1 to M7, grid on M8 and M9 | 0 nets above M7; straps on M8 (every 2.16 um a net) and M9, with the M1 and M2 rails and M5 stripes on the macros, every stripe inside its macro | sign-off `routing`; own check `final_floorplan`; `flow/pdn.tcl` |
+| static IR drop per rail, 2 mW per depth macro, 1 mW per other macro | within 2.5% | VDD 1.68% (11.8 mV at the ingest buffer), VSS 1.17% (estimate) | sign-off `ir` |
+| routing | no overflow, no violation | 0 overflow; 0 violations, no short, 0 of 74,481 signal nets open | `5_1_grt.log`; sign-off `routing` |
+| DRC | no class of error beyond a stock block's | no marker beyond the rules that stock blocks break (54,135 such markers in 19 rules, not judged), on the 87 of 432 windows that the deck ran | sign-off `drc` |
 | LVS | clean | passes (the kit has no LVS deck: the GDS metal is traced to the cells' pins) | sign-off `lvs` |
 | power at the workload | no limit | 107.6 mW, 94.7 mW of it in the macros (estimate) | sign-off `power` |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 items, each from four starts | sign-off `gatesim` |
@@ -123,52 +109,37 @@ review table (`doc/design_review.rst`, R1 to R25, each with the test or run
 that shows it), the full-size RTL (frozen at `53686ce`, see
 `runs/rtl_freeze.rst`), the reference model and the testbench with twelve
 runs, constraints for the func and shift modes, the flow from synthesis to
-GDS with scan (16 chains, lockup latches), the hand-off views (`make views`,
-`runs/views.rst`; the timing models fail one read-back, below), the
-integration notes (`doc/integration.rst`) and the
-sign-off of run `closure-pass`, in which every check of `signoff` passes or
-does not apply (the kit has no antenna rules, and nothing is frozen, rebuilt
-or a hardened block). `signoff/pending` has no row.
+GDS with scan (16 chains, lockup latches), the sign-off of the release build
+(every check of `signoff` passes or does not apply: the kit has no antenna
+rules, and nothing is frozen, rebuilt or a hardened block), the project's own
+checks on it (9 of 9), the hand-off views (`make views`, `runs/views.rst`,
+each read back) and the integration notes (`doc/integration.rst`).
+`signoff/pending` has no row.
 
-Open:
+Open: nothing that a check fails. Weak points that pass but are worth
+knowing:
 
-- On the release layout the own check `final_floorplan` fails on one item:
-  `check_floorplan: FAIL 46 M5 shapes of the power grid lie off the macros`.
-  With the M8 straps every 2.16 um a net, the VSS straps were centred on four
-  macro edges (y = 51.84, 79.84, 84.24 and 133.92 um), and the grid generator
-  stretched those macros' M5 stripes by 0.16 um (0.24 um at the ingest
-  buffer's upper edge) to reach them: 46 stripe ends over 14 macros. Sign-off's
-  routing, drc and lvs checks find nothing there. Commit `e5d4c8e` moves the
-  straps 0.54 um (two rail pitches, so each stays on a rail of its own net),
-  after which no strap straddles a macro edge and the floorplan check passes
-  on the floorplan and placement of a build of that commit. The layout of
-  `e5d4c8e` has not been routed or signed off, so the next full run must
-  confirm its IR drop and DRC.
-- The timing models of the hand-off views fail their read-back at the two
-  reset ports at SS, TT and FF: they give `core_rst_n` and `ring_rst_n` 100
-  to 180 ps more setup slack than the flat block (bound 75 ps), so `make
-  views`, and with it `make signoff`, exits non-zero after the checks. The
-  likely cause, not traced, is that the models leave out the delay cells that
-  the tree stage now puts on those paths (`runs/views.rst`). The GDS, LEF,
-  netlists, SPEF and SDC read back clean.
-
-Weak points that pass but are worth knowing:
-
-- Hold at FF keeps 4.9 ps in func mode (`time_base[11]` into `now[11]`) and
-  4.0 ps in shift mode (`ring_rst_n` into the ring bridge), and setup at SS
-  15.2 ps. A change to the routed block spends these first.
+- Hold at FF keeps 5.0 ps in func mode (`time_base[11]` into `now[11]`) and
+  3.8 ps in shift mode (`ring_rst_n` into the ring bridge), and setup at SS
+  10.2 ps. A change to the routed block spends these first.
 - The DRC deck ran on 87 of the die's 432 windows, the draw that sign-off
   makes; the other windows were not checked.
 - Two mutants survive (`runs/bench_mutants.rst` gives the argument for
   each): the reset value of the bridge's `request_seen`, which the 40 ns
   reset rule makes unreachable from the ports, and the hold of the first
   skid entry in conflation, which no input reaches.
-- The timing models are too good on output hold (up to 260 ps), since they
-  carry no derates (`runs/views.rst`).
-- The comment in `flow/cts.tcl` that gives the hold repair's buffer budget
-  as the reason for raising it to 40% is wrong: in `closure-pass` the
-  repair stopped at the same point with the larger budget
-  (`runs/closure_hold.rst`). The setting does no harm and was left as run.
+- The timing models are too good on output hold (up to 248 ps), since
+  each output has one clock-to-output arc, from its latest path, and no arc
+  carries a derate; there is no model of shift mode, and the SPEF files are
+  one extraction, since the kit's rules hold one corner (`runs/views.rst`,
+  `doc/integration.rst`).
+- The 18 ps hold margin of the flow costs about 13,800 hold buffers (10,930
+  in the tree stage, 2,907 after global route); the tree stage's hold repair
+  stalls at the ingest buffer's data pins whatever its buffer budget, and the
+  global-route stage reaches them (`runs/closure_hold.rst`).
+- `doc/plan.rst` gives the as-built figures of run `closure-pass`; the
+  release build's differ by a few picoseconds and are in
+  `runs/release_1_0.rst`.
 
 ## Repository
 
