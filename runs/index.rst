@@ -166,3 +166,12 @@ run is in the file named in the first column.
      - 0 router violations; 0 judged DRC markers (87 of 432 windows); no short, no open
      - 10,382
      - 73,281
+   * - ``views-both-modes`` (views.rst, section Models of both modes)
+     - ``make views`` with late and early models of func and shift mode, on the final database of ``release-1.0``; every read-back passed, models at most 3.3 ps optimistic and 30.5 ps pessimistic at any port; 9 of 9 planted faults caught
+     - as ``release-1.0``
+     -
+     -
+     -
+     -
+     -
+     -

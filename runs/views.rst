@@ -472,3 +472,126 @@ good by up to 248 ps, one clock-to-output arc from the latest path, no
 derates); one extraction for the slow and fast SPEF; the LEF was linked in a
 top but not placed and routed there, and no top-level LVS read the physical
 netlist.
+
+Models of both modes
+====================
+
+The models of ``make views`` up to ``adda464`` had one clock-to-output arc an
+output, from the latest path, and no derate, and there was no model of shift
+mode. They were held to the flat block timed without derates, within 75 ps
+either way. Against the flat block as sign-off times it they were optimistic
+by up to 39.8 ps on input setup (``ingest_data[43]`` at SS) and 255.7 ps on
+output hold (``egress_valid``), and the read-back did not judge output hold.
+
+The views scripts now build a late (max) and an early (min) model for each
+mode and corner, each in a session of its own:
+
+* ``scripts/views/timing.tcl`` (task ``measure``) times the flat block with
+  the mode's SDC less its port drivers, with the derates and uncertainties,
+  and writes each input's worst slack for each check, data transition and
+  side at six transitions (5 to 320 ps), each output's latest and earliest
+  arrival and slew from each clock edge at the SDC's 4 fF, and each input
+  net's pin and wire capacitance. ``write_timing_model`` gives the pins,
+  buses, clock pins, check edges, the combinational arcs of shift mode and
+  the gate model of each output's driver; its own values are not used.
+* ``scripts/views/model.tcl`` (OpenSTA) writes a model with every check at
+  0, times it as a top would with the same constraints written at the
+  boundary, and sets each check to that slack less the flat block's. The
+  clock-to-output tables hold the flat block's arrival and slew at 4 fF and
+  change with the load as the gate model does, the change derated. The
+  combinational arcs take the cell derate of the side. Inputs of the late
+  model keep the capacitance of their whole net, those of the early model
+  that of their pins.
+* ``scripts/views/read_model.tcl`` reads each pair with ``read_liberty -max``
+  and ``-min``, sets the block cell's derates to 1.0, times it with the
+  boundary SDC and the sign-off's port drivers, and compares every port,
+  setup and hold, with the flat block timed as sign-off times it (extracted,
+  5% OCV, the mode's uncertainties). A model fails if it promises more than
+  10 ps more slack than the flat block at any port, or more than 40 ps less.
+
+Shift mode is timed with ``scan_en`` left free, for the models, the flat
+reference and the port tables, because OpenSTA passes no clock edge through
+an ICG whose test enable is held at 1 (``scripts/views/common.tcl``).
+
+Three attempts did not serve and are not in the scripts. Clock-to-output
+tables measured with ``set_load`` on the extracted port nets were not
+monotonic in the load (at ``egress_data[25]`` 421.0 ps from 1.44 to
+11.52 fF, then 405.1 ps at 23.04 fF), so the load dependence comes from the
+gate model. Scalar checks measured with no transition at the pins were up
+to 14.9 ps optimistic on input setup at SS (``time_base[9]``), since the
+sign-off's BUFx2 driver gives the pins about 65 ps. With the whole net's
+capacitance on the inputs of the early model as well, the checks over the
+transition were up to 14.8 ps optimistic on input hold at SS
+(``time_base[13]``): the top's driver sees the wire lumped and is slower
+than into the resistive net.
+
+Run ``views-both-modes``: ``make views`` of the commit that brought these
+scripts, on the final database of run ``release-1.0``, 1,158 s at four
+sessions. Every read-back passed. Model slack less flat slack, the most
+optimistic and the most pessimistic port of each mode and corner (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Mode
+     - Corner
+     - Most optimistic
+     - Most pessimistic
+   * - func
+     - SS
+     - +3.3 (``ring_out_data[30]``, output setup)
+     - -30.5 (``egress_ready``, input hold)
+   * - func
+     - TT
+     - +0.6 (``ring_out_data[6]``, output setup)
+     - -19.9 (``time_base[13]``, input hold)
+   * - func
+     - FF
+     - +0.8 (``ring_out_data[31]``, output hold)
+     - -14.6 (``time_base[13]``, input hold)
+   * - shift
+     - SS
+     - +3.3 (``ring_out_data[0]``, output setup)
+     - -30.5 (``egress_ready``, input hold)
+   * - shift
+     - TT
+     - +0.6 (``ring_out_data[6]``, output setup)
+     - -19.9 (``time_base[13]``, input hold)
+   * - shift
+     - FF
+     - +0.8 (``ring_out_data[31]``, output hold)
+     - -14.6 (``time_base[13]``, input hold)
+
+Output hold, which the old models missed by up to 255.7 ps, is now within
+2.2 ps at every corner. The pessimism is at the inputs with long nets, where
+the early model's pin-only capacitance makes the top's driver faster than in
+the flat block. At FF the early model gives ``time_base[13]`` -1.35 ps of hold
+slack where the flat block has +13.26 ps, so a top timing the model sees a
+hold miss there that the block does not have.
+
+``make views-faults`` on these views caught 9 of 9 planted faults, each
+model fault at hundreds of ports or more than 20 ps beyond its bound::
+
+    views-faults: caught model_corner: views: FAIL model func SS read-back, 432 faults, the worst 297.27 ps beyond its bound (ring_in_data[11] setup)
+    views-faults: caught sdc_corner: views: FAIL model func SS read-back, 832 faults, the worst 78.57 ps beyond its bound (core_rst_n setup)
+    views-faults: caught early_is_late: views: FAIL model func FF read-back, 317 faults, the worst 181.48 ps beyond its bound (egress_valid hold)
+    views-faults: caught nominal_delays: views: FAIL model shift SS read-back, 317 faults, the worst 21.74 ps beyond its bound (egress_data[96] setup)
+
+The LEF, netlist and GDS faults were caught as before. ``early_is_late`` is
+an early model whose clock-to-output arcs are the late ones, as a model with
+one arc from the latest path gives them; ``nominal_delays`` is a late model
+of shift mode whose clock-to-output delays lack the 5% late derate.
+
+The same run wrote the integration notes' port table of both modes with the
+worst paths, the models' read-back table and the table of hold inside the
+block (``scripts/views/port_table.py``, from the TSVs of the sessions), and
+measured that hold with ``scripts/views/internal_hold.tcl``: 6.96 ps on
+``core_clk`` and 17.36 ps on ``ring_clk`` at FF in both modes, ports left
+out, the same to 0.001 ps with the clock pins driven from a
+BUFx12f_ASAP7_75t_SL leaf or at 5 to 60 ps of transition.
+
+Still not checked: the models at other clock-pin transitions or loads than
+the sign-off's; the related pin's transition, which the checks do not
+index; one extraction for the slow and fast SPEF; the LEF was linked in a
+top but not placed and routed there.

@@ -11,8 +11,8 @@ missed=0
 
 # A copy of the views, linked file by file, with one view replaced by the
 # output of a filter: fault NAME FILE COMMAND... The model read-back's own
-# port slack tables are left out, so that a fault's read-back writes its
-# own and not, through the link, over those of the views.
+# tables are left out, so that a fault's read-back writes its own and not,
+# through the link, over those of the views.
 fault() {
   name=$1
   file=$2
@@ -21,7 +21,7 @@ fault() {
   rm -rf $copy
   mkdir -p $copy/work
   for entry in $views/$design* $views/work/*; do
-    case $entry in */work/model_*.tsv) continue ;; esac
+    case $entry in */work/model_*.tsv | */work/model_summary_*.tsv) continue ;; esac
     ln -s $(realpath $entry) $copy/${entry#$views/}
   done
   rm $copy/$file
@@ -36,7 +36,7 @@ expect() {
     echo "views-faults: MISSED $name (log: $views/faults/$name.log)"
     missed=$((missed + 1))
   elif grep -q '^views: FAIL' $views/faults/$name.log; then
-    echo "views-faults: caught $name: $(grep -m1 '^views: FAIL' $views/faults/$name.log | cut -c1-200)"
+    echo "views-faults: caught $name: $(grep '^views: FAIL' $views/faults/$name.log | tail -1 | cut -c1-200)"
     caught=$((caught + 1))
   else
     echo "views-faults: MISSED $name, the read-back stopped without a finding (log: $views/faults/$name.log)"
@@ -65,13 +65,40 @@ expect netlist_direction read_layout netlist_direction netlist
 fault physical_cells ${design}_physical.v cat $views/$design.v
 expect physical_cells read_layout physical_cells physical
 
-# Timing model of the fast corner read as the slow one
-fault model_corner ${design}_SS.lib sed 's/^library (mdp_slice_FF)/library (mdp_slice_SS)/' $views/${design}_FF.lib
-expect model_corner env VIEW_CORNER=SS VIEW_MODEL_MODE=func sta -no_init -no_splash -exit scripts/views/read_model.tcl
+# Read-back of the timing models of one mode and corner
+read_model() {
+  env VIEW_MODE=$1 VIEW_CORNER=$2 sta -no_init -no_splash -exit scripts/views/read_model.tcl
+}
 
-# Boundary SDC of the fast corner read with the slow model
+# Late timing model of the fast corner read as the slow one
+fault model_corner ${design}_func_SS_max.lib \
+  sed 's/^library (mdp_slice_func_FF_max)/library (mdp_slice_func_SS_max)/' $views/${design}_func_FF_max.lib
+expect model_corner read_model func SS
+
+# Boundary SDC of the fast corner read with the slow models
 fault sdc_corner ${design}_func_SS.sdc cat $views/${design}_func_FF.sdc
-expect sdc_corner env VIEW_CORNER=SS VIEW_MODEL_MODE=func sta -no_init -no_splash -exit scripts/views/read_model.tcl
+expect sdc_corner read_model func SS
+
+# Early model whose clock-to-output delays are the late ones, as a model with
+# one arc from the latest path gives them
+fault early_is_late ${design}_func_FF_min.lib \
+  sed 's/^library (mdp_slice_func_FF_max)/library (mdp_slice_func_FF_min)/' $views/${design}_func_FF_max.lib
+expect early_is_late read_model func FF
+
+# Late model of shift mode whose clock-to-output delays lack the late
+# derate, as a model written without derates gives them
+fault nominal_delays ${design}_shift_SS_max.lib awk '
+  /cell_(rise|fall)\(/ { scale = 1 }
+  scale && /values\(/ {
+    match($0, /"[^"]*"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
+    text = ""
+    for (index_ = 1; index_ <= count; index_++) text = text (index_ > 1 ? ", " : "") sprintf("%.3f", values[index_] / 1.05)
+    $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
+    scale = 0
+  }
+  { print }'
+expect nominal_delays read_model shift SS
 
 # GDS in which the first standard-cell master that the database places has
 # lost its layout

@@ -36,9 +36,11 @@ output folder, gave:
 with the record check comparing 18 figures against `runs/signoff.csv`.
 
 `signoff/pending` has no open row. The commits after `adda464` change
-documents, run records (among them `runs/signoff.csv`, as the run wrote it)
-and the views' fault test (`make views-faults`); the flow, the constraints,
-the sign-off configuration and the view builders are as released.
+documents, run records (among them `runs/signoff.csv`, as the run wrote it),
+the views' fault test (`make views-faults`) and, for release 1.0.1, the view
+builders and read-backs (late and early timing models of both modes, run
+`views-both-modes` in `runs/views.rst`); the flow, the constraints and the
+sign-off configuration are as released.
 
 ## Status
 
@@ -128,18 +130,21 @@ knowing:
   each): the reset value of the bridge's `request_seen`, which the 40 ns
   reset rule makes unreachable from the ports, and the hold of the first
   skid entry in conflation, which no input reaches.
-- The timing models are too good on output hold (up to 248 ps), since
-  each output has one clock-to-output arc, from its latest path, and no arc
-  carries a derate; there is no model of shift mode, and the SPEF files are
-  one extraction, since the kit's rules hold one corner (`runs/views.rst`,
-  `doc/integration.rst`).
+- The timing models, a late and an early model for each mode and corner,
+  are within 3.3 ps on the optimistic side of the flat block at every port
+  and up to 30.5 ps pessimistic (input hold at `egress_ready`, SS), run
+  `views-both-modes` on the release-1.0 database. At FF the early model
+  gives `time_base[13]` -1.35 ps of hold where the flat block has +13.26 ps.
+  The SPEF files are one extraction, since the kit's rules hold one corner,
+  and shift mode is timed with `scan_en` left free in OpenSTA
+  (`runs/views.rst`, `doc/integration.rst`).
+- Hold between the block's own registers at FF is 7.0 ps on `core_clk`
+  (a scan link in the depth store) in both modes, and does not move with the
+  clock pins' drive; a top timing the block flat has little room there.
 - The 18 ps hold margin of the flow costs about 13,800 hold buffers (10,930
   in the tree stage, 2,907 after global route); the tree stage's hold repair
   stalls at the ingest buffer's data pins whatever its buffer budget, and the
   global-route stage reaches them (`runs/closure_hold.rst`).
-- `doc/plan.rst` gives the as-built figures of run `closure-pass`; the
-  release build's differ by a few picoseconds and are in
-  `runs/release_1_0.rst`.
 
 ## Repository
 
@@ -173,7 +178,7 @@ the withdrawn `fakeram_256x128` views from the copy.
 | `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the database of the one before; a stage runs again only when the content of its inputs changes (detailed routing takes about 1.5 hours at twelve threads) |
 | `make signoff` | the flow to GDS, then the whole sign-off run (`build/signoff/full`), the own checks and the hand-off views (about 4 hours from a clean checkout at twelve threads); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make own-checks` | the own checks on the final results (scan shift, four-state outputs, latency on the RTL and on the final netlist, cells and Vt share, floorplan and scan, clock figures, withdrawn views); `make own-checks-faults` plants a fault for each |
-| `make views` | the hand-off views into `build/views` (GDS, abstract LEF, netlists, SPEF, boundary SDC and timing models at SS, TT and FF), each read back; `make views-faults` plants a fault for each read-back |
+| `make views` | the hand-off views into `build/views` (GDS, abstract LEF, netlists, SPEF, boundary SDC, and late and early timing models of both modes at SS, TT and FF), each read back, and the generated port, model and internal hold tables of `doc/integration.rst`; `make views-faults` plants a fault for each read-back |
 | `make cts-trial TRIAL=name` | the clock tree alone on the placed database, no repair, and its clock figures |
 | `make power-sources` | writes `signoff/mdp_slice.power.toml` (bump feed points) from the floorplan's M9 straps |
 | `make run-pictures RUN_NAME=name` | small copies of the routed layout and congestion pictures for `runs/` |
