@@ -28,18 +28,10 @@ margins.
 Targets
 =======
 
-The measured figures are from run ``closure-pass`` (commit ``1dcb609``
-through the clock tree, ``066001b`` for global and detailed routing,
-``c824803`` for the final stage and the sign-off), with
-extracted parasitics and 5% OCV, unless the entry names another run. The
-release build, run ``release-1.0`` (commit ``adda464``, one build from an
-empty folder), has the same netlist, floorplan, placement and clock tree,
-with the grid's M8 straps 0.54 um higher, and its routing and final figures
-differ by a few picoseconds: setup at SS +10.2 ps (+15.2 here), hold at FF
-+5.0 ps in func and +3.8 ps in shift mode (+4.9 and +4.0 here), 73,281
-routed cells (73,148), SLVT 7.0% (7.2%) and the same IR drop (1.68% on
-``VDD``). The README and ``runs/release_1_0.rst`` give the release build's
-figures, and ``doc/integration.rst`` is written on them.
+The measured figures are from run ``release-1.0``, the release build
+(commit ``adda464``, one build from an empty folder, synthesis to sign-off),
+with extracted parasitics and 5% OCV. A figure of an earlier run appears only
+where the text names that run.
 
 .. list-table::
    :header-rows: 1
@@ -51,16 +43,16 @@ figures, and ``doc/integration.rst`` is written on them.
    * - ``core_clk``
      - 1.176 ns (850 MHz) at SS, 0.63 V and 100 C with 5% OCV, hold also at
        FF, with 35 ps of setup and 8 ps of hold uncertainty
-     - setup +15.2 ps at SS (at a clock-gate enable in conflation),
-       +184.0 ps at TT, +259.6 ps at FF; hold +4.9 ps at FF (at a
-       ``time_base`` input), +24.4 ps at SS
+     - setup +10.2 ps at SS (at a clock-gate enable in conflation),
+       +191.4 ps at TT, +266.9 ps at FF; hold +5.0 ps at FF (at a
+       ``time_base`` input), +31.0 ps at SS
    * - ``ring_clk``
      - 10 ns (100 MHz), asynchronous to ``core_clk``
-     - timed at 10 ns; ring port paths +4.76 ns and more at SS; 56 crossings,
+     - timed at 10 ns; ring port paths +4.75 ns and more at SS; 56 crossings,
        each listed with its scheme (sign-off's crossing check passes)
    * - Modes
      - functional, and scan shift at 100 MHz with 16 chains balanced within 5%
-     - shift setup +4.51 ns at SS, shift hold +4.0 ps at FF (from
+     - shift setup +4.52 ns at SS, shift hold +3.8 ps at FF (from
        ``ring_rst_n``); 16 chains of 803 to 804 flops, shifted through in
        simulation
    * - Throughput
@@ -70,17 +62,17 @@ figures, and ``doc/integration.rst`` is written on them.
    * - Latency
      - at most 8 cycles from a due pop to the first egress beat without
        contention, with a one-cycle snapshot read
-     - 3 cycles from the pick to the header, one-cycle read in 16 of 16 banks,
-       on the RTL (the own check ``latency``); on the final netlist to be
-       measured
+     - 3 cycles from the pop to the header and a one-cycle read of 16 of 16
+       banks in 8 of 8 snapshots, on the RTL and on the final netlist (the own
+       checks ``latency_rtl`` and ``latency_netlist``)
    * - Clock
      - enters at the southwest corner, with at most 350 ps of insertion and
        80 ps of skew, and port registers within 30 ps of the mean arrival
-     - insertion 239.3 to 296.7 ps, skew 57.4 ps, port registers within
-       28.8 ps of the mean, at SS
+     - insertion 240.4 to 297.9 ps, skew 57.4 ps, port registers within
+       27.8 ps of the mean, at SS
    * - Vt mix
      - SLVT on at most 25% of cells, LVT unrestricted
-     - 7.2% (5,239 of 73,148 cells)
+     - 7.0% (5,148 of 73,281 cells)
    * - Outline
      - rectangle, 1.3:1 landscape, 53% starting utilization, fixed at RTL freeze
      - die 231.822 x 178.740 um, core 229.662 x 176.580 um, 53.03% at the
@@ -92,18 +84,21 @@ figures, and ``doc/integration.rst`` is written on them.
    * - Static IR drop
      - within 2.5% per rail, for 2 mW per depth or last-publish macro and
        1 mW per other macro
-     - 1.68% on VDD and 1.18% on VSS, both at the ingest buffer, an
+     - 1.68% on VDD and 1.17% on VSS, both at the ingest buffer, an
        estimate
 
 The workload and bursty figures are from the testbench's ``+test=workload``
 and ``+test=bursty`` runs, which pass with the other ten in the sign-off of
-``closure-pass``, on the RTL and on both netlists. The 3 cycles were first seen
+``release-1.0``, on the RTL and on both netlists. The 3 cycles were first seen
 in the snapshot-path unit simulation, which drives the sweeper, depth store
 and egress alone with ``egress_ready`` high and a due entry at every
 opportunity. It is a unit-level check made while the RTL was written and is
 not one of the testbench runs. The own check ``latency`` repeats the count on
-the whole RTL (``scripts/rtl_ports.sh``). No run has measured it on the final
-netlist yet, and no run has read the GDS for the withdrawn view.
+the whole RTL (``scripts/rtl_ports.sh``), and the own checks ``latency_rtl``
+and ``latency_netlist`` (``scripts/latency.sh``) count 3 cycles in each of
+eight snapshots on the RTL and on the final netlist of ``release-1.0``. The
+own check ``withdrawn`` of the same run finds no withdrawn view in the final
+netlist, the floorplan and final databases or the GDS.
 
 Units
 =====
@@ -667,9 +662,9 @@ not depend on it. The flop counts below are those of the RTL.
      - 8,675 um2
      - 229.662 x 176.580
      - 406 um
-   * - 64, routed (run ``closure-pass``)
-     - 73,148
-     - 10,373 um2
+   * - 64, routed (run ``release-1.0``)
+     - 73,281
+     - 10,382 um2
      - 229.662 x 176.580
      - 406 um
 
@@ -681,8 +676,8 @@ an earlier RTL, in which the append queue had 32 entries and U3 had no skid
 entries. It came out 12% above the estimate. The frozen RTL synthesizes 11%
 above it and places 6% above it. The routed count adds the clock gates'
 copies, the tree, and the hold and repair buffers. Most of it is hold buffers
-for the 18 ps hold margin (see Timing repair): run ``closure-pass`` put 10,930
-of them in after the tree and 2,769 after global routing.
+for the 18 ps hold margin (see Timing repair): run ``release-1.0`` put 10,930
+of them in after the tree and 2,900 after global routing.
 The core is the one fixed at RTL freeze (see Outline), and the pin-to-corner
 path is its width plus its height.
 
@@ -705,8 +700,8 @@ each run's measured counts against that figure.
 Scan replacement adds about 0.073 um2 per flop (about 940 um2) after the
 outline is fixed, and placement, hold and timing repair add more. The cells
 then fill about 40% of the area left beside the macros, which leaves room for
-the hold buffers at the macro pins. In run ``closure-pass`` the routed cells
-take 10,373 um2, 38.6% of the 26,881 um2 of core beside the macros, and 59.5%
+the hold buffers at the macro pins. In run ``release-1.0`` the routed cells
+take 10,382 um2, 38.6% of the 26,881 um2 of core beside the macros, and 59.5%
 utilization with the macros and taps.
 
 Vt mix
@@ -734,10 +729,10 @@ the final database.
      - 12.4% (7,136 of 57,569 cells, the frozen RTL's synthesis)
    * - after clock tree and repair
      - at most 22%
-     - not reported in run ``closure-pass``
+     - not reported in run ``release-1.0``
    * - routed
      - at most 25%
-     - 7.2% (5,239 of 73,148 cells, run ``closure-pass``)
+     - 7.0% (5,148 of 73,281 cells, run ``release-1.0``)
 
 Floorplan
 =========
@@ -897,7 +892,7 @@ from the planned table above in four ways:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Macros (run ``closure-pass``)
+   * - Macros (run ``release-1.0``)
      - x of the lower left corner (um)
      - y (um)
    * - banks 0 to 7 (south row), MY and R0 by turns
@@ -919,7 +914,7 @@ from the planned table above in four ways:
 The rows of standard cells end 5.4 um from a macro's side
 (``MACRO_ROWS_HALO_X``) and 2 um above and below it (``MACRO_ROWS_HALO_Y``).
 That is more than half a channel, so the pin channels hold no rows and carry
-only wiring, and the final DEF of ``closure-pass`` has no standard cell inside
+only wiring, and the final DEF of ``release-1.0`` has no standard cell inside
 the eight depth channels. The capture slices and the hold buffers of the bank
 inputs are therefore placed in the middle band, not in the channels as
 planned. The channel's 641 tracks for about 205 nets are
@@ -967,7 +962,7 @@ Regions
        and ``control_regs``, under the south pins
 
 The regions are where the macros and pins draw the logic. The flow fences no
-region, and the placer of ``closure-pass`` kept the ring node and the core
+region, and the placer of ``release-1.0`` kept the ring node and the core
 reset synchronizer in the southwest corner, but put the time-base register,
 ``control_regs`` and part of the bridge in the middle band above it
 (y 47 to 97 um), and wheel 0's slots partly into the corner.
@@ -983,7 +978,7 @@ Pins
 ``flow/pins.tcl`` places ``core_clk`` itself and gives every other group a
 stretch of its edge, found from the macros' boxes. The pin placer then picks
 the slots, on M4 for the west and east edges and on M5 for the south and
-north ones. The planned placement and what the final DEF of ``closure-pass``
+north ones. The planned placement and what the final DEF of ``release-1.0``
 holds:
 
 .. list-table::
@@ -993,7 +988,7 @@ holds:
    * - Edge
      - Ports
      - Planned
-     - Run ``closure-pass``
+     - Run ``release-1.0``
    * - west
      - ``ingest_valid``, ``ingest_data[63:0]``, ``ingest_ready``
      - y 122 to 136 um, between the ingest buffer and the north row, on M4
@@ -1138,7 +1133,7 @@ The flow builds the tree with ``flow/cts_prepare.tcl``, ``flow/cts.tcl`` and
   and test enable as its original. Every gate then moves to its registers'
   centre and drives them with no buffer below it: ICGx2 for up to 8
   registers, ICGx3 up to 16, ICGx4 above (an ICGx2 over 12 registers reached
-  60.8 ps of clock slew at TT in run ``route-first``). Run ``closure-pass``
+  60.8 ps of clock slew at TT in run ``route-first``). Run ``release-1.0``
   made 1,058 copies of the netlist's 733 gates, 1,791 gates in all (1,316
   ICGx2, 459 ICGx3, 16 ICGx4).
 * The tree builder runs on the two clock ports' nets alone, with SLVT
@@ -1154,7 +1149,7 @@ The flow builds the tree with ``flow/cts_prepare.tcl``, ``flow/cts.tcl`` and
   than 15 ps early get a BUFx4f for each leaf net, in place of the gate's
   delay.
 
-In run ``closure-pass`` the tree builder made 502 SLVT buffers on ``core_clk``,
+In run ``release-1.0`` the tree builder made 502 SLVT buffers on ``core_clk``,
 six on every path from the pin to a clock gate or an SRAM's buffer, and 31 on
 the tree of the 309 ungated registers, three on each path. ``flow/cts.tcl``
 then added the 22 SRAM buffers (one serves both pins of the register file)
@@ -1172,7 +1167,7 @@ SDC's 5% derate, against the budget above:
    * - insertion
      - 287 to 324 ps (estimate), at most 350 ps
      - 269.0 to 321.2 ps
-     - 239.3 to 296.7 ps (mean 268.1)
+     - 240.4 to 297.9 ps (mean 268.3)
    * - skew
      - at most 80 ps
      - 52.3 ps
@@ -1180,21 +1175,21 @@ SDC's 5% derate, against the budget above:
    * - port registers from the mean
      - within 30 ps
      - 26.0 ps over 407
-     - 28.8 ps over 407
+     - 27.8 ps over 407
    * - clock slew at TT (sign-off)
      - at most 60 ps
      - not measured
-     - 50.9 ps
+     - 50.5 ps
 
 The figures after the tree are from ``4_clocks.log`` and the routed ones from
 ``6_clocks.log``. The own check ``clock`` reads the same on the final
-database (239 to 297 ps, skew 57 ps). The latest sinks are slot registers of wheel 0
-(296.7 ps), which the placer put at the west edge below the ingest buffer,
+database (240 to 298 ps, skew 57 ps). The latest sinks are slot registers of wheel 0
+(297.9 ps), which the placer put at the west edge below the ingest buffer,
 about 45 um from the clock pin, and the earliest is the egress output register
-(239.3 ps). That leaves 53.3 ps of the insertion limit, 22.6 ps of the skew
-limit and 1.2 ps of the port-register window. Sign-off's own port-skew check,
+(240.4 ps). That leaves 52.1 ps of the insertion limit, 22.6 ps of the skew
+limit and 2.2 ps of the port-register window. Sign-off's own port-skew check,
 which counts 324 port registers and allows 5% of the period around the mean
-(58.8 ps), reads at most 26.2 ps.
+(58.8 ps), reads at most 25.3 ps.
 
 ``ring_clk`` and shift mode
 ---------------------------
@@ -1202,8 +1197,8 @@ which counts 324 port registers and allows 5% of the period around the mean
 ``ring_clk`` serves about 200 flops in the southwest corner region (the ring
 node, the ring half of the bridge and the synchronizers in that domain). Its
 tree is one BUFx12f and a few leaf buffers, about 80 ps of insertion (estimate).
-As built in run ``closure-pass`` it serves 112 registers through 12 buffers,
-with 82.2 to 96.2 ps of insertion and 14.0 ps of skew (extracted).
+As built in run ``release-1.0`` it serves 112 registers through 12 buffers,
+with 82.0 to 96.5 ps of insertion and 14.4 ps of skew (extracted).
 
 In shift mode both clock ports carry the 100 MHz tester clock in phase and are
 timed together. Their trees differ by about 170 ps (258 against 88 ps of mean
@@ -1217,13 +1212,13 @@ between the domains lifted) and puts HB4xp67 delay cells before each receiver
 under 20 ps of hold slack, one a round. Shift mode also times the two reset
 ports into the first stages of their synchronizers for hold, which the
 functional SDC excepts, so the script lifts that exception too and repairs
-those paths the same way. Run ``closure-pass`` took 133 cells at 35 receivers
+those paths the same way. Run ``release-1.0`` took 133 cells at 35 receivers
 in six rounds. The functional mode bounds the same paths by the one-period
 ``set_max_delay`` below, which the added delay leaves far inside. In
-``closure-pass`` the trees differ by 180 ps (268.1 against 88.2 ps), and
+``release-1.0`` the trees differ by 180 ps (268.3 against 88.1 ps), and
 shift-mode hold is met at every corner. The reset ports reach the first
-stages of their synchronizers with +24.8 ps at FF, and the closest path is
-+4.0 ps at FF, from ``ring_rst_n`` to the bridge's ``request_seen`` flop.
+stages of their synchronizers with +23.8 ps at FF, and the closest path is
++3.8 ps at FF, from ``ring_rst_n`` to the bridge's ``request_seen`` flop.
 
 Crossings
 ---------
@@ -1313,7 +1308,7 @@ For hold, inputs have a minimum external delay of 0 ps. Each input path needs
 about 53 ps at FF (hold uncertainty 8 ps, port offset 30 ps, OCV 10 ps, flop
 hold 5 ps), which takes two to four hold buffers.
 
-The budgets as met in run ``closure-pass`` (sign-off timing reports, extracted
+The budgets as met in run ``release-1.0`` (sign-off timing reports, extracted
 parasitics, func mode unless named):
 
 .. list-table::
@@ -1325,40 +1320,40 @@ parasitics, func mode unless named):
      - Hold at FF
      - Worst path
    * - ``ingest_valid``, ``ingest_data``
-     - +166.2 ps
-     - +31.0 ps
-     - ``ingest_valid`` to the buffer's count (setup), ``ingest_data[45]`` to
-       the register file's write data (hold)
+     - +127.2 ps
+     - +27.5 ps
+     - ``ingest_data[43]`` to the register file's write data (setup),
+       ``ingest_valid`` to its write enable (hold), both estimates
    * - ``ingest_ready``
-     - +287.9 ps
-     - +85.5 ps
+     - +279.9 ps
+     - +87.8 ps
      - second stage of the core reset synchronizer to the pin (setup)
    * - ``egress_ready``
-     - +46.8 ps
-     - +29.5 ps
+     - +56.0 ps
+     - +24.6 ps
      - pin to the enable of an output register's gate copy (setup)
    * - ``egress_valid``, ``egress_first``, ``egress_last``, ``egress_data``
-     - +150.4 ps
-     - +38.9 ps
+     - +156.0 ps
+     - +40.1 ps
      - second stage of the core reset synchronizer to ``egress_valid``
        (setup)
    * - ``time_base``
-     - +259.4 ps
-     - +4.9 ps
+     - +259.9 ps
+     - +5.0 ps
      - ``time_base[11]`` to ``now[11]`` (hold)
    * - ``ring_in_*``
-     - +4.76 ns
-     - +18.5 ps
-     - pin to the ring node's output register (setup), ``ring_in_valid`` to
-       the node's frame valid flop (hold)
+     - +4.75 ns
+     - +19.1 ps
+     - pin to the ring node's output register (setup), ``ring_in_data[31]``
+       to the node's ``ring_out_data[31]`` flop (hold)
    * - ``ring_out_*``
      - +5.27 ns
-     - +40.6 ps
+     - +40.9 ps
      - ring reset synchronizer to ``ring_out_valid`` (setup)
    * - scan ports, shift mode
-     - +7.75 ns
-     - +8.4 ps
-     - ``scan_in[3]`` to a wheel slot register's scan input (hold)
+     - +7.76 ns
+     - +9.0 ps
+     - ``scan_in[1]`` to a wheel slot register's scan input (hold)
 
 ``egress_ready`` is the tightest port for setup, at a clock-gate enable. A gate
 copy is clocked about a gate's delay before its registers, so its enable has
@@ -1397,7 +1392,7 @@ The margins cover what run ``second-pass`` lost between the flow's estimates
 and sign-off: 18.1 ps of setup after the repair at global routing, and up to
 13.1 ps of hold after the tree's repair. The slew and capacitance margins
 follow the same run, where sign-off read 393 ps on gate-copy enables that the
-repair had seen under 320 ps. In run ``closure-pass`` the repairs went as
+repair had seen under 320 ps. In run ``release-1.0`` the repairs went as
 follows, on the flow's own timing over both corners and, in the last row, on
 sign-off's:
 
@@ -1412,23 +1407,23 @@ sign-off's:
      - +14.1 ps
      - -49.1 ps at the register file's data pins, after 10,930 hold buffers
    * - repair after global routing
-     - -36.0 ps at 1,004 endpoints before, +20.2 ps after
-     - -50.6 ps before, +18.0 ps after 2,769 hold buffers
+     - -41.1 ps at 1,004 endpoints before, +9.4 ps after
+     - -65.5 ps before, +18.0 ps after 2,900 hold buffers
    * - ``flow/route_hold.tcl``
-     - +20.0 ps
-     - 7 endpoints at +17.2 ps, 7 delay cells, +18.0 ps after
+     - +9.4 ps
+     - 7 endpoints at +17.7 ps, 7 delay cells, +18.0 ps after
    * - Vt-swap ECO, on the stage's extraction
-     - +4.1 ps before, +15.2 ps after 31 swaps in three rounds
-     - +8.0 ps, unchanged
+     - -2.3 ps before, +10.2 ps after 41 swaps in two rounds
+     - +7.0 ps, unchanged
    * - sign-off
-     - +15.2 ps
-     - +4.9 ps at FF in func mode, +4.0 ps at FF in shift mode
+     - +10.2 ps
+     - +5.0 ps at FF in func mode, +3.8 ps at FF in shift mode
 
 Sign-off finds no pin over the slew or capacitance limit at any corner (worst
-290 ps against 320 ps, and 12.7 fF against 23.0 fF, at SS). The hold margin
+287 ps against 320 ps, and 12.5 fF against 23.0 fF, at SS). The hold margin
 was nearly used up. Every hold path stood at +18.0 ps or more on the
-global-route estimate, the extraction in the final stage read +8.0 ps, and
-sign-off +4.0 ps.
+global-route estimate, the extraction in the final stage read +7.0 ps, and
+sign-off +3.8 ps.
 
 Power grid and IR drop
 ======================
@@ -1459,7 +1454,7 @@ on M3 to M7 under each M9 strap.
 The rails of each net repeat every 0.54 um, and the M8 pitch of 2.16 um is
 four of those, so every M8 strap stays centred on a rail of its own net. The
 M9 pitch is below the narrowest macro (8.36 um), so both nets cross every
-macro. In run ``closure-pass`` 81 M8 straps of each net cross the whole die,
+macro. In run ``release-1.0`` 81 M8 straps of each net cross the whole die,
 and sign-off's routing check finds no short between the nets (2,812 M8 pads of
 rail stacks overlapped a strap of the other net in the grid of
 ``route-first``).
@@ -1469,7 +1464,7 @@ stack already has two V8 cuts there, 0.057 um either side of the M9 strap's
 centre. The strap's own V8 array is kept to ten columns, so its cuts fall on
 the same spots. With eleven columns, centred, the two arrays stood half a
 pitch apart and broke the V8 spacing rule (57 nm) in run ``second-pass``. The
-DRC deck of ``closure-pass`` finds no V8 marker in the 87 of the 432 windows
+DRC deck of ``release-1.0`` finds no V8 marker in the 87 of the 432 windows
 that it ran on.
 
 The analysis assumes 2 mW for each of the seventeen ``fakeram_256x64`` (depth
@@ -1477,19 +1472,19 @@ banks and last-publish SRAM) and 1 mW for each of the other five macros, 39 mW
 in all. The cells are estimated at 20 mW until the workload's activity gives
 their figure, so the slice draws about 59 mW, 1.3 W/mm2 on average and about
 2.9 W/mm2 over a depth bank. At the 0.7 V of the typical corner, 2.5% is
-17.5 mV per rail. The sign-off runs of ``route-first`` and ``closure-pass``
+17.5 mV per rail. The sign-off runs of ``route-first`` and ``release-1.0``
 measured 107.3 and 107.6 mW at the workload's activity (estimates, with the
 macros' typical power), about twice the planned draw. Of the second, 94.7 mW
-is the macros'. With the grid as built, ``closure-pass`` measured a worst drop
-of 1.68% (11.8 mV) on VDD and 1.18% (8.2 mV) on VSS, both at the ingest
-buffer's register file on the west edge, and 0.23% and 0.28% on average. The
+is the macros'. With the grid as built, ``release-1.0`` measured a worst drop
+of 1.68% (11.8 mV) on VDD and 1.17% (8.2 mV) on VSS, both at the ingest
+buffer's register file on the west edge, and 0.21% and 0.26% on average. The
 check feeds VDD at 132 points and VSS at 100 (``signoff/mdp_slice.power.toml``,
 generated from the M9 straps). The register file draws 5.7 mW and lies 13 um
 from the nearest column of VDD feed points, so its current reaches it along
-the M8 straps. The rest of the die stays under 7.1 mV on VDD (at depth bank 9)
-and 8.0 mV on VSS (at depth bank 7). Both rails are within the limit, but VDD
-is above the 1% that we plan for the slice (see below). All of these are
-estimates, since the macros have typical power only.
+the M8 straps. Elsewhere on the die the drop reaches at most 6.5 mV on VDD
+(at depth bank 9) and 8.2 mV on VSS (at depth bank 7). Both rails are within
+the limit, but both are above the 1% that we plan for the slice (see below).
+All of these are estimates, since the macros have typical power only.
 
 .. list-table::
    :header-rows: 1
@@ -1514,15 +1509,15 @@ estimates, since the macros have typical power only.
 The estimate was made for a sparser first plan of the grid (1.6 um straps of
 each net every 20 um on M9 and every 14 um on M8). The built grid has more
 metal on both layers (1.2 um straps every 6.48 um on M9, 0.32 um straps every
-2.16 um on M8). Away from the ingest buffer the measured drop (7.1 mV at most)
-is close to the estimate, which spreads the current evenly. At the register
-file, which draws its 5.7 mW at the edge of the feed pattern, it is about twice
-the estimate. The measured drop is the sign-off run's (``runs/``). The mesh
-figure comes from a sheet solve of the M8 and M9 straps with the macro and
-cell currents above, fed from 16 um bump pads on a 50 um grid of each
-net. The feed model matters. Fed at single points, the same grid reads about
-2% on the mesh alone, because the current crowds round each point. The
-analysis therefore feeds each bump over its pad.
+2.16 um on M8). Away from the ingest buffer the measured drop on VDD (6.5 mV
+at most) is close to the estimate, which spreads the current evenly. At the
+register file, which draws its 5.7 mW at the edge of the feed pattern, it is
+about twice the estimate. The measured drop is the sign-off run's
+(``runs/``). The mesh figure comes from a sheet solve of the M8 and M9 straps
+with the macro and cell currents above, fed from 16 um bump pads on a 50 um
+grid of each net. The feed model matters. Fed at single points, the same grid
+reads about 2% on the mesh alone, because the current crowds round each point.
+The analysis therefore feeds each bump over its pad.
 
 The slice is one level, so its whole 2.5% is its own share here. In the chip
 the drop of the top-level grid and bumps above the slice adds to ours, and the
@@ -1536,13 +1531,13 @@ Every flop except those of the reset synchronizers becomes a scan flop, about
 12,850 at 64 slots, stitched into 16 chains of about 800 flops balanced within
 5%. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en``
 on their test enable, and ``scan_mode`` bypasses the reset synchronizers. In
-run ``closure-pass`` the chains hold 803 to 804 flops each, and the own check
+run ``release-1.0`` the chains hold 803 to 804 flops each, and the own check
 ``scan`` shifts a pattern through every chain of the final netlist.
 
 Known risks
 ===========
 
-The hand-off sheet names three risks. Their figures in run ``closure-pass``
+The hand-off sheet names three risks. Their figures in run ``release-1.0``
 come from the sign-off timing reports at SS with 5% OCV, where paths that touch
 an SRAM carry a further 10% derate for its typical-only view and are
 estimates.
@@ -1564,21 +1559,21 @@ bus is among the tightest paths.
      - Worst setup at SS
    * - bank read data into the capture registers
      - 1,024
-     - +743.0 ps
+     - +753.7 ps
    * - enables of the capture slices' gate copies
      - 105
-     - +259.0 ps
+     - +244.2 ps
    * - beat multiplexers into the output and skid registers
      - 768
-     - +161.9 ps
+     - +166.7 ps
    * - address, ``ce_in`` and ``we_in`` of the depth banks
      - 160
-     - +232.8 ps
+     - +244.7 ps
 
-Hold into the capture registers is +126.2 ps at SS, its worst corner. The
-global route of ``closure-pass`` has no overflow on any layer and uses 34 to
+Hold into the capture registers is +120.6 ps at SS, its worst corner. The
+global route of ``release-1.0`` has no overflow on any layer and uses 34 to
 36% of M2 to M4, and the detailed router reports no violation at its end. The
-busiest tiles lie south of the north bank row between x = 110 and 140 um, where
+busiest tiles lie south of the north bank row between x = 125 and 155 um, where
 the ask-side capture slices, pressed into a strip under the row (see Macros as
 built), take the read buses of their banks.
 
@@ -1587,8 +1582,8 @@ Wheel slot loop
 
 Each wheel's slot head and tail read-modify-write, with the bypass for a pop
 and an append on one slot, must close in one cycle with SLVT on at most 25% of
-the cells. In ``closure-pass`` the loop closes, and it has the least room at
-the clock gates of the slots.
+the cells. In ``release-1.0`` the loop closes, and it has the least room at
+its clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -1599,47 +1594,47 @@ the clock gates of the slots.
      - Worst setup at SS
    * - slot head and tail registers
      - 6,656
-     - +332.7 ps
+     - +335.9 ps
    * - slot nonempty flags
      - 256
-     - +56.6 ps
+     - +58.4 ps
    * - cursors
      - 64
-     - +30.1 ps
+     - +37.3 ps
    * - enables of the slots' head and tail gates
      - 1,292
-     - +17.9 ps
+     - +19.1 ps
 
-No endpoint misses setup. The 13 endpoints under 20 ps are all clock-gate
-enables: three copies of the gate of the first skid entry beside U3, five
-gates of append-queue entries, three of pending-flag blocks, and two head gate
-copies of wheel slots. They start at U4's release ticks (``append_release``),
-at U2's update register or at the sweeper's publish class. The worst, +15.2 ps,
-runs from ``u_conflation.append_release[32]`` to the enable of a copy of
-``u_conflation.u_first_gate``. A gate is clocked about a gate's delay before
-its registers, and each copy sits at its registers' centre away from the
+No endpoint misses setup. The 11 endpoints under 20 ps are all clock-gate
+enables: the four copies of the gate of the first skid entry beside U3, two
+copies of the gate of the second skid entry, a copy of a nonempty-flag gate of
+wheel 0, and the tail gates of four wheel slots. All of them start at a
+wheel's cursor (``cursor[2]`` of wheel 2 or ``cursor[1]`` of wheel 0). The
+worst, +10.2 ps, runs from ``g_wheel[2].u_wheel.cursor[2]`` to the enable of a
+copy of ``u_conflation.u_first_gate``. A gate is clocked about a gate's delay
+before its registers, and each copy sits at its registers' centre away from the
 enable logic, so the enables have less time than the registers behind them.
 
-The SLVT cap does not bind. The routed share is 7.2% (5,239 of 73,148 cells),
-after the final stage's Vt-swap ECO took setup at SS from +4.1 to +15.2 ps on
-the stage's extraction in 31 swaps (see Timing repair).
+The SLVT cap does not bind. The routed share is 7.0% (5,148 of 73,281 cells),
+after the final stage's Vt-swap ECO took setup at SS from -2.3 to +10.2 ps on
+the stage's extraction in 41 swaps (see Timing repair).
 
 Clock from one corner
 ---------------------
 
 ``core_clk`` enters on M5 at (1.98, 0.14) um, and most sinks lie across the
-die beside the macros. In ``closure-pass`` the insertion is 239.3 to 296.7 ps
-and the skew 57.4 ps, so 53.3 ps of the insertion limit and 22.6 ps of the
-skew limit are left. The port-register window binds hardest, with 1.2 ps left
-at 28.8 ps. The latest sinks are not the farthest ones but slot registers of
+die beside the macros. In ``release-1.0`` the insertion is 240.4 to 297.9 ps
+and the skew 57.4 ps, so 52.1 ps of the insertion limit and 22.6 ps of the
+skew limit are left. The port-register window binds hardest, with 2.2 ps left
+at 27.8 ps. The latest sinks are not the farthest ones but slot registers of
 wheel 0 at the west edge, about 45 um from the pin, since every gate and SRAM
 buffer hangs six tree buffers below the pin and the spread comes from the gate
 level and the wires. The corner entry also makes the ``core_clk`` tree 180 ps
 later than the ``ring_clk`` tree, which shift mode sees as hold on the paths
 between the domains (see ``ring_clk`` and shift mode). Hold is met at the
 ports beside the entry: the reset ports reach their synchronizers in shift
-mode with +24.8 ps at FF, and ``time_base`` reaches the ``now`` register in
-func mode with +4.9 ps at FF.
+mode with +23.8 ps at FF, and ``time_base`` reaches the ``now`` register in
+func mode with +5.0 ps at FF.
 
 Sources of the figures
 ======================
@@ -1651,4 +1646,4 @@ Every figure that rests on the SRAMs' timing or power uses their typical-only
 views and is an estimate. The measured figures are from the runs named with
 them (records in ``runs/``). The latency on the final netlist and the
 absence of the withdrawn view in the GDS are measured by the own checks of
-``rebank`` and ``closure-pass``.
+``rebank`` and ``release-1.0``.
