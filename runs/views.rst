@@ -490,8 +490,8 @@ mode and corner, each in a session of its own:
   the mode's SDC less its port drivers, with the derates and uncertainties,
   and writes each input's worst slack for each check, data transition and
   side at six transitions (5 to 320 ps), each output's latest and earliest
-  arrival and slew from each clock edge at the SDC's 4 fF, and each input
-  net's pin and wire capacitance. ``write_timing_model`` gives the pins,
+  arrival and slew from each clock edge at the SDC's 4 fF.
+  ``write_timing_model`` gives the pins,
   buses, clock pins, check edges, the combinational arcs of shift mode and
   the gate model of each output's driver; its own values are not used.
 * ``scripts/views/model.tcl`` (OpenSTA) writes a model with every check at
@@ -500,8 +500,8 @@ mode and corner, each in a session of its own:
   clock-to-output tables hold the flat block's arrival and slew at 4 fF and
   change with the load as the gate model does, the change derated. The
   combinational arcs take the cell derate of the side. Inputs of the late
-  model keep the capacitance of their whole net, those of the early model
-  that of their pins.
+  model keep the capacitance of their whole net, and those of the early
+  model have none.
 * ``scripts/views/read_model.tcl`` reads each pair with ``read_liberty -max``
   and ``-min``, sets the block cell's derates to 1.0, times it with the
   boundary SDC and the sign-off's port drivers, and compares every port,
@@ -565,8 +565,11 @@ optimistic and the most pessimistic port of each mode and corner (ps):
 
 Output hold, which the old models missed by up to 255.7 ps, is now within
 2.2 ps at every corner. The pessimism is at the inputs with long nets, where
-the early model's pin-only capacitance makes the top's driver faster than in
-the flat block. At FF the early model gives ``time_base[13]`` -1.35 ps of hold
+the early model's inputs, which have no capacitance, make the top's driver
+faster than in the flat block. (The scripts first meant to give the early
+model the capacitance of the pins alone, but OpenSTA's pin capacitance of the
+extracted port nets read 0 at every input, so the models of this run have
+none; the scripts now say so.) At FF the early model gives ``time_base[13]`` -1.35 ps of hold
 slack where the flat block has +13.26 ps, so a top timing the model sees a
 hold miss there that the block does not have.
 

@@ -20,7 +20,6 @@ set inputs {}
 set outputs {}
 set load ""
 set derates {}
-set pin_only {}
 set channel [open $work/measure_${mode}_$corner.tsv]
 foreach line [split [string trim [read $channel]] \n] {
   set fields [split $line \t]
@@ -34,7 +33,6 @@ foreach line [split [string trim [read $channel]] \n] {
       dict set outputs $name [list $clock $edge] $side $rf [list $delay $slew]
     }
     load { set load [lindex $fields 1] }
-    capacitance { dict set pin_only [lindex $fields 1] [lindex $fields 2] }
     derate { dict set derates [dict get {early min late max} [lindex $fields 1]] [lindex $fields 2] }
     default { error "measure_${mode}_$corner.tsv: line not understood: $line" }
   }
@@ -142,10 +140,11 @@ proc scale_delays {arc scale} {
 
 # A model: the structure with every data pin's arcs replaced. An input of
 # the late model keeps the capacitance of its whole net, wire and pins, as
-# write_timing_model gives it; an input of the early model has that of its
-# pins only. The top's driver then sees the block's wire lumped, which
-# delays its edge more than the wire's resistance lets it in the flat block:
-# pessimistic for setup, and for hold only without the wire. constraints is
+# write_timing_model gives it, and an input of the early model has none.
+# The top's driver sees the late model's capacitance lumped, which delays
+# its edge more than the block's resistive wire does, so that setup errs
+# toward less slack; without any capacitance the early edge is the fastest
+# the driver gives, so that hold errs the same way. constraints is
 # {pin {clock {setup|hold {rf value}}}}; side picks the output figures.
 proc write_model {file library constraints side} {
   set text $::structure
@@ -181,8 +180,8 @@ proc write_model {file library constraints side} {
       }
       append kept [string range $body $cursor end]
       set kept [string trimright $kept]
-      if {$side eq "min" && [dict exists $::pin_only $name]} {
-        if {![regsub {capacitance : [\d.]+;} $kept "capacitance : [dict get $::pin_only $name];" kept]} {
+      if {$side eq "min" && [regexp {direction : input;} $kept]} {
+        if {![regsub {capacitance : [\d.]+;} $kept "capacitance : 0.0;" kept]} {
           error "$name: no capacitance in the structure"
         }
       }

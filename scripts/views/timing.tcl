@@ -263,14 +263,6 @@ dict for {name direction} $data_ports {
   }
 }
 
-# Capacitance of each input's net: its pins, and its wire
-foreach port $data_inputs {
-  set net [[sta::get_port_pin $port] net]
-  set pins [sta::capacitance_sta_ui [sta::Net_pin_capacitance $net [sta::cmd_scene] max]]
-  set wire [sta::capacitance_sta_ui [sta::Net_wire_capacitance $net [sta::cmd_scene] max]]
-  puts $measure [join [list capacitance [get_full_name $port] [format %.4f $pins] [format %.4f $wire]] \t]
-}
-
 # The SDC's port load and cell derates, for the models' tables
 foreach line $timed_lines {
   if {[regexp {^\s*set_load\s+([\d.]+)\s+\[all_outputs\]\s*$} $line -> load]} {
