@@ -220,6 +220,20 @@ final stage's ECO took setup from -2.3 to +10.2 ps with 41 swaps. The
 sign-off passed, the own checks passed 9 of 9, and every view read back
 clean.
 
+After release-1.0
+=================
+
+The timing views fell short for a top in four places: one clock-to-output
+arc an output, from its latest path, so that a top timing hold against a
+model saw up to 256 ps at SS that the block does not have; no model of shift
+mode; a read-back against the flat block without derates, within 75 ps
+either way; and a port table typed from scratch sessions. Run
+``views-both-modes`` (``views.rst``, Models of both modes) tried late and
+early models of both modes on release-1.0's database, and run
+``release-1.0.1`` (``release_1_0_1.rst``) built the layout again from an
+empty folder with the same figures and released them with commit
+``8f2a5e5``.
+
 Not run or not checked
 ======================
 

@@ -175,3 +175,12 @@ run is in the file named in the first column.
      -
      -
      -
+   * - ``release-1.0.1`` (release_1_0_1.rst)
+     - the layout of ``release-1.0`` built again from an empty folder, sign-off, own checks and views at ``8f2a5e5``; SIGNOFF PASS with the same figures, own checks 9 of 9, views read back (models at most 3.3 ps optimistic and 30.5 ps pessimistic), release bars SIGNOFF PASS
+     - +10.2 (func, SS, extracted)
+     - 0
+     - met in both modes at SS, TT and FF (+5.0 ps func and +3.8 ps shift at FF)
+     - 0
+     - 0 router violations; 0 judged DRC markers (87 of 432 windows); no short, no open
+     - 10,382
+     - 73,281

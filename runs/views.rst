@@ -598,3 +598,13 @@ Still not checked: the models at other clock-pin transitions or loads than
 the sign-off's; the related pin's transition, which the checks do not
 index; one extraction for the slow and fast SPEF; the LEF was linked in a
 top but not placed and routed there.
+
+On release-1.0.1
+================
+
+``make views`` at ``8f2a5e5`` on the final database of run
+``release-1.0.1`` (the layout of ``release-1.0`` built again, the same
+figures) passed in 1,024 s, with the model figures of ``views-both-modes``
+to the hundredth of a picosecond (``release_1_0_1.rst`` gives them per mode
+and corner). ``make views-faults`` caught 9 of 9 planted faults with the
+lines given above.

@@ -14,45 +14,85 @@ from its own copy of the kit.
 The routed layout of run `release-1.0` (supply nets hidden): depth banks in
 the north and south rows at the east end, link SRAMs at the north-west, ingest
 buffer and last-publish SRAM on the west edge, logic in the middle band. Its
-congestion map is in `runs/release_1_0.rst`.
+congestion map is in `runs/release_1_0.rst`. Run `release-1.0.1` built the
+same layout again.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit `adda464`, **signed off** by `signoff`. Run
-`release-1.0` (`runs/release_1_0.rst`) built it with `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of that commit, in an empty build
-folder, every stage at that commit:
+Release 1.0.1 is commit `8f2a5e5`, **signed off** by `signoff`. Run
+`release-1.0.1` (`runs/release_1_0_1.rst`) built it with `make signoff
+SIGNOFF_ARGS=--record` in an empty build folder, from a clean checkout that
+moved from `33eec59` to `8f2a5e5` during detailed routing. The two commits
+differ only in the view builders and documents, no input of a flow stage, so
+every stage ran on the inputs of `8f2a5e5`, and the sign-off, the own checks
+and the views ran at that commit:
 
     SIGNOFF PASS mdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's own checks passed 9 of 9 in the same run, and `make views`
-built every hand-off view and read each back (`runs/views.rst`; `make
-views-faults` catches 7 of 7 planted faults on them). The release bars,
-`signoff run signoff/mdp_slice.toml --release` on the same build with its own
-output folder, gave:
+The layout and every sign-off figure equal release 1.0's. The own checks
+passed 9 of 9, and `make views` built every hand-off view and read each back
+(1,024 s; `runs/views.rst`, On release-1.0.1). The release bars, `signoff
+run signoff/mdp_slice.toml --release` on the same build with its own output
+folder, gave:
 
     SIGNOFF PASS mdp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with the record check comparing 18 figures against `runs/signoff.csv`.
+with the record check comparing 18 figures against `runs/signoff.csv`, which
+the run's sign-off rewrote unchanged.
 
-`signoff/pending` has no open row. The commits after `adda464` change
-documents, run records (among them `runs/signoff.csv`, as the run wrote it),
-the views' fault test (`make views-faults`) and, for release 1.0.1, the view
-builders and read-backs (late and early timing models of both modes, run
-`views-both-modes` in `runs/views.rst`); the flow, the constraints and the
-sign-off configuration are as released.
+What changed since 1.0 (`adda464`): the timing views and their checks, and
+documents. The flow, the constraints, the RTL, the sign-off configuration
+and the layout are as released.
+
+- Each mode, func and shift, has a late and an early timing model at SS, TT
+  and FF, each written in a session of its own, for `read_liberty -max` and
+  `-min`. Their arcs carry the block's own derates, and the top sets the
+  block cell's derates to 1.0 (`doc/integration.rst`, Hand-off views).
+- The read-back times each pair as the top is told to, with the sign-off's
+  port drivers, and holds every port of both modes, setup and hold, inputs
+  and outputs, to the flat block as sign-off times it: at most 10 ps
+  optimistic and 40 ps pessimistic. In run `release-1.0.1` the models are at
+  most 3.3 ps optimistic (output setup at SS) and 30.5 ps pessimistic (input
+  hold at `egress_ready`, SS) at any port; per mode and corner in
+  `runs/release_1_0_1.rst`.
+- `make views-faults` plants nine faults and catches 9 of 9 on the release
+  build. The four model faults, among them an early model whose
+  clock-to-output arcs are the late ones, each fail at 317 ports or more,
+  and by 21.7 ps or more beyond the bound.
+- `make views` writes the integration notes' port table of both modes with
+  the worst paths, the models' read-back table and the table of the hold
+  inside the block: 7.0 ps on `core_clk` and 17.4 ps on `ring_clk` at FF in
+  both modes with the ports left out, unchanged when the clock pins are
+  driven from a BUFx12f_ASAP7_75t_SL leaf or at 5 to 60 ps of transition.
+- `doc/plan.rst` gives release-1.0's as-built figures.
+
+`signoff/pending` has no open row. The commits after `8f2a5e5` change
+documents and run records only.
+
+## Release 1.0
+
+Release 1.0 is commit `adda464`, signed off by run `release-1.0`
+(`runs/release_1_0.rst`) with `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout of that commit, in an empty build folder:
+
+    SIGNOFF PASS mdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the release bars `SIGNOFF PASS mdp_slice: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`, with the record check comparing
+18 figures against `runs/signoff.csv`.
 
 ## Status
 
 Every target of the specification is met on the release build, and every
 check of `signoff` passes or does not apply. The figures below are from run
-`release-1.0` at commit `adda464`, and `runs/signoff.csv` holds the figures
-that its sign-off recorded. The RTL is that of commit `53686ce`, frozen. The
-run before it, `closure-pass` (`runs/closure_pass.rst`), closed each class of
-miss that `second-pass` had left, with one record a class; release-1.0
-repeats its flow from an empty folder with the grid's M8 straps moved 0.54 um
-(so that the floorplan check passes) and the timing models mended at the
-reset ports. The run history is in `runs/history.rst`.
+`release-1.0` at commit `adda464`, and run `release-1.0.1` at `8f2a5e5`
+gave the same; `runs/signoff.csv` holds the figures that their sign-off
+recorded. The RTL is that of commit `53686ce`, frozen. The run before them,
+`closure-pass` (`runs/closure_pass.rst`), closed each class of miss that
+`second-pass` had left, with one record a class; release-1.0 repeats its
+flow from an empty folder with the grid's M8 straps moved 0.54 um (so that
+the floorplan check passes) and the timing models mended at the reset ports.
+The run history is in `runs/history.rst`.
 
 ## Targets and results
 
@@ -133,7 +173,7 @@ knowing:
 - The timing models, a late and an early model for each mode and corner,
   are within 3.3 ps on the optimistic side of the flat block at every port
   and up to 30.5 ps pessimistic (input hold at `egress_ready`, SS), run
-  `views-both-modes` on the release-1.0 database. At FF the early model
+  `release-1.0.1`. At FF the early model
   gives `time_base[13]` -1.35 ps of hold where the flat block has +13.26 ps.
   The SPEF files are one extraction, since the kit's rules hold one corner,
   and shift mode is timed with `scan_en` left free in OpenSTA
