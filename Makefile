@@ -86,7 +86,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 # Clock tree to GDS, with the settings of flow/layout.mk
 LAYOUT = $(subst DESIGN_CONFIG=$(DESIGN_CONFIG),DESIGN_CONFIG=flow/layout.mk,$(ORFS))
 
-CTS_INPUTS = flow/layout.mk flow/cts_prepare.tcl flow/cts.tcl flow/shift_hold.tcl flow/clock_arrival.tcl flow/check.tcl \
+CTS_INPUTS = flow/layout.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_restitch.tcl flow/shift_hold.tcl flow/clock_arrival.tcl flow/check.tcl \
 	$(SDC_FILE) $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 
@@ -158,6 +158,22 @@ views:
 # Each read-back of the views seen to fail on a bad view
 views-faults:
 	$(VIEWS_SETTINGS) sh scripts/views/faults.sh
+
+# Hold-repair cells by the class of the endpoint each serves, with hold slack
+# at FF by class at the tree stage, global route and after extraction, and
+# the cells by stage: make hold-cells [HOLD_NAME=name]
+HOLD_NAME ?= current
+HOLD_DIR = build/hold/$(HOLD_NAME)
+.PHONY: hold-cells
+hold-cells:
+	mkdir -p $(HOLD_DIR)
+	for stage in 4_cts 5_1_grt 6_final; do \
+		spef=; [ $$stage = 6_final ] && spef=$(RESULTS)/6_final.spef; \
+		HOLD_DB=$(RESULTS)/$$stage.odb HOLD_SPEF=$$spef HOLD_OUT=$(HOLD_DIR)/$$stage \
+			$(LAYOUT) run RUN_SCRIPT=scripts/hold_cells.tcl LOG_DIR=$(abspath $(HOLD_DIR)) \
+			RUN_LOG_NAME_STEM=$$stage || exit 1; \
+	done
+	python3 scripts/hold_cells_table.py $(HOLD_DIR)
 
 # Bump feed points of the IR-drop check, read off the floorplan's M9 straps.
 # The generated file is committed; run this after a change to the grid.

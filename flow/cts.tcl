@@ -199,6 +199,10 @@ foreach entry $port_buffers {
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
+# Scan chains again, each flop after one of its own leaf where it can
+# (flow/scan_restitch.tcl)
+source flow/scan_restitch.tcl
+
 # Repair at both corners, then legalize
 # The clock-gate copies made before the tree (flow/cts_prepare.tcl) stretch
 # the enable and scan-enable nets that placement had buffered, so the design
@@ -207,12 +211,77 @@ global_connect
 estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -placement
-# Hold repair. At the 18 ps margin it stops near -49 ps at the ingest
-# buffer's 64 data pins, fed straight from the ports, after about 10,930
-# buffers, whether its buffer budget is the default 20% of the instances or
-# the 40% set here (the same count and slack in both); the global-route
-# stage's repair and its delay cells (flow/route_hold.tcl) reach those pins.
-repair_timing_helper -max_buffer_percent 40
+
+# Hold margins by class
+# HOLD_SLACK_MARGIN covers what routing took in release 1.0.1 from most
+# endpoints, between this stage's placement estimate and extraction at FF
+# (scan links within one leaf lost 0.6 ps at the 90th percentile and 5.3 ps
+# at most). Classes that lost more get a larger hold uncertainty at their
+# capture clock pins, in the flow's view only, so that every repair from here
+# on holds them to a larger margin: scan links across leaves +4 ps (1.9 ps at
+# the 90th percentile, 7.3 ps at the 99th between global route and
+# extraction), the chains' first links from scan_in +6 ps (up to 11.7 ps), the
+# SRAM clock pins +14 ps (12.9 ps at the 90th percentile), and the registers
+# behind time_base +16 ps (up to 17.6 ps). runs/hold_cells.rst gives the table.
+# A hold ECO on the routed database is not part of the flow yet.
+# The SDC's hold uncertainty
+set hold_uncertainty 8
+proc clock_pins_of {insts} {
+    set pins {}
+    foreach inst $insts {
+        foreach name {CLK clk wclk rclk} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend pins [sta::find_pin "[$inst getName]/$name"]
+            }
+        }
+    }
+    return $pins
+}
+set time_base_registers {}
+foreach path [find_timing_paths -from [get_ports {time_base[*]}] -path_delay min \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    lappend time_base_registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+}
+set macro_insts [lsort -unique [lmap entry $::macro_clock_pins {[lindex $entry 0] getInst}]]
+foreach {extra insts} [list 4 $::scan_across_leaves 6 $::scan_heads 14 $macro_insts \
+                           16 [lsort -unique $time_base_registers]] {
+    set pins [clock_pins_of $insts]
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $pins
+    puts "cts: hold margin +$extra ps at [llength $pins] clock pins"
+}
+
+# Delay cells ahead of the resizer
+# The ingest register file's write data comes straight from the ports and
+# misses hold by about 73 ps here. The resizer builds that from BUFx2 cells
+# of about 10 ps (ten a pin in release 1.0.1), where one HB4xp67 gives 30 to
+# 40 ps at FF for about 85 ps of setup at SS. Each round puts one before every
+# endpoint still more than 30 ps short whose setup slack exceeds 150 ps.
+set tree_cells 0
+for {set round 1} {$round <= 3} {incr round} {
+    # Path objects do not outlive the setup search, so the pins come first.
+    set pins [lmap path [find_timing_paths -path_delay min -group_path_count 2000 \
+                             -endpoint_path_count 1 -slack_max -30] {get_property $path endpoint}]
+    set todo {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < 150} continue
+        lappend todo $pin
+    }
+    if {[llength $todo] == 0} break
+    foreach pin $todo {
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
+            -buffer_name tree_hold_$tree_cells -net_name tree_hold_net_$tree_cells
+        incr tree_cells
+    }
+    estimate_parasitics -placement
+    puts "cts: round $round, [llength $todo] delay cells"
+}
+puts "cts: $tree_cells delay cells ahead of the hold repair"
+
+repair_timing_helper
+
 # Hold between the two domains as shift mode times it (flow/shift_hold.tcl),
 # then the functional SDC again
 source flow/shift_hold.tcl

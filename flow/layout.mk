@@ -28,11 +28,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
 # Run second-pass lost 18.1 ps of setup between the repair after global
-# routing (+0.5 ps) and sign-off (-17.6 ps), and up to 13.1 ps of hold
-# between the tree's repair (10 ps margin) and sign-off (-3.1 ps at a
-# time_base input). The margins cover those losses.
+# routing (+0.5 ps) and sign-off (-17.6 ps), which the setup margin covers.
+# The hold margin is the one for most endpoints: in release 1.0.1, scan links
+# within one leaf of the tree lost 0.6 ps of hold at FF between the tree
+# stage's estimate and extraction at the 90th percentile and 5.3 ps at most.
+# Classes that lost more get larger margins in flow/cts.tcl, and the
+# hold ECO on the routed database was tried apart and is not in the flow.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 18
+export HOLD_SLACK_MARGIN = 10
 
 # Slew and capacitance repair
 # The same run's repair after global routing saw the clock-gate copies'

@@ -1,11 +1,12 @@
-=====================================================
-history: from the first placement to ``second-pass``
-=====================================================
+===================================================
+history: from the first placement to release 1.0.1
+===================================================
 
 The runs below took the slice from its first full-size placement to a routed
 layout that misses four sign-off checks. Each run has its own record in this
 folder. This one keeps them in order with what each decided, and gives the
-two builds of ``second-pass`` and the figures before and after them.
+two builds of ``second-pass`` and the figures before and after them. The
+sections after them follow closure and the builds of releases 1.0 and 1.0.1.
 
 Runs in order
 =============
@@ -220,6 +221,19 @@ final stage's ECO took setup from -2.3 to +10.2 ps with 41 swaps. The
 sign-off passed, the own checks passed 9 of 9, and every view read back
 clean.
 
+Release 1.0 is that commit. The run was ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of it in an empty build folder,
+and its sign-off gave::
+
+    SIGNOFF PASS mdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release bars, ``signoff run signoff/mdp_slice.toml --release`` on the
+same build with an output folder of their own, gave::
+
+    SIGNOFF PASS mdp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check comparing 18 figures against ``signoff.csv``.
+
 After release-1.0
 =================
 
@@ -233,6 +247,56 @@ early models of both modes on release-1.0's database, and run
 ``release-1.0.1`` (``release_1_0_1.rst``) built the layout again from an
 empty folder with the same figures and released them with commit
 ``8f2a5e5``.
+
+Run ``release-1.0.1`` was ``make signoff SIGNOFF_ARGS=--record`` in an
+empty build folder, from a clean checkout that moved from ``33eec59`` to
+``8f2a5e5`` during detailed routing. The two commits differ only in the view
+builders and documents, none of them an input of a flow stage, so every
+stage ran on the inputs of ``8f2a5e5``, and the sign-off, the own checks and
+the views ran at that commit::
+
+    SIGNOFF PASS mdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout and every sign-off figure equal release 1.0's. The own checks
+passed 9 of 9, and ``make views`` built every hand-off view and read each
+back in 1,024 s (``views.rst``, On release-1.0.1). The release bars, on the
+same build with an output folder of their own, gave::
+
+    SIGNOFF PASS mdp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check comparing 18 figures against ``signoff.csv``, which
+the run's sign-off had rewritten unchanged.
+
+Against release 1.0 (``adda464``) only the timing views, their checks and
+the documents changed. The flow, the constraints, the RTL, the sign-off
+configuration and the layout are as released.
+
+* Each mode (func and shift) has a late and an early timing model at SS, TT
+  and FF, each written in a session of its own, for ``read_liberty -max``
+  and ``-min``. Their arcs carry the block's own derates, and the top sets
+  the block cell's derates to 1.0 (integration notes, Hand-off views).
+* The read-back times each pair as the top is told to, with the sign-off's
+  port drivers, and holds every port of both modes (setup and hold, inputs
+  and outputs) to the flat block as sign-off times it, at most 10 ps
+  optimistic and 40 ps pessimistic. In run ``release-1.0.1`` the models are
+  at most 3.3 ps optimistic (output setup at SS) and 30.5 ps pessimistic
+  (input hold at ``egress_ready``, SS) at any port. The figures per mode and
+  corner are in ``release_1_0_1.rst``.
+* ``make views-faults`` plants nine faults and catches 9 of 9 on the release
+  build. The four model faults, among them an early model whose
+  clock-to-output arcs are the late ones, each fail at 317 ports or more and
+  by 21.7 ps or more beyond the bound.
+* ``make views`` writes the integration notes' port table of both modes with
+  the worst paths, the models' read-back table and the table of hold inside
+  the block. That hold is 7.0 ps on ``core_clk`` and 17.4 ps on ``ring_clk``
+  at FF in both modes with the ports left out, and it stays the same when
+  the clock pins are driven from a BUFx12f_ASAP7_75t_SL leaf or at 5 to
+  60 ps of transition.
+* The plan gives release-1.0's as-built figures.
+
+After the release ``signoff/pending`` had no open row, and the commits that
+followed ``8f2a5e5`` (``ccd898c``, ``9ee0917`` and ``164df7e``) changed
+documents and run records only.
 
 Not run or not checked
 ======================

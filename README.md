@@ -11,180 +11,122 @@ from its own copy of the kit.
 
 ![Routed layout](runs/release_1_0_layout.png)
 
-The routed layout of run `release-1.0` (supply nets hidden): depth banks in
-the north and south rows at the east end, link SRAMs at the north-west, ingest
-buffer and last-publish SRAM on the west edge, logic in the middle band. Its
-congestion map is in `runs/release_1_0.rst`. Run `release-1.0.1` built the
-same layout again.
-
-## Release 1.0.1
-
-Release 1.0.1 is commit `8f2a5e5`, **signed off** by `signoff`. Run
-`release-1.0.1` (`runs/release_1_0_1.rst`) built it with `make signoff
-SIGNOFF_ARGS=--record` in an empty build folder, from a clean checkout that
-moved from `33eec59` to `8f2a5e5` during detailed routing. The two commits
-differ only in the view builders and documents, no input of a flow stage, so
-every stage ran on the inputs of `8f2a5e5`, and the sign-off, the own checks
-and the views ran at that commit:
-
-    SIGNOFF PASS mdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-The layout and every sign-off figure equal release 1.0's. The own checks
-passed 9 of 9, and `make views` built every hand-off view and read each back
-(1,024 s; `runs/views.rst`, On release-1.0.1). The release bars, `signoff
-run signoff/mdp_slice.toml --release` on the same build with its own output
-folder, gave:
-
-    SIGNOFF PASS mdp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-with the record check comparing 18 figures against `runs/signoff.csv`, which
-the run's sign-off rewrote unchanged.
-
-What changed since 1.0 (`adda464`): the timing views and their checks, and
-documents. The flow, the constraints, the RTL, the sign-off configuration
-and the layout are as released.
-
-- Each mode, func and shift, has a late and an early timing model at SS, TT
-  and FF, each written in a session of its own, for `read_liberty -max` and
-  `-min`. Their arcs carry the block's own derates, and the top sets the
-  block cell's derates to 1.0 (`doc/integration.rst`, Hand-off views).
-- The read-back times each pair as the top is told to, with the sign-off's
-  port drivers, and holds every port of both modes, setup and hold, inputs
-  and outputs, to the flat block as sign-off times it: at most 10 ps
-  optimistic and 40 ps pessimistic. In run `release-1.0.1` the models are at
-  most 3.3 ps optimistic (output setup at SS) and 30.5 ps pessimistic (input
-  hold at `egress_ready`, SS) at any port; per mode and corner in
-  `runs/release_1_0_1.rst`.
-- `make views-faults` plants nine faults and catches 9 of 9 on the release
-  build. The four model faults, among them an early model whose
-  clock-to-output arcs are the late ones, each fail at 317 ports or more,
-  and by 21.7 ps or more beyond the bound.
-- `make views` writes the integration notes' port table of both modes with
-  the worst paths, the models' read-back table and the table of the hold
-  inside the block: 7.0 ps on `core_clk` and 17.4 ps on `ring_clk` at FF in
-  both modes with the ports left out, unchanged when the clock pins are
-  driven from a BUFx12f_ASAP7_75t_SL leaf or at 5 to 60 ps of transition.
-- `doc/plan.rst` gives release-1.0's as-built figures.
-
-`signoff/pending` has no open row. The commits after `8f2a5e5` change
-documents and run records only.
-
-## Release 1.0
-
-Release 1.0 is commit `adda464`, signed off by run `release-1.0`
-(`runs/release_1_0.rst`) with `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout of that commit, in an empty build folder:
-
-    SIGNOFF PASS mdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-and the release bars `SIGNOFF PASS mdp_slice: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults`, with the record check comparing
-18 figures against `runs/signoff.csv`.
-
-## Status
-
-Every target of the specification is met on the release build, and every
-check of `signoff` passes or does not apply. The figures below are from run
-`release-1.0` at commit `adda464`, and run `release-1.0.1` at `8f2a5e5`
-gave the same; `runs/signoff.csv` holds the figures that their sign-off
-recorded. The RTL is that of commit `53686ce`, frozen. The run before them,
-`closure-pass` (`runs/closure_pass.rst`), closed each class of miss that
-`second-pass` had left, with one record a class; release-1.0 repeats its
-flow from an empty folder with the grid's M8 straps moved 0.54 um (so that
-the floorplan check passes) and the timing models mended at the reset ports.
-The run history is in `runs/history.rst`.
+The routed layout of run `release-1.0` (supply nets hidden), which run
+`release-1.0.1` built again: depth banks in the north and south rows at the
+east end, link SRAMs at the north-west, ingest buffer and last-publish SRAM on
+the west edge, logic in the middle band. Its congestion map is in
+`runs/release_1_0.rst`.
 
 ## Targets and results
 
-Every figure is from run `release-1.0` unless the source names another run.
-The source names where the figure is printed: a sign-off check (its items in
-`build/signoff/full/report.json`, paths in
-`build/signoff/full/timing/MODE/CORNER/`), a flow log
-(`build/flow/logs/asap7/mdp_slice/base/`), or one of the project's own checks
-(`build/own_checks/`). A new run's figures are read off in the same places.
+Release 1.0.1 is signed off and meets every target of the specification. The
+figures are from run `release-1.0` (`adda464`) unless the source names another
+run, and run `release-1.0.1` (`8f2a5e5`) gave the same. Sign-off figures are
+in `build/signoff/full/report.json` (paths in
+`build/signoff/full/timing/MODE/CORNER/`), the flow's logs, reports and
+results under `build/flow/` (logs in `logs/asap7/mdp_slice/base/`) and own
+checks in `build/own_checks/`. A new run's figures are read off in the same
+places.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | sustained updates per 1,000 cycles | at least 800 | 800 | sign-off `goals`, bench `workload` |
 | sustained snapshots per 1,000 cycles | at least 200 | 200 | sign-off `goals`, bench `workload` |
 | bursty last-publish load, updates per 1,000 cycles | at least 800 | 800.0 | sign-off `bench`, log of `test=bursty` |
-| due pop to first egress beat without contention, snapshot read in one cycle, on the RTL and on the final netlist | at most 8 cycles, one cycle | 3 cycles and one 16-bank read in 8 of 8 uncontended snapshots, on the RTL and on the final netlist | own checks `latency_rtl`, `latency_netlist`; `runs/rebank.rst` |
-| withdrawn view (`fakeram_256x128`) in the netlist, floorplan or GDS | none | none in the final netlist, the floorplan and final databases or the GDS; 16 depth banks of `fakeram_256x64` in each | own check `withdrawn`; `runs/rebank.rst` |
+| due pop to first egress beat without contention, and snapshot read, on the RTL and the final netlist | at most 8 cycles, one-cycle read | 3 cycles and one 16-bank read in 8 of 8 uncontended snapshots, on both | own checks `latency_rtl`, `latency_netlist`; `runs/rebank.rst` |
+| withdrawn `fakeram_256x128` in the netlist, floorplan or GDS | none | none in the final netlist, the floorplan and final databases or the GDS, 16 `fakeram_256x64` depth banks in each | own check `withdrawn`; `runs/rebank.rst` |
 | `WHEEL_SLOTS` | 32 to 128, planned 64 | 64 | run `wheel-slots` |
-| standard cells | about 52,000 planned | 57,569 synthesized (51,515 logic cells without buffers and ties); 57,135 placed (plus 2,440 taps); 73,281 routed | sign-off `size`; `runs/release_1_0.rst` (stages) |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | +10.2 ps, `g_wheel[2].u_wheel.cursor[2]` to the conflation stage's first clock-gate enable | sign-off `slack` setup/func/SS |
+| standard cells | about 52,000 planned | 57,569 synthesized (51,515 logic cells without buffers and ties), 57,135 placed (plus 2,440 taps), 73,281 routed | sign-off `size`; `runs/release_1_0.rst` |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | +10.2 ps, `g_wheel[2].u_wheel.cursor[2]` to the first clock-gate enable of conflation | sign-off `slack` setup/func/SS |
 | `core_clk` setup at TT and FF | met | +191.4 ps (TT), +266.9 ps (FF) | sign-off `slack` setup/func/TT, FF |
 | `core_clk` hold at FF, 8 ps uncertainty | met | +5.0 ps, `time_base[11]` to `now[11]` | sign-off `slack` hold/func/FF |
 | `core_clk` hold at SS and TT | met | +31.0 ps (SS), +17.8 ps (TT) | sign-off `slack` hold/func/SS, TT |
-| `ring_clk` | 10 ns (100 MHz), asynchronous to `core_clk` | 56 crossings, every one listed with its scheme | sign-off `crossings` |
-| scan shift mode | 100 MHz, setup and hold met | setup +4.52 ns at SS; hold +3.8 ps at FF (`ring_rst_n` into the ring bridge), +31.0 ps at SS | sign-off `slack` setup/shift/SS, hold/shift/* |
+| `ring_clk` | 10 ns (100 MHz), asynchronous to `core_clk` | 56 crossings, each listed with its scheme | sign-off `crossings` |
+| scan shift mode | 100 MHz, setup and hold met | setup +4.52 ns at SS, hold +3.8 ps at FF (`ring_rst_n` into the ring bridge) and +31.0 ps at SS | sign-off `slack` setup/shift/SS, hold/shift/* |
 | scan chains | 16, balanced within 5% | 16 chains of 803 to 804 flops, shifted through in simulation | own checks `scan`, `final_floorplan` |
-| clock gating | throughout | 1,791 clock gates after cloning (1,058 copies); 309 `core_clk` registers have no gate | `4_1_cts.log` |
-| port budgets (ingest 470 ps, egress 590 ps, time base 650 ps, ring 4.5 ns) | met | met at SS, TT and FF in both modes; output setup +156.0 ps and output hold +40.1 ps at the worst corners | sign-off `slack`; `doc/integration.rst` |
+| clock gating | throughout | 1,791 clock gates after cloning (1,058 copies), 309 `core_clk` registers without a gate | `4_1_cts.log` |
+| port budgets (ingest 470 ps, egress 590 ps, time base 650 ps, ring 4.5 ns) | met | met at SS, TT and FF in both modes, output setup +156.0 ps and output hold +40.1 ps at the worst corners | sign-off `slack`; `doc/integration.rst` |
 | clock entry | southwest corner pin | `core_clk` on M5 at (1.98, 0.14) um | `6_final.def` |
-| clock insertion and skew, every register and macro clock pin | at most 350 ps and 80 ps | 240.4 to 297.9 ps, skew 57.4 ps (SS, extracted) | `6_clocks.log`; own check `clock` |
-| port registers from the mean arrival | within 30 ps | 27.8 ps over 407 port registers (flow); 25.3 ps at SS in sign-off | `6_clocks.log`; sign-off `clocks` |
+| clock insertion and skew at every register and macro clock pin | at most 350 ps and 80 ps | 240.4 to 297.9 ps, skew 57.4 ps (SS, extracted) | `6_clocks.log`; own check `clock` |
+| port registers from the mean arrival | within 30 ps | 27.8 ps over 407 port registers (flow), 25.3 ps at SS (sign-off) | `6_clocks.log`; sign-off `clocks` |
 | clock slew | at most 60 ps at TT | 50.5 ps | sign-off `clocks` |
-| data slew | at most 320 ps | 0 pins over; worst 286.6 ps at SS | sign-off `electrical` |
+| data slew | at most 320 ps | 0 pins over, worst 286.6 ps at SS | sign-off `electrical` |
 | SLVT share of cells | at most 25% | 7.0% (5,148 of 73,281) | own check `final_cells` |
-| outline | rectangle, 1.3:1 landscape, 53% at the start, fixed at RTL freeze; die at most 41,436 um2 | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um, 53.03% at the start, 59.5% after routing | `2_outline.txt`; sign-off `goals`; `runs/rtl_freeze.rst` |
+| outline | rectangle, 1.3:1 landscape, 53% at the start, fixed at RTL freeze, die at most 41,436 um2 | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um, 53.03% at the start, 59.5% after routing | `2_outline.txt`; sign-off `goals`; `runs/rtl_freeze.rst` |
 | pin edges | ingest west, egress east, time base and ring south | as specified (scan north) | `6_final.def`; own check `final_floorplan` |
-| layers | signals on M1 to M7, grid on M8 and M9 | 0 nets above M7; straps on M8 (every 2.16 um a net) and M9, with the M1 and M2 rails and M5 stripes on the macros, every stripe inside its macro | sign-off `routing`; own check `final_floorplan`; `flow/pdn.tcl` |
+| layers | signals on M1 to M7, grid on M8 and M9 | 0 nets above M7, straps on M8 (every 2.16 um a net) and M9, M1 and M2 rails, M5 stripes each inside its macro | sign-off `routing`; own check `final_floorplan`; `flow/pdn.tcl` |
 | static IR drop per rail, 2 mW per depth macro, 1 mW per other macro | within 2.5% | VDD 1.68% (11.8 mV at the ingest buffer), VSS 1.17% (estimate) | sign-off `ir` |
-| routing | no overflow, no violation | 0 overflow; 0 violations, no short, 0 of 74,481 signal nets open | `5_1_grt.log`; sign-off `routing` |
-| DRC | no class of error beyond a stock block's | no marker beyond the rules that stock blocks break (54,135 such markers in 19 rules, not judged), on the 87 of 432 windows that the deck ran | sign-off `drc` |
-| LVS | clean | passes (the kit has no LVS deck: the GDS metal is traced to the cells' pins) | sign-off `lvs` |
+| routing | no overflow, no violation | 0 overflow, 0 violations, no short, 0 of 74,481 signal nets open | `5_1_grt.log`; sign-off `routing` |
+| DRC | no class of error beyond a stock block's | none beyond the rules that stock blocks break (54,135 markers in 19 rules, not judged), on the 87 of 432 windows that the deck ran | sign-off `drc` |
+| LVS | clean | passes (the kit has no LVS deck, so the GDS metal is traced to the cells' pins) | sign-off `lvs` |
 | power at the workload | no limit | 107.6 mW, 94.7 mW of it in the macros (estimate) | sign-off `power` |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 items, each from four starts | sign-off `gatesim` |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.4% and 99.4%; 29 of 30, 19 of 20 | sign-off `coverage`, `mutants`; `runs/bench_mutants.rst` |
+| coverage, mutants | 90% of lines and branches, 85% of 30, 70% of 20 | 99.4% and 99.4%, 29 of 30, 19 of 20 | sign-off `coverage`, `mutants`; `runs/bench_mutants.rst` |
 
-The sign-off limits allow 104,000 synthesized cells. That figure is a ceiling
-at twice the planned size and not a second estimate, so the counts above are
-given against the planned 52,000. Figures that rest on the SRAM timing or
-power views are estimates, because the kit gives the fakeram and
-fakeregfile macros a typical corner only.
+Figures that rest on the SRAM timing or power views are estimates, because the
+kit gives the fakeram and fakeregfile macros a typical corner only. The
+sign-off's limit of 104,000 synthesized cells is a ceiling at twice the
+planned size, not a second estimate, so the table gives the planned 52,000.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`, R1 to R25, each with the test or run
-that shows it), the full-size RTL (frozen at `53686ce`, see
-`runs/rtl_freeze.rst`), the reference model and the testbench with twelve
-runs, constraints for the func and shift modes, the flow from synthesis to
-GDS with scan (16 chains, lockup latches), the sign-off of the release build
-(every check of `signoff` passes or does not apply: the kit has no antenna
-rules, and nothing is frozen, rebuilt or a hardened block), the project's own
-checks on it (9 of 9), the hand-off views (`make views`, `runs/views.rst`,
-each read back) and the integration notes (`doc/integration.rst`).
-`signoff/pending` has no row.
+review (`doc/design_review.rst`, R1 to R25, each with its test or run), the
+full-size RTL (frozen at `53686ce`, `runs/rtl_freeze.rst`), the reference
+model and the testbench with twelve runs, the func and shift constraints, the
+flow from synthesis to GDS with scan (16 chains, lockup latches), the sign-off
+of the release build, where every check passes or does not apply (the kit has
+no antenna rules, and nothing is frozen, rebuilt or a hardened block), the own
+checks on it (9 of 9), the hand-off views (each read back, `runs/views.rst`)
+and the integration notes (`doc/integration.rst`). `signoff/pending` has no row.
 
-Open: nothing that a check fails. Weak points that pass but are worth
-knowing:
+Open, with no check failing, and the weak points that pass (figures of run
+`release-1.0` unless another run is named):
 
+- Release 1.1 (hold-repair cells) is under way. 13,970 of release 1.0.1's
+  73,281 routed cells are hold-repair cells, 92% of them on scan links
+  (`runs/hold_cells.rst`, `make hold-cells`). The flow at the current
+  commit (chains stitched again after the tree, margins by class) leaves
+  1,996 in run `hold-trial`, whose timing at sign-off failed (setup -7.5 ps,
+  hold +2.3 ps). Release 1.0.1's figures above are not from this flow.
+- The flow's 18 ps hold margin costs about 13,800 hold buffers (10,930 in the
+  tree stage, 2,907 after global route). The tree stage's repair stalls at the
+  ingest buffer's data pins whatever its buffer budget, and the global-route
+  stage reaches them (`runs/closure_hold.rst`).
 - Hold at FF keeps 5.0 ps in func mode (`time_base[11]` into `now[11]`) and
   3.8 ps in shift mode (`ring_rst_n` into the ring bridge), and setup at SS
   10.2 ps. A change to the routed block spends these first.
-- The DRC deck ran on 87 of the die's 432 windows, the draw that sign-off
-  makes; the other windows were not checked.
-- Two mutants survive (`runs/bench_mutants.rst` gives the argument for
-  each): the reset value of the bridge's `request_seen`, which the 40 ns
-  reset rule makes unreachable from the ports, and the hold of the first
-  skid entry in conflation, which no input reaches.
-- The timing models, a late and an early model for each mode and corner,
-  are within 3.3 ps on the optimistic side of the flat block at every port
-  and up to 30.5 ps pessimistic (input hold at `egress_ready`, SS), run
-  `release-1.0.1`. At FF the early model
-  gives `time_base[13]` -1.35 ps of hold where the flat block has +13.26 ps.
-  The SPEF files are one extraction, since the kit's rules hold one corner,
-  and shift mode is timed with `scan_en` left free in OpenSTA
-  (`runs/views.rst`, `doc/integration.rst`).
-- Hold between the block's own registers at FF is 7.0 ps on `core_clk`
-  (a scan link in the depth store) in both modes, and does not move with the
-  clock pins' drive; a top timing the block flat has little room there.
-- The 18 ps hold margin of the flow costs about 13,800 hold buffers (10,930
-  in the tree stage, 2,907 after global route); the tree stage's hold repair
-  stalls at the ingest buffer's data pins whatever its buffer budget, and the
-  global-route stage reaches them (`runs/closure_hold.rst`).
+- Hold between the block's own registers at FF is 7.0 ps on `core_clk` (a
+  scan link in the depth store) in both modes in run `release-1.0.1`,
+  whatever the clock pins' drive, so a top timing the block flat has little
+  room there.
+- The DRC deck ran on the 87 of 432 windows that sign-off draws. The other
+  windows were not checked.
+- Two mutants survive (`runs/bench_mutants.rst`): the reset value of the
+  bridge's `request_seen`, which the 40 ns reset rule makes unreachable from
+  the ports, and the hold of the first skid entry in conflation, which no
+  input reaches.
+- In run `release-1.0.1` the late and early timing models are at most 3.3 ps
+  optimistic and 30.5 ps pessimistic (input hold at `egress_ready`, SS)
+  against the flat block at any port. At FF the early model gives
+  `time_base[13]` -1.35 ps of hold where the flat block has +13.26 ps. The
+  SPEF files are one extraction, since the kit's rules hold one corner, and
+  shift mode is timed with `scan_en` left free in OpenSTA (`runs/views.rst`,
+  `doc/integration.rst`).
+
+## Releases
+
+- 1.0: commit `adda464`, run `release-1.0` (`runs/release_1_0.rst`)
+- 1.0.1: commit `8f2a5e5`, run `release-1.0.1` (`runs/release_1_0_1.rst`)
+
+How each was built and what changed is in `runs/history.rst`. To rebuild a
+release, check out its commit in a fresh clone (`git checkout 8f2a5e5`) and
+run the lines below in an empty build folder. `make signoff` already ends with
+the own checks and `make views`, and the last line runs the release bars.
+
+    make signoff SIGNOFF_ARGS=--record
+    make views
+    signoff run signoff/mdp_slice.toml --release --out build/signoff/release
 
 ## Repository
 
@@ -192,34 +134,31 @@ knowing:
 |---|---|
 | `rtl/` | the RTL, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
 | `sim/models/` | own simulation models of `fakeram_256x64`, `fakeram7_256x34` and `fakeregfile_64x64` (a write replaces the word) |
-| `model/` | the behavioural reference model, the testbench's scoreboard |
-| `tb/` | the self-checking testbench |
+| `model/`, `tb/` | the behavioural reference model (the testbench's scoreboard) and the self-checking testbench |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | the flow's settings and Tcl, synthesis to GDS (macros, pins, grid, scan, clock tree, pictures) |
-| `scripts/` | own checks (floorplan and scan, scan shift, four-state outputs, latency, final cells, clock figures, withdrawn views), the view builders and read-backs (`scripts/views/`), the integration tables, the bump generator and the landing checks |
-| `tests/cases/` | inputs of the own checks' planted faults |
+| `flow/` | the flow's settings and Tcl from synthesis to GDS (macros, pins, grid, scan, clock tree, pictures) |
+| `scripts/`, `tests/cases/` | the own checks and the inputs of their planted faults, the view builders and read-backs (`scripts/views/`), the integration tables, the bump generator and the landing checks |
 | `signoff/` | sign-off configuration, the locked limits, the generated power settings and the pending list |
 | `doc/` | the plan (the specification, with floorplan and clocking), the interface, the integration notes and the design review |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools and commands
 
-The project needs the installed `signoff` command, which is the project's
-sign-off (only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with
-OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and ImageMagick
-(`convert`, for the run pictures), and the ASAP7 platform of
-OpenROAD-flow-scripts. The flow copies the platform under `build/` and deletes
-the withdrawn `fakeram_256x128` views from the copy.
+The project needs the installed `signoff` command (only `SIGNOFF PASS` is
+signed off), OpenROAD-flow-scripts with OpenROAD, Yosys and its ASAP7
+platform, Verilator, Icarus Verilog, KLayout and ImageMagick (`convert`, for
+the run pictures). The flow copies the platform under `build/` and deletes the
+withdrawn `fakeram_256x128` views from the copy.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants; the flow through detailed placement; the early sign-off on the placed database; the floorplan and scan check with its planted faults (15 minutes, 886 s, on a fresh clone of `ccd898c`, with an empty home folder) |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
-| `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the database of the one before; a stage runs again only when the content of its inputs changes (detailed routing takes about 1.5 hours at twelve threads) |
-| `make signoff` | the flow to GDS, then the whole sign-off run (`build/signoff/full`), the own checks and the hand-off views (about 4 hours from a clean checkout at twelve threads); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make own-checks` | the own checks on the final results (scan shift, four-state outputs, latency on the RTL and on the final netlist, cells and Vt share, floorplan and scan, clock figures, withdrawn views); `make own-checks-faults` plants a fault for each |
-| `make views` | the hand-off views into `build/views` (GDS, abstract LEF, netlists, SPEF, boundary SDC, and late and early timing models of both modes at SS, TT and FF), each read back, and the generated port, model and internal hold tables of `doc/integration.rst`; `make views-faults` plants a fault for each read-back |
-| `make cts-trial TRIAL=name` | the clock tree alone on the placed database, no repair, and its clock figures |
+| `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the database of the one before and run again only when the content of its inputs changes (detailed routing takes about 1.5 hours at twelve threads) |
+| `make signoff` | the flow to GDS, the whole sign-off (`build/signoff/full`), the own checks and the views, about 4 hours from a clean checkout at twelve threads; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, the figures that later runs are held to |
+| `make own-checks` | the own checks on the final results (scan shift, four-state outputs, latency on the RTL and the final netlist, cells and Vt share, floorplan and scan, clock figures, withdrawn views); `make own-checks-faults` plants a fault for each |
+| `make views` | the hand-off views into `build/views` (GDS, abstract LEF, netlists, SPEF, boundary SDC, late and early timing models of both modes at SS, TT and FF), each read back, and the generated tables of `doc/integration.rst`; `make views-faults` plants a fault for each read-back |
+| `make cts-trial TRIAL=name` | the clock tree alone on the placed database, without repair, and its clock figures |
 | `make power-sources` | writes `signoff/mdp_slice.power.toml` (bump feed points) from the floorplan's M9 straps |
 | `make run-pictures RUN_NAME=name` | small copies of the routed layout and congestion pictures for `runs/` |
 | `signoff run signoff/mdp_slice.toml --only design,bench` | the testbench on the RTL |
