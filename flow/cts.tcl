@@ -213,19 +213,37 @@ repair_design_helper
 estimate_parasitics -placement
 
 # Hold margins by class
-# HOLD_SLACK_MARGIN covers what routing took in release 1.0.1 from most
-# endpoints, between this stage's placement estimate and extraction at FF
-# (scan links within one leaf lost 0.6 ps at the 90th percentile and 5.3 ps
-# at most). Classes that lost more get a larger hold uncertainty at their
-# capture clock pins, in the flow's view only, so that every repair from here
-# on holds them to a larger margin: scan links across leaves +4 ps (1.9 ps at
-# the 90th percentile, 7.3 ps at the 99th between global route and
-# extraction), the chains' first links from scan_in +6 ps (up to 11.7 ps), the
-# SRAM clock pins +14 ps (12.9 ps at the 90th percentile), and the registers
-# behind time_base +16 ps (up to 17.6 ps). runs/hold_cells.rst gives the table.
+# HOLD_SLACK_MARGIN covers what routing took in release 1.0.1 from endpoints
+# within one leaf, between this stage's placement estimate and extraction at
+# FF (scan links within one leaf lost 0.6 ps at the 90th percentile and
+# 5.3 ps at most). Classes that lost more get a larger hold uncertainty at
+# their capture clock pins, in the flow's view only, so that every repair
+# from here on holds them to a larger margin. runs/hold_cells.rst gives the
+# table.
+#   +8 ps  links across leaves, scan and functional: the leaves' latencies
+#          move apart when the tree is routed. Release 1.0.1's worst scan
+#          link across leaves went from 18.0 ps at global route to 7.0 ps
+#          extracted (11.0 ps lost), and functional links across leaves lost
+#          10.9 ps at the 99th percentile. At +4 ps (run hold-trial) sign-off
+#          read +2.3 ps, under the 5 ps that a top needs inside the block.
+#   +6 ps  the chains' first links from scan_in (up to 11.7 ps)
+#   +14 ps the SRAM clock pins (12.9 ps at the 90th percentile)
+#   +16 ps the registers behind time_base (up to 17.6 ps)
+# A pin takes the largest extra of its classes.
+# A clock uncertainty set on a pin replaces the clock's own at that pin for
+# both checks, so the pin gets the SDC's setup uncertainty as well. Run
+# hold-trial set the hold value alone: its flow timed setup at these pins
+# with no uncertainty and read +10.9 ps where sign-off read -7.5 ps.
 # A hold ECO on the routed database is not part of the flow yet.
-# The SDC's hold uncertainty
 set hold_uncertainty 8
+set setup_uncertainty 35
+set sdc_text [read [set sdc_file [open $::env(FUNC_SDC)]]]
+close $sdc_file
+if {![regexp {set_clock_uncertainty -setup (\S+) \[all_clocks\]} $sdc_text -> sdc_setup]
+    || ![regexp {set_clock_uncertainty -hold (\S+) \[all_clocks\]} $sdc_text -> sdc_hold]
+    || $sdc_setup != $setup_uncertainty || $sdc_hold != $hold_uncertainty} {
+    error "cts: the functional SDC's clock uncertainty is not setup $setup_uncertainty, hold $hold_uncertainty"
+}
 proc clock_pins_of {insts} {
     set pins {}
     foreach inst $insts {
@@ -243,12 +261,46 @@ foreach path [find_timing_paths -from [get_ports {time_base[*]}] -path_delay min
                   -group_path_count 1000 -endpoint_path_count 1] {
     lappend time_base_registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
 }
+# Functional links across leaves: register to register hold paths under the
+# larger margin whose two registers hang on different leaves (the leaf as
+# flow/scan_restitch.tcl finds it: the first cell above the clock gate)
+set across_extra 8
+set register_across {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr {$::env(HOLD_SLACK_MARGIN) + $across_extra}]] {
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    if {[get_property $end is_port] || [get_property $start is_port]} continue
+    set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    set start_inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    if {![regexp {^(SDF|DFF|DLL)} [[$end_inst getMaster] getName]]
+        || ![regexp {^(SDF|DFF|DLL)} [[$start_inst getMaster] getName]]} continue
+    if {[lindex [split [get_full_name $end] /] end] eq "SI"} continue
+    if {[lindex [restitch_clock $end_inst] 1] ne [lindex [restitch_clock $start_inst] 1]} {
+        lappend register_across $end_inst
+    }
+}
 set macro_insts [lsort -unique [lmap entry $::macro_clock_pins {[lindex $entry 0] getInst}]]
-foreach {extra insts} [list 4 $::scan_across_leaves 6 $::scan_heads 14 $macro_insts \
-                           16 [lsort -unique $time_base_registers]] {
-    set pins [clock_pins_of $insts]
+array set pin_extra {}
+foreach {extra class insts} [list $across_extra "scan links across leaves" $::scan_across_leaves \
+                                 $across_extra "register links across leaves" $register_across \
+                                 6 "chain heads" $::scan_heads 14 "SRAM clock pins" $macro_insts \
+                                 16 "time_base registers" [lsort -unique $time_base_registers]] {
+    set pins [clock_pins_of [lsort -unique $insts]]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {![info exists pin_extra($name)] || $pin_extra($name) < $extra} { set pin_extra($name) $extra }
+    }
+    puts "cts: hold margin +$extra ps for $class, [llength $pins] clock pins"
+}
+foreach extra [lsort -integer -unique [lmap {name extra} [array get pin_extra] {set extra}]] {
+    set pins [lmap {name value} [array get pin_extra] {
+        if {$value != $extra} continue
+        sta::find_pin $name
+    }]
+    set_clock_uncertainty -setup $setup_uncertainty $pins
     set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $pins
-    puts "cts: hold margin +$extra ps at [llength $pins] clock pins"
+    puts "cts: hold uncertainty [expr {$hold_uncertainty + $extra}] ps, setup $setup_uncertainty ps at [llength $pins] clock pins"
 }
 
 # Delay cells ahead of the resizer

@@ -54,7 +54,10 @@ proc worst_hold_through {inst} {
     return $worst
 }
 
-set setup_margin 10
+# The ECO stops once the worst path reaches the margin, so it lands a little
+# above it: release 1.0.1 took +10.174 ps from a 10 ps margin. Release 1.1
+# must not fall below that figure, hence 12 ps.
+set setup_margin 12
 set hold_margin 5
 puts "eco_vt: before"
 report_worst_slack -max
