@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RUN = $(ORFS) run FLOW_REPORTS=$(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all flow setup synth floorplan place cts grt route holdeco final signoff clean-flow FORCE
+.PHONY: all flow setup synth floorplan place cts grt route final signoff clean-flow FORCE
 
 all: flow
 flow: final
@@ -33,7 +33,6 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
-holdeco: $(RESULTS)/5_4_hold.odb
 final: $(RESULTS)/6_final.gds
 
 # Content stamps: a stage runs again only when the content of its inputs or
@@ -124,26 +123,12 @@ $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb,$(ROUTE_INPUTS),$(FLOW_DONT_USE
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hold ECO on the routed database (flow/hold_eco.tcl): 5_route.odb to
-# 5_4_hold.odb. HOLD_ECO_MARGIN is the 5 ps that a top needs inside the
-# block, plus the 3.5 ps by which the flow's extraction read above sign-off
-# in release 1.0.1. The Vt ECO of the final stage keeps the same margin on
-# the paths it speeds up.
-HOLD_ECO_MARGIN = 9
-HOLD_ECO_INPUTS = flow/layout.mk flow/hold_eco.tcl flow/eco_extract.tcl $(SDC_FILE) $(DESIGN_CONFIG) flow/config.mk
-$(eval $(call stamp,holdeco,$(RESULTS)/5_route.odb,$(HOLD_ECO_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES) $(HOLD_ECO_MARGIN)))
-
-$(RESULTS)/5_4_hold.odb: $(STAMPS)/holdeco
-	$(LAYOUT) run RUN_SCRIPT=flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN)
-
-# Final database, report and GDS. The final stage starts from the ECO's
-# database in place of the flow's copy of 5_route.odb (do-6_1_fill).
+# Final database, report and GDS
 FINAL_INPUTS = flow/layout.mk flow/final.tcl flow/eco_vt.tcl flow/eco_extract.tcl $(DESIGN_CONFIG) flow/config.mk
-$(eval $(call stamp,final,$(RESULTS)/5_4_hold.odb,$(FINAL_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES) $(HOLD_ECO_MARGIN)))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb,$(FINAL_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
-	cp $(RESULTS)/5_4_hold.odb $(RESULTS)/6_1_fill.odb
-	$(LAYOUT) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN)
+	$(LAYOUT) do-finish
 	$(LAYOUT) do-gds
 	$(RUN) STAGE=6_final RUN_SCRIPT=flow/check.tcl RUN_LOG_NAME_STEM=6_check
 	$(RUN) STAGE=6_final RUN_SCRIPT=flow/clocks.tcl RUN_LOG_NAME_STEM=6_clocks

@@ -58,8 +58,7 @@ proc worst_hold_through {inst} {
 # above it: release 1.0.1 took +10.174 ps from a 10 ps margin. Release 1.1
 # must not fall below that figure, hence 12 ps.
 set setup_margin 12
-# A swap must not undo the routed hold ECO (flow/hold_eco.tcl)
-set hold_margin $::env(HOLD_ECO_MARGIN)
+set hold_margin 5
 puts "eco_vt: before"
 report_worst_slack -max
 report_worst_slack -min
