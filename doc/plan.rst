@@ -28,10 +28,10 @@ margins.
 Targets
 =======
 
-The measured figures are from run ``release-1.0``, the release build
-(commit ``adda464``, one build from an empty folder, synthesis to sign-off),
-with extracted parasitics and 5% OCV. A figure of an earlier run appears only
-where the text names that run.
+The measured figures are from run ``release-1.1``, the release build of
+release 1.1 (commit ``3454478``, one build from an empty folder, synthesis to
+sign-off), with extracted parasitics and 5% OCV. A figure of an earlier run
+appears only where the text names that run.
 
 .. list-table::
    :header-rows: 1
@@ -43,16 +43,16 @@ where the text names that run.
    * - ``core_clk``
      - 1.176 ns (850 MHz) at SS, 0.63 V and 100 C with 5% OCV, hold also at
        FF, with 35 ps of setup and 8 ps of hold uncertainty
-     - setup +10.2 ps at SS (at a clock-gate enable in conflation),
-       +191.4 ps at TT, +266.9 ps at FF; hold +5.0 ps at FF (at a
-       ``time_base`` input), +31.0 ps at SS
+     - setup +12.2 ps at SS (at a clock-gate enable in conflation),
+       +190.3 ps at TT, +265.6 ps at FF; hold +9.0 ps at FF (at a scan link
+       within one leaf), +25.4 ps at SS
    * - ``ring_clk``
      - 10 ns (100 MHz), asynchronous to ``core_clk``
      - timed at 10 ns; ring port paths +4.75 ns and more at SS; 56 crossings,
        each listed with its scheme (sign-off's crossing check passes)
    * - Modes
      - functional, and scan shift at 100 MHz with 16 chains balanced within 5%
-     - shift setup +4.52 ns at SS, shift hold +3.8 ps at FF (from
+     - shift setup +4.66 ns at SS, shift hold +9.0 ps at FF (from
        ``ring_rst_n``); 16 chains of 803 to 804 flops, shifted through in
        simulation
    * - Throughput
@@ -68,11 +68,11 @@ where the text names that run.
    * - Clock
      - enters at the southwest corner, with at most 350 ps of insertion and
        80 ps of skew, and port registers within 30 ps of the mean arrival
-     - insertion 240.4 to 297.9 ps, skew 57.4 ps, port registers within
-       27.8 ps of the mean, at SS
+     - insertion 240.2 to 300.4 ps, skew 60.2 ps, port registers within
+       27.2 ps of the mean, at SS
    * - Vt mix
      - SLVT on at most 25% of cells, LVT unrestricted
-     - 7.0% (5,148 of 73,281 cells)
+     - 8.1% (5,012 of 61,844 cells)
    * - Outline
      - rectangle, 1.3:1 landscape, 53% starting utilization, fixed at RTL freeze
      - die 231.822 x 178.740 um, core 229.662 x 176.580 um, 53.03% at the
@@ -84,19 +84,19 @@ where the text names that run.
    * - Static IR drop
      - within 2.5% per rail, for 2 mW per depth or last-publish macro and
        1 mW per other macro
-     - 1.68% on VDD and 1.17% on VSS, both at the ingest buffer, an
+     - 1.68% on VDD and 1.18% on VSS, both at the ingest buffer, an
        estimate
 
 The workload and bursty figures are from the testbench's ``+test=workload``
 and ``+test=bursty`` runs, which pass with the other ten in the sign-off of
-``release-1.0``, on the RTL and on both netlists. The 3 cycles were first seen
+``release-1.1``, on the RTL and on both netlists. The 3 cycles were first seen
 in the snapshot-path unit simulation, which drives the sweeper, depth store
 and egress alone with ``egress_ready`` high and a due entry at every
 opportunity. It is a unit-level check made while the RTL was written and is
 not one of the testbench runs. The own check ``latency`` repeats the count on
 the whole RTL (``scripts/rtl_ports.sh``), and the own checks ``latency_rtl``
 and ``latency_netlist`` (``scripts/latency.sh``) count 3 cycles in each of
-eight snapshots on the RTL and on the final netlist of ``release-1.0``. The
+eight snapshots on the RTL and on the final netlist of ``release-1.1``. The
 own check ``withdrawn`` of the same run finds no withdrawn view in the final
 netlist, the floorplan and final databases or the GDS.
 
@@ -667,6 +667,11 @@ not depend on it. The flop counts below are those of the RTL.
      - 10,382 um2
      - 229.662 x 176.580
      - 406 um
+   * - 64, routed (run ``release-1.1``)
+     - 61,844
+     - 9,554 um2
+     - 229.662 x 176.580
+     - 406 um
 
 The estimate is ``29,500 + 352 * WHEEL_SLOTS`` cells and
 ``4,740 + 66.6 * WHEEL_SLOTS`` um2, with flops at 0.29 um2 before scan and the
@@ -675,9 +680,12 @@ wheels as built keep. The first synthesis row is the flow's first synthesis of
 an earlier RTL, in which the append queue had 32 entries and U3 had no skid
 entries. It came out 12% above the estimate. The frozen RTL synthesizes 11%
 above it and places 6% above it. The routed count adds the clock gates'
-copies, the tree, and the hold and repair buffers. Most of it is hold buffers
-for the 18 ps hold margin (see Timing repair): run ``release-1.0`` put 10,930
-of them in after the tree and 2,900 after global routing.
+copies, the tree, and the hold and repair buffers. In run ``release-1.0``
+most of it was hold buffers for an 18 ps hold margin on chains stitched
+before the tree: 10,930 after the tree and 2,900 after global routing, 13,970
+hold-repair cells in all. With the chains stitched again by leaf and margins
+by class (see Timing repair), run ``release-1.1`` has 2,514
+(``runs/hold_cells.rst``).
 The core is the one fixed at RTL freeze (see Outline), and the pin-to-corner
 path is its width plus its height.
 
@@ -700,9 +708,10 @@ each run's measured counts against that figure.
 Scan replacement adds about 0.073 um2 per flop (about 940 um2) after the
 outline is fixed, and placement, hold and timing repair add more. The cells
 then fill about 40% of the area left beside the macros, which leaves room for
-the hold buffers at the macro pins. In run ``release-1.0`` the routed cells
-take 10,382 um2, 38.6% of the 26,881 um2 of core beside the macros, and 59.5%
-utilization with the macros and taps.
+the hold buffers at the macro pins. In run ``release-1.1`` the routed cells
+take 9,554 um2, 35.5% of the 26,881 um2 of core beside the macros, and 57.4%
+utilization with the macros and taps (``release-1.0``: 10,382 um2 and
+59.5%).
 
 Vt mix
 ------
@@ -732,7 +741,8 @@ the final database.
      - not reported in run ``release-1.0``
    * - routed
      - at most 25%
-     - 7.0% (5,148 of 73,281 cells, run ``release-1.0``)
+     - 8.1% (5,012 of 61,844 cells, run ``release-1.1``; 7.0% in
+       ``release-1.0``)
 
 Floorplan
 =========
@@ -1213,12 +1223,14 @@ under 20 ps of hold slack, one a round. Shift mode also times the two reset
 ports into the first stages of their synchronizers for hold, which the
 functional SDC excepts, so the script lifts that exception too and repairs
 those paths the same way. Run ``release-1.0`` took 133 cells at 35 receivers
-in six rounds. The functional mode bounds the same paths by the one-period
+in six rounds, and run ``release-1.1`` 130 in five. The functional mode bounds the same paths by the one-period
 ``set_max_delay`` below, which the added delay leaves far inside. In
 ``release-1.0`` the trees differ by 180 ps (268.3 against 88.1 ps), and
 shift-mode hold is met at every corner. The reset ports reach the first
 stages of their synchronizers with +23.8 ps at FF, and the closest path is
-+3.8 ps at FF, from ``ring_rst_n`` to the bridge's ``request_seen`` flop.
++3.8 ps at FF, from ``ring_rst_n`` to the bridge's ``request_seen`` flop
+(+9.0 ps in ``release-1.1``). ``flow/shift_hold.tcl`` does not time that
+path, so the figure is what placement and routing leave it.
 
 Crossings
 ---------
@@ -1308,7 +1320,8 @@ For hold, inputs have a minimum external delay of 0 ps. Each input path needs
 about 53 ps at FF (hold uncertainty 8 ps, port offset 30 ps, OCV 10 ps, flop
 hold 5 ps), which takes two to four hold buffers.
 
-The budgets as met in run ``release-1.0`` (sign-off timing reports, extracted
+The budgets as met in run ``release-1.1`` (the port tables that ``make
+views`` writes into the integration notes from the final database, extracted
 parasitics, func mode unless named):
 
 .. list-table::
@@ -1320,46 +1333,63 @@ parasitics, func mode unless named):
      - Hold at FF
      - Worst path
    * - ``ingest_valid``, ``ingest_data``
-     - +127.2 ps
-     - +27.5 ps
-     - ``ingest_data[43]`` to the register file's write data (setup),
-       ``ingest_valid`` to its write enable (hold), both estimates
+     - +207.5 ps
+     - +22.0 ps
+     - ``ingest_valid`` to the buffer's ``stored_count[2]`` (setup),
+       ``ingest_data[63]`` to the register file's write data (hold, an
+       estimate)
    * - ``ingest_ready``
-     - +279.9 ps
-     - +87.8 ps
+     - +286.7 ps
+     - +85.4 ps
      - second stage of the core reset synchronizer to the pin (setup)
    * - ``egress_ready``
-     - +56.0 ps
-     - +24.6 ps
+     - +55.7 ps
+     - +28.8 ps
      - pin to the enable of an output register's gate copy (setup)
    * - ``egress_valid``, ``egress_first``, ``egress_last``, ``egress_data``
-     - +156.0 ps
-     - +40.1 ps
+     - +168.7 ps
+     - +38.1 ps
      - second stage of the core reset synchronizer to ``egress_valid``
        (setup)
    * - ``time_base``
-     - +259.9 ps
-     - +5.0 ps
-     - ``time_base[11]`` to ``now[11]`` (hold)
+     - +226.4 ps
+     - +22.9 ps
+     - ``time_base[8]`` to ``now[8]`` (setup), ``time_base[11]`` to
+       ``now[11]`` (hold)
    * - ``ring_in_*``
      - +4.75 ns
-     - +19.1 ps
-     - pin to the ring node's output register (setup), ``ring_in_data[31]``
-       to the node's ``ring_out_data[31]`` flop (hold)
+     - +12.8 ps
+     - pin to the ring node's output register (setup), ``ring_in_data[37]``
+       to the node's ``ring_out_data[37]`` flop (hold)
    * - ``ring_out_*``
      - +5.27 ns
-     - +40.9 ps
+     - +40.4 ps
      - ring reset synchronizer to ``ring_out_valid`` (setup)
    * - scan ports, shift mode
-     - +7.76 ns
-     - +9.0 ps
-     - ``scan_in[1]`` to a wheel slot register's scan input (hold)
+     - +7.73 ns
+     - +9.3 ps
+     - ``scan_in[0]`` to a wheel slot register's scan input (hold)
 
 ``egress_ready`` is the tightest port for setup, at a clock-gate enable. A gate
 copy is clocked about a gate's delay before its registers, so its enable has
-that much less time than the 455 ps derived for the flops. ``time_base`` is the
-tightest for hold. Its inputs reach the ``now`` register through little
-logic, and the hold repair leaves them a few picoseconds above zero.
+that much less time than the 455 ps derived for the flops. The scan ports
+and the ring inputs are the tightest for hold; the ``time_base`` inputs,
+which reach the ``now`` register through little logic and kept 5.0 ps in run
+``release-1.0``, are held to a larger margin since release 1.1 (see Timing
+repair).
+
+The ingest figure moved from +166.2 ps in run ``closure-pass`` to +127.2 ps
+in run ``release-1.0``, and the cause was traced on the sign-off timing
+reports of both runs. In ``closure-pass`` the worst ingest path was the one
+into the buffer's count (+166.2 ps), and the paths into the register file's
+write data had +194.9 ps or more. In ``release-1.0`` the register file's
+clock arrived 14 ps later at FF, after a detour of its clock branch that
+followed the move of the M8 straps, so the hold repair after global routing
+put ten BUFx2 on each write-data path where it had put eight or nine, and
+``ingest_data[43]`` fell to +127.2 ps while the count path kept +161.5 ps.
+Since release 1.1 HB4xp67 delay cells, one or two a pin, go in ahead of the
+resizer there, and the write data takes 320 hold-repair cells at 67
+endpoints instead of 642; the count path is again the worst, at +207.5 ps.
 
 Timing repair
 =============
@@ -1367,34 +1397,51 @@ Timing repair
 The flow repairs timing at three points, all at SS and FF with the macros'
 typical views at both corners (``flow/layout.mk``):
 
-* After the tree (``flow/cts.tcl``), a design repair runs first, because the
-  clock-gate copies stretch the enable and scan-enable nets that placement
-  had buffered. It aims 25% under the slew limit and 20% under the
-  capacitance limit. A timing repair with a setup margin of 20 ps and a hold
-  margin of 18 ps follows, and it may add hold buffers up to 40% of the
-  instances. ``flow/shift_hold.tcl`` then repairs shift-mode hold (see
+* After the tree (``flow/cts.tcl``), the scan chains are stitched again by
+  leaf (see Scan), and a design repair runs, because the clock-gate copies
+  stretch the enable and scan-enable nets that placement had buffered. It
+  aims 25% under the slew limit and 20% under the capacitance limit. Hold
+  margins are then set by class. Most endpoints are held to
+  ``HOLD_SLACK_MARGIN``, 10 ps; the capture clock pins of the classes that
+  lose more in routing get a larger hold uncertainty in the flow's view
+  only: links across leaves, scan and functional, +8 ps; the chains' first
+  flops +6 ps; the SRAM clock pins +14 ps; the registers behind
+  ``time_base`` +16 ps. Those pins keep the SDC's 35 ps of setup
+  uncertainty, since a pin's uncertainty replaces the clock's for both
+  checks. One HB4xp67 delay cell goes before each endpoint more than 30 ps
+  short whose setup slack exceeds 150 ps (the ingest register file's write
+  data), and a timing repair with a setup margin of 20 ps and these hold
+  margins follows. ``flow/shift_hold.tcl`` then repairs shift-mode hold (see
   ``ring_clk`` and shift mode).
-* After global routing, a design and timing repair with the same margins runs
-  on the global-route parasitics. ``flow/route_hold.tcl`` then puts one
-  HB4xp67 delay cell before every hold endpoint still under the 18 ps margin,
-  one per endpoint a round, where setup has 120 ps of room. The resizer
-  builds hold delay from small buffers and can stall at the ingest buffer's
-  register file, whose data pins are fed straight from the ports and need
-  over 110 ps of delay at FF.
+* After global routing, a design and timing repair with the same margins
+  runs on the global-route parasitics (the stage's SDC carries the larger
+  uncertainties). ``flow/route_hold.tcl`` then puts one HB4xp67 delay cell
+  before every hold endpoint still under the margin, one per endpoint a
+  round, where setup has 120 ps of room. The resizer builds hold delay from
+  small buffers and can stall at the ingest buffer's register file, whose
+  data pins are fed straight from the ports and need over 110 ps of delay
+  at FF.
 * In the final stage, ``flow/eco_vt.tcl`` swaps cells on the setup paths under
-  10 ps to a faster Vt flavour (RVT to LVT, LVT to SLVT) on the routed and
+  12 ps to a faster Vt flavour (RVT to LVT, LVT to SLVT) on the routed and
   filled database, timed on an extraction of it. The flavours share their
   footprint and pins, so a swap touches no wire. Registers, clock gates, delay
   cells and the tree's buffers keep their flavour, and a swap that leaves a
   hold path through the cell under 5 ps is undone.
 
+A hold ECO on the routed database, timed on its own extraction, is not part
+of the flow. In run ``release-1.1`` only two endpoints stood under 9 ps on
+the routed database's extraction in the project's view (both at 9.0 ps), and
+the detailed router, given two new cells, worked over the whole die again
+(28 GB). ``runs/hold_cells.rst`` gives the trial.
+
 The margins cover what run ``second-pass`` lost between the flow's estimates
 and sign-off: 18.1 ps of setup after the repair at global routing, and up to
 13.1 ps of hold after the tree's repair. The slew and capacitance margins
 follow the same run, where sign-off read 393 ps on gate-copy enables that the
-repair had seen under 320 ps. In run ``release-1.0`` the repairs went as
-follows, on the flow's own timing over both corners and, in the last row, on
-sign-off's:
+repair had seen under 320 ps. In run ``release-1.1`` the repairs went as
+follows, on the flow's own timing over both corners (hold with the classes'
+larger uncertainties unless the project's view is named) and, in the last
+row, on sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -1404,26 +1451,33 @@ sign-off's:
      - Worst setup
      - Worst hold
    * - repair after the tree, placement parasitics
-     - +14.1 ps
-     - -49.1 ps at the register file's data pins, after 10,930 hold buffers
+     - +20.2 ps
+     - 1,507 endpoints under the margins before; 132 delay cells, 1,956
+       hold buffers and the shift pass's 130 delay cells after, and -9.6 ps
+       at a link SRAM's write data once legalized (+4.5 ps in the project's
+       view)
    * - repair after global routing
-     - -41.1 ps at 1,004 endpoints before, +9.4 ps after
-     - -65.5 ps before, +18.0 ps after 2,900 hold buffers
+     - -28.2 ps at 1,238 endpoints before, +13.7 ps after
+     - -29.7 ps before (a link SRAM's write data), +10.0 ps after 295 hold
+       buffers
    * - ``flow/route_hold.tcl``
-     - +9.4 ps
-     - 7 endpoints at +17.7 ps, 7 delay cells, +18.0 ps after
+     - +13.7 ps
+     - 1 endpoint at +9.97 ps, 1 delay cell, +10.0 ps after
    * - Vt-swap ECO, on the stage's extraction
-     - -2.3 ps before, +10.2 ps after 41 swaps in two rounds
-     - +7.0 ps, unchanged
+     - -0.9 ps before, +12.2 ps after 91 swaps in four rounds
+     - +1.9 ps, unchanged; +9.0 ps in the project's view
    * - sign-off
-     - +10.2 ps
-     - +5.0 ps at FF in func mode, +3.8 ps at FF in shift mode
+     - +12.2 ps
+     - +9.0 ps at FF in func mode and in shift mode
 
 Sign-off finds no pin over the slew or capacitance limit at any corner (worst
-287 ps against 320 ps, and 12.5 fF against 23.0 fF, at SS). The hold margin
-was nearly used up. Every hold path stood at +18.0 ps or more on the
-global-route estimate, the extraction in the final stage read +7.0 ps, and
-sign-off +3.8 ps.
+292.5 ps against 320 ps, and 11.1 fF against 23.0 fF, at SS). Routing took
+little from the endpoints near the margin: every hold path stood at +10.0 ps
+or more on the global-route estimate in the project's view, and extraction
+and sign-off both read +9.0 ps (``runs/hold_cells.rst``). In run
+``release-1.0``, with an 18 ps margin everywhere and the chains stitched
+before the tree, the same steps ended at +10.2 ps of setup and +5.0 ps and
++3.8 ps of hold.
 
 Power grid and IR drop
 ======================
@@ -1530,9 +1584,19 @@ Scan
 Every flop except those of the reset synchronizers becomes a scan flop, about
 12,850 at 64 slots, stitched into 16 chains of about 800 flops balanced within
 5%. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en``
-on their test enable, and ``scan_mode`` bypasses the reset synchronizers. In
-run ``release-1.0`` the chains hold 803 to 804 flops each, and the own check
-``scan`` shifts a pattern through every chain of the final netlist.
+on their test enable, and ``scan_mode`` bypasses the reset synchronizers.
+
+Placement stitches the chains by location, before the clock tree exists.
+Once the tree is built, ``flow/scan_restitch.tcl`` stitches them again with
+the same flops, ports and ends: each stripe's leaves are visited south on the
+west half and north on the east half, with the ``ring_clk`` leaves at the
+turn, and within a leaf the flops follow their clock gate, so that a link
+rarely joins two leaves whose arrivals differ. Lockup latches go where a
+chain changes domain, and repeaters left without a load are removed. In run
+``release-1.1`` 11,330 of the 12,841 links stay within one leaf (4,514
+before), with 6 lockup latches; the chains hold 803 to 804 flops each, and
+the own check ``scan`` shifts a pattern through every chain of the final
+netlist.
 
 Known risks
 ===========
@@ -1626,7 +1690,10 @@ Clock from one corner
 die beside the macros. In ``release-1.0`` the insertion is 240.4 to 297.9 ps
 and the skew 57.4 ps, so 52.1 ps of the insertion limit and 22.6 ps of the
 skew limit are left. The port-register window binds hardest, with 2.2 ps left
-at 27.8 ps. The latest sinks are not the farthest ones but slot registers of
+at 27.8 ps. In ``release-1.1``, whose hold cells differ from the tree stage
+on, the insertion is 240.2 to 300.4 ps and the skew 60.2 ps, and the
+port-register window is at 29.8 ps on the flow's extraction (27.2 ps at SS
+in sign-off), with the latest sinks in the depth store's capture slice 2. The latest sinks are not the farthest ones but slot registers of
 wheel 0 at the west edge, about 45 um from the pin, since every gate and SRAM
 buffer hangs six tree buffers below the pin and the spread comes from the gate
 level and the wires. The corner entry also makes the ``core_clk`` tree 180 ps

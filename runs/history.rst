@@ -1,6 +1,6 @@
-===================================================
-history: from the first placement to release 1.0.1
-===================================================
+=================================================
+history: from the first placement to release 1.1
+=================================================
 
 The runs below took the slice from its first full-size placement to a routed
 layout that misses four sign-off checks. Each run has its own record in this
@@ -298,12 +298,45 @@ After the release ``signoff/pending`` had no open row, and the commits that
 followed ``8f2a5e5`` (``ccd898c``, ``9ee0917`` and ``164df7e``) changed
 documents and run records only.
 
+After release-1.0.1
+===================
+
+Release 1.1 took out the hold-repair cells that no sign-off path needed
+(``hold_cells.rst``, ``release_1_1.rst``):
+
+* ``make hold-cells`` counts the hold-repair cells of a build by the stage
+  that put each in and the class of the endpoint it serves. Release 1.0.1
+  had 13,970, 12,809 of them on scan links: the chains were stitched by
+  placement before the tree, so 8,321 of 12,841 links joined flops on
+  different leaves, and the 18 ps margin bought a buffer for most of them.
+* The chains are now stitched again after the tree, leaf by leaf
+  (``flow/scan_restitch.tcl``), so that 11,330 links stay within one leaf.
+  Most endpoints are held to 10 ps of hold; links across leaves, the chains'
+  first flops, the SRAM clock pins and the ``time_base`` registers to more,
+  from release 1.0.1's losses between global route and extraction. One
+  HB4xp67 goes before the ingest register file's write data ahead of the
+  resizer, and the 40% buffer budget is gone.
+* The first trial, ``hold-trial``, left 1,996 cells but failed sign-off
+  timing at -7.5 ps of setup. The larger hold uncertainties had been set on
+  the clock pins alone, and in OpenSTA a pin's uncertainty replaces the
+  clock's for both checks, so the flow timed setup at those registers with
+  none. The second trial sets the SDC's setup uncertainty there too, holds
+  links across leaves to 18 ps and aims the Vt ECO at 12 ps. It ran as the
+  release build, ``release-1.1`` at ``3454478``: 2,514 hold-repair cells,
+  cell area 9,554 um2 against 10,382, setup +12.2 ps, hold +9.0 ps in both
+  modes and 9.0 ps inside the block, power 107.589 mW against 107.634.
+* A hold ECO on the routed database was tried on that build and left out of
+  the flow (two endpoints at 9.0 ps, and a router pass over the whole die).
+* The ingest setup figure's move from 166.2 ps (``closure-pass``) to
+  127.2 ps (``release-1.0``) was traced; ``doc/plan.rst`` gives the cause.
+  In release 1.1 the ingest ports keep 207.5 ps.
+
 Not run or not checked
 ======================
 
 * The DRC deck ran on 87 of the die's 432 windows, and the markers in the
   rules that stock blocks break too are not judged (54,135 in 19 rules in
-  ``release-1.0``).
+  ``release-1.0``, 57,492 in ``release-1.1``).
 * The kit has no antenna rules, so the antenna check does not apply.
 * Up to ``second-pass``, the latency from a due pop to the first egress beat
   was measured only on the RTL, and no run had read the GDS for the

@@ -310,7 +310,188 @@ hold-repair cells on the final database, against 13,970 for release 1.0.1.
     figures: setup_slack_ns=-0.007451 hold_slack_ns=0.002318
     SIGNOFF FAIL mdp_slice (not signed off): 7 passed; failed: slack
 
-Setup misses by 7.5 ps at sign-off, and hold is +2.3 ps. Neither path has
-been read yet, the rest of sign-off, the own checks and the views were not
-run on this build, and no cell area or power figure was taken. That is the
-next step, before the release run.
+Setup misses by 7.5 ps at sign-off, and hold is +2.3 ps. The paths were not
+read: the build folder of this run was lost before they were, so no cell
+area or power figure was taken either.
+
+Why the flow saw +10.9 ps where sign-off saw -7.5 ps
+====================================================
+
+The tree stage gave the capture clock pins of four classes a larger hold
+uncertainty with ``set_clock_uncertainty -hold VALUE PINS`` alone. In
+OpenSTA a clock uncertainty set on a pin replaces the clock's own at that
+pin, for both checks, so these pins lost the SDC's 35 ps of setup
+uncertainty. A two-register case in ``sta`` (3.1.0) on the platform's
+``DFFHQNx1_ASAP7_75t_R`` at TT, period 1 ns, shows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Uncertainty at the capture register's clock pin
+     - Setup slack
+     - Hold slack
+   * - the SDC's alone (setup 35 ps, hold 8 ps on the clock)
+     - 899.87 ps
+     - 26.73 ps
+   * - pin hold 12 ps added
+     - 934.87 ps
+     - 22.73 ps
+   * - pin hold 12 ps and pin setup 35 ps
+     - 899.87 ps
+     - 22.73 ps
+
+So the tree stage, the repair after global routing and the Vt ECO of run
+``hold-trial`` timed setup with no uncertainty at about 1,560 clock pins (the scan
+links across leaves, the chains' first flops, the SRAMs and the ``time_base``
+registers), and every functional path into those registers read 35 ps better
+than sign-off reads it. The Vt ECO stopped at +10.9 ps on that view, and
+sign-off found -7.5 ps on paths the ECO had not seen as short.
+
+Second trial: ``release-1.1``
+=============================
+
+Changes against ``hold-trial``, all in the tree stage and the final stage:
+
+* The pins of the larger classes get the SDC's setup uncertainty (35 ps) as
+  well as their hold uncertainty. The tree stage reads both from the
+  functional SDC and stops if they differ from its own figures; with the
+  setup uncertainty edited to 40 ps in a copy of the SDC, that test stopped
+  with its error.
+* Links across leaves are held to 18 ps, scan and functional alike (+8 ps
+  over HOLD_SLACK_MARGIN, was +4 ps for scan links only). Release 1.0.1's
+  worst scan link across leaves went from 18.0 ps at global route to 7.0 ps
+  extracted, 11.0 ps lost, and functional links across leaves lost 10.9 ps at
+  the 99th percentile. The functional ones are the register-to-register hold
+  paths under 18 ps on the placement estimate whose registers hang on
+  different leaves: 54 clock pins. A pin in two classes takes the larger
+  margin.
+* The Vt ECO's setup margin is 12 ps (was 10 ps). It stops as soon as the
+  worst path reaches the margin, and release 1.0.1's +10.174 ps came from
+  10 ps; release 1.1 must not fall below that figure.
+
+Run ``release-1.1``: ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of ``3454478`` in an empty build folder, twelve threads, run as the
+release build (``release_1_1.rst``). Synthesis and placement repeat release
+1.0.1's. The tree stage::
+
+    scan_restitch: links within one leaf 4514 of 12841 before, 11330 after
+    cts: hold margin +8 ps for scan links across leaves, 1511 clock pins
+    cts: hold margin +8 ps for register links across leaves, 54 clock pins
+    cts: hold margin +6 ps for chain heads, 16 clock pins
+    cts: hold margin +14 ps for SRAM clock pins, 23 clock pins
+    cts: hold margin +16 ps for time_base registers, 16 clock pins
+    cts: 132 delay cells ahead of the hold repair
+    [INFO RSZ-0032] Inserted 1956 hold buffers.
+    shift_hold: 130 delay cells at 35 receivers; 0 still under 20 ps
+
+Global route::
+
+    [INFO RSZ-0032] Inserted 295 hold buffers.
+    route_hold: before
+    worst slack min 9.97
+    worst slack max 13.72
+    route_hold: 1 delay cells; 0 endpoints still under 10 ps
+
+Total overflow 0 on every layer, 747,796 um of global routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - At global route
+     - ``release-1.0.1``
+     - ``hold-trial``
+     - ``release-1.1``
+   * - hold-repair cells
+     - 13,970
+     - 1,996
+     - 2,514
+   * - tree stage: delay cells, resizer, shift pass
+     - 0, 10,930, 133
+     - 132, 1,471, 128
+     - 132, 1,956, 130
+   * - global route: resizer, delay cells
+     - 2,900, 7
+     - 265, 0
+     - 295, 1
+   * - setup at SS after the repair (flow, both corners)
+     - +9.4 ps
+     - +19.2 ps (35 ps too high at about 1,560 pins)
+     - +13.7 ps
+   * - hold after the repair (flow's view)
+     - +18.0 ps
+     - +10.0 ps
+     - +10.0 ps
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+By class at global route (cells; worst hold at FF in the project's view, by
+``scripts/hold_cells.tcl`` on the tree-stage and global-route databases):
+scan across leaves 1,409 (18.0 ps), ingest 320 (29.5 ps), macro pin 245
+(24.1 ps), crossing 130, logic 107, scan same leaf 105 (10.0 ps), ring 69
+(10.4 ps), register across leaves 49 (12.6 ps), scan port 44 (25.2 ps),
+time base 36 (29.2 ps), register same leaf 0 (15.1 ps), output port 0
+(40.8 ps).
+
+Two classes still sat near 10 ps at global route: the 11,330 scan links
+within one leaf, and functional links across leaves that were above 18 ps on
+the placement estimate and fell on the global routes (worst 12.6 ps). From
+release 1.0.1's losses between global route and extraction (within one leaf
+3.0 ps at the 99th percentile and 9.6 ps at most; functional across leaves
+10.9 and 16.0 ps) a few of them could have ended under the 5 ps that the
+block owes a top, so the build went on.
+
+After routing
+=============
+
+``make hold-cells HOLD_NAME=release-1.1`` on the final database::
+
+    hold-repair cells on the final database: 2514
+      tree, delay cells               132
+      tree, resizer                  1956
+      tree, shift-mode pass           130
+      global route, resizer           295
+      global route, delay cells         1
+
+    class                    endpoints served | global route worst median | extracted worst median | loss median   p99   max
+    scan across leaves            1505   1115 |         18.0   26.0 |            12.3   26.1 |        -0.2   6.5  13.5
+    scan same leaf               11330    106 |         10.0   20.4 |             9.0   20.1 |         0.2   2.4  13.8
+    register across leaves        9707    548 |         12.6  149.0 |            13.2  148.1 |         0.6  15.1  20.1
+    macro pin                     2559    107 |         24.1  170.6 |            15.9  172.0 |        -0.2  17.6  27.7
+    output port                    317      0 |         40.8   61.0 |            31.2   54.4 |         5.6  15.6  24.2
+
+Routing took little from the endpoints near the margin: the worst scan link
+within one leaf went from 10.0 ps to 9.0 ps, and the links across leaves
+from 18.0 ps to 12.3 ps. The larger losses of the table's last columns fell
+on endpoints with slack to spare. Sign-off read the same 9.0 ps at the same
+scan link (func, FF), and 9.0 ps in shift mode at ``ring_rst_n`` into the
+ring bridge, a path that the flow's repairs do not time; release 1.0.1 had
+3.8 ps there. ``release_1_1.rst`` gives the sign-off, the views and the
+table against release 1.0.1.
+
+Hold ECO on the routed database
+===============================
+
+A hold ECO stage was written and tried on this run's routed database
+(``flow/hold_eco.tcl`` at ``0a8a9bf``): extraction in a session of its own,
+the functional SDC with ``scan_en`` free at both corners, one BUFx2 or
+HB4xp67 before each endpoint under 9 ps (5 ps for a top plus the 3.5 ps by
+which the flow's extraction had read above sign-off), every other cell
+locked through ``detailed_placement``, wires taken up only on the nets whose
+pins changed, incremental global route and detailed route. On the
+global-route database, without detailed routing and at a test margin of
+12 ps, it put in 93 cells and moved none of the 64,306 cells already placed.
+On the routed database it found two endpoints under 9 ps, both at 9.0 ps::
+
+    hold_eco: 2 endpoints under 9 ps, 2 to take a cell, 0 left
+    hold_eco: 2 cells, wires of 2 nets taken up
+
+The detailed router then began its first pass over the whole die (28 GB
+after five minutes) and was stopped after eight. It is not in the flow:
+release 1.1 meets its hold targets without it, and for two endpoints it
+would cost a pass of the router over the block. A change that leaves many
+endpoints under the margin would make it worth its time; the router's work
+over the whole die is the step to shorten first.

@@ -184,3 +184,30 @@ run is in the file named in the first column.
      - 0 router violations; 0 judged DRC markers (87 of 432 windows); no short, no open
      - 10,382
      - 73,281
+   * - ``hold-cells`` (hold_cells.rst)
+     - ``make hold-cells`` on the databases of ``release-1.0.1``: 13,970 hold-repair cells, 12,809 of them on scan links, with the loss of hold between global route and extraction by class
+     - as ``release-1.0.1``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``hold-trial`` (hold_cells.rst)
+     - chains stitched again by leaf, hold margins by class, delay cells ahead of the resizer, on the placed database of ``release-1.0.1``, through the final stage; 1,996 hold-repair cells; sign-off timing failed, since the classes' pins had lost their setup uncertainty in the flow's view
+     - -7.5 (func, SS, extracted)
+     -
+     - +2.3 ps at FF
+     - 0
+     - 0 router violations
+     -
+     -
+   * - ``release-1.1`` (release_1_1.rst)
+     - the second trial run as the release build of ``3454478`` from an empty folder, sign-off, own checks and views; 2,514 hold-repair cells; SIGNOFF PASS, own checks 9 of 9, views read back (models at most 3.3 ps optimistic and 32.0 ps pessimistic, 9.0 ps of hold inside the block), release bars SIGNOFF PASS
+     - +12.2 (func, SS, extracted)
+     - 0
+     - met in both modes at SS, TT and FF (+9.0 ps func and shift at FF)
+     - 0
+     - 0 router violations; 0 judged DRC markers (87 of 432 windows); no short, no open
+     - 9,554
+     - 61,844

@@ -2,16 +2,16 @@ name,figure,value
 mdp_slice,bench_cycles,22940
 mdp_slice,bench_snapshots_per_kcycle,200
 mdp_slice,bench_updates_per_kcycle,800
-mdp_slice,cell_area_um2,10382
+mdp_slice,cell_area_um2,9554.11
 mdp_slice,core_area_um2,40553.7
 mdp_slice,die_area_um2,41435.9
 mdp_slice,excepted_endpoints,132
 mdp_slice,exceptions,10
-mdp_slice,hold_slack_ns,0.00381
+mdp_slice,hold_slack_ns,0.008958
 mdp_slice,max_delays_ns,1.176
 mdp_slice,period_ns,1.176
-mdp_slice,power_mw,107.634
-mdp_slice,setup_slack_ns,0.010174
+mdp_slice,power_mw,107.589
+mdp_slice,setup_slack_ns,0.012207
 mdp_slice,synth_cells,57569
 mdp_slice,timed_endpoints,58618
-mdp_slice,wire_length_um,581882
+mdp_slice,wire_length_um,626454

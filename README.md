@@ -9,19 +9,19 @@ classes. It is one flat block with 22 SRAM macros on the rebanked memories, so
 the withdrawn 256x128 SRAM is not instantiated, and the flow deletes its views
 from its own copy of the kit.
 
-![Routed layout](runs/release_1_0_layout.png)
+![Routed layout](runs/release_1_1_layout.png)
 
-The routed layout of run `release-1.0` (supply nets hidden), which run
-`release-1.0.1` built again: depth banks in the north and south rows at the
-east end, link SRAMs at the north-west, ingest buffer and last-publish SRAM on
-the west edge, logic in the middle band. Its congestion map is in
-`runs/release_1_0.rst`.
+The routed layout of run `release-1.1` (supply nets hidden): depth banks in
+the north and south rows at the east end, link SRAMs at the north-west,
+ingest buffer and last-publish SRAM on the west edge, logic in the middle
+band. Its congestion map is `runs/release_1_1_congestion.png`.
 
 ## Targets and results
 
-Release 1.0.1 is signed off and meets every target of the specification. The
-figures are from run `release-1.0` (`adda464`) unless the source names another
-run, and run `release-1.0.1` (`8f2a5e5`) gave the same. Sign-off figures are
+Release 1.1 is signed off and meets every target of the specification. The
+figures are from run `release-1.1`, built at `3454478`
+(`runs/release_1_1.rst`); the commits after it leave every input of the
+flow, the sign-off and the own checks as it was there. Sign-off figures are
 in `build/signoff/full/report.json` (paths in
 `build/signoff/full/timing/MODE/CORNER/`), the flow's logs, reports and
 results under `build/flow/` (logs in `logs/asap7/mdp_slice/base/`) and own
@@ -36,28 +36,28 @@ places.
 | due pop to first egress beat without contention, and snapshot read, on the RTL and the final netlist | at most 8 cycles, one-cycle read | 3 cycles and one 16-bank read in 8 of 8 uncontended snapshots, on both | own checks `latency_rtl`, `latency_netlist`; `runs/rebank.rst` |
 | withdrawn `fakeram_256x128` in the netlist, floorplan or GDS | none | none in the final netlist, the floorplan and final databases or the GDS, 16 `fakeram_256x64` depth banks in each | own check `withdrawn`; `runs/rebank.rst` |
 | `WHEEL_SLOTS` | 32 to 128, planned 64 | 64 | run `wheel-slots` |
-| standard cells | about 52,000 planned | 57,569 synthesized (51,515 logic cells without buffers and ties), 57,135 placed (plus 2,440 taps), 73,281 routed | sign-off `size`; `runs/release_1_0.rst` |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | +10.2 ps, `g_wheel[2].u_wheel.cursor[2]` to the first clock-gate enable of conflation | sign-off `slack` setup/func/SS |
-| `core_clk` setup at TT and FF | met | +191.4 ps (TT), +266.9 ps (FF) | sign-off `slack` setup/func/TT, FF |
-| `core_clk` hold at FF, 8 ps uncertainty | met | +5.0 ps, `time_base[11]` to `now[11]` | sign-off `slack` hold/func/FF |
-| `core_clk` hold at SS and TT | met | +31.0 ps (SS), +17.8 ps (TT) | sign-off `slack` hold/func/SS, TT |
+| standard cells | about 52,000 planned | 57,569 synthesized (51,515 logic cells without buffers and ties), 57,135 placed (plus 2,440 taps), 61,844 routed, of which 2,514 are hold-repair cells | sign-off `size`; own check `final_cells`; `make hold-cells` |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | +12.2 ps, `u_conflation.append_release[48]` to the enable of the first clock gate's copy 1 in conflation | sign-off `slack` setup/func/SS |
+| `core_clk` setup at TT and FF | met | +190.3 ps (TT), +265.6 ps (FF) | sign-off `slack` setup/func/TT, FF |
+| `core_clk` hold at FF, 8 ps uncertainty | met | +9.0 ps, a scan link within one leaf (`g_wheel[1].u_wheel.g_slot[43].head_inst[1]` to the scan input of `g_slot[60].head_lap[8]`) | sign-off `slack` hold/func/FF |
+| `core_clk` hold at SS and TT | met | +25.4 ps (SS), +16.1 ps (TT) | sign-off `slack` hold/func/SS, TT |
 | `ring_clk` | 10 ns (100 MHz), asynchronous to `core_clk` | 56 crossings, each listed with its scheme | sign-off `crossings` |
-| scan shift mode | 100 MHz, setup and hold met | setup +4.52 ns at SS, hold +3.8 ps at FF (`ring_rst_n` into the ring bridge) and +31.0 ps at SS | sign-off `slack` setup/shift/SS, hold/shift/* |
+| scan shift mode | 100 MHz, setup and hold met | setup +4.66 ns at SS, hold +9.0 ps at FF (`ring_rst_n` into the ring bridge) and +25.4 ps at SS | sign-off `slack` setup/shift/SS, hold/shift/* |
 | scan chains | 16, balanced within 5% | 16 chains of 803 to 804 flops, shifted through in simulation | own checks `scan`, `final_floorplan` |
 | clock gating | throughout | 1,791 clock gates after cloning (1,058 copies), 309 `core_clk` registers without a gate | `4_1_cts.log` |
-| port budgets (ingest 470 ps, egress 590 ps, time base 650 ps, ring 4.5 ns) | met | met at SS, TT and FF in both modes, output setup +156.0 ps and output hold +40.1 ps at the worst corners | sign-off `slack`; `doc/integration.rst` |
+| port budgets (ingest 470 ps, egress 590 ps, time base 650 ps, ring 4.5 ns) | met | met at SS, TT and FF in both modes, output setup +168.7 ps and output hold +38.1 ps at the worst corners | sign-off `slack`; `doc/integration.rst` |
 | clock entry | southwest corner pin | `core_clk` on M5 at (1.98, 0.14) um | `6_final.def` |
-| clock insertion and skew at every register and macro clock pin | at most 350 ps and 80 ps | 240.4 to 297.9 ps, skew 57.4 ps (SS, extracted) | `6_clocks.log`; own check `clock` |
-| port registers from the mean arrival | within 30 ps | 27.8 ps over 407 port registers (flow), 25.3 ps at SS (sign-off) | `6_clocks.log`; sign-off `clocks` |
-| clock slew | at most 60 ps at TT | 50.5 ps | sign-off `clocks` |
-| data slew | at most 320 ps | 0 pins over, worst 286.6 ps at SS | sign-off `electrical` |
-| SLVT share of cells | at most 25% | 7.0% (5,148 of 73,281) | own check `final_cells` |
-| outline | rectangle, 1.3:1 landscape, 53% at the start, fixed at RTL freeze, die at most 41,436 um2 | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um, 53.03% at the start, 59.5% after routing | `2_outline.txt`; sign-off `goals`; `runs/rtl_freeze.rst` |
+| clock insertion and skew at every register and macro clock pin | at most 350 ps and 80 ps | 240.2 to 300.4 ps, skew 60.2 ps (SS, extracted) | `6_clocks.log`; own check `clock` |
+| port registers from the mean arrival | within 30 ps | 29.8 ps over 406 port registers (flow), 27.2 ps at SS (sign-off) | `6_clocks.log`; sign-off `clocks` |
+| clock slew | at most 60 ps at TT | 52.3 ps | sign-off `clocks` |
+| data slew | at most 320 ps | 0 pins over, worst 292.5 ps at SS | sign-off `electrical` |
+| SLVT share of cells | at most 25% | 8.1% (5,012 of 61,844) | own check `final_cells` |
+| outline | rectangle, 1.3:1 landscape, 53% at the start, fixed at RTL freeze, die at most 41,436 um2 | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um, 53.03% at the start, 57.4% after routing | `2_outline.txt`; sign-off `goals`; `runs/rtl_freeze.rst` |
 | pin edges | ingest west, egress east, time base and ring south | as specified (scan north) | `6_final.def`; own check `final_floorplan` |
 | layers | signals on M1 to M7, grid on M8 and M9 | 0 nets above M7, straps on M8 (every 2.16 um a net) and M9, M1 and M2 rails, M5 stripes each inside its macro | sign-off `routing`; own check `final_floorplan`; `flow/pdn.tcl` |
-| static IR drop per rail, 2 mW per depth macro, 1 mW per other macro | within 2.5% | VDD 1.68% (11.8 mV at the ingest buffer), VSS 1.17% (estimate) | sign-off `ir` |
-| routing | no overflow, no violation | 0 overflow, 0 violations, no short, 0 of 74,481 signal nets open | `5_1_grt.log`; sign-off `routing` |
-| DRC | no class of error beyond a stock block's | none beyond the rules that stock blocks break (54,135 markers in 19 rules, not judged), on the 87 of 432 windows that the deck ran | sign-off `drc` |
+| static IR drop per rail, 2 mW per depth macro, 1 mW per other macro | within 2.5% | VDD 1.68% (11.7 mV at the ingest buffer), VSS 1.18% (estimate) | sign-off `ir` |
+| routing | no overflow, no violation | 0 overflow, 0 violations, no short, 0 of 63,044 signal nets open | `5_1_grt.log`; sign-off `routing` |
+| DRC | no class of error beyond a stock block's | none beyond the rules that stock blocks break (57,492 markers in 19 rules, not judged), on the 87 of 432 windows that the deck ran | sign-off `drc` |
 | LVS | clean | passes (the kit has no LVS deck, so the GDS metal is traced to the cells' pins) | sign-off `lvs` |
 | power at the workload | no limit | 107.6 mW, 94.7 mW of it in the macros (estimate) | sign-off `power` |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 items, each from four starts | sign-off `gatesim` |
@@ -78,54 +78,54 @@ flow from synthesis to GDS with scan (16 chains, lockup latches), the sign-off
 of the release build, where every check passes or does not apply (the kit has
 no antenna rules, and nothing is frozen, rebuilt or a hardened block), the own
 checks on it (9 of 9), the hand-off views (each read back, `runs/views.rst`)
-and the integration notes (`doc/integration.rst`). `signoff/pending` has no row.
+and the integration notes (`doc/integration.rst`). Release 1.1 recovered the
+hold-repair cells: 2,514 against release 1.0.1's 13,970, counted by
+`make hold-cells` on both final databases (`runs/hold_cells.rst`), with cell
+area 9,554 um2 against 10,382 and power 107.589 mW against 107.634 (estimates).
+`signoff/pending` has no row.
 
 Open, with no check failing, and the weak points that pass (figures of run
-`release-1.0` unless another run is named):
+`release-1.1`):
 
-- Release 1.1 (hold-repair cells) is under way. 13,970 of release 1.0.1's
-  73,281 routed cells are hold-repair cells, 92% of them on scan links
-  (`runs/hold_cells.rst`, `make hold-cells`). The flow at the current
-  commit (chains stitched again after the tree, margins by class) leaves
-  1,996 in run `hold-trial`, whose timing at sign-off failed (setup -7.5 ps,
-  hold +2.3 ps). Release 1.0.1's figures above are not from this flow.
-- The flow's 18 ps hold margin costs about 13,800 hold buffers (10,930 in the
-  tree stage, 2,907 after global route). The tree stage's repair stalls at the
-  ingest buffer's data pins whatever its buffer budget, and the global-route
-  stage reaches them (`runs/closure_hold.rst`).
-- Hold at FF keeps 5.0 ps in func mode (`time_base[11]` into `now[11]`) and
-  3.8 ps in shift mode (`ring_rst_n` into the ring bridge), and setup at SS
-  10.2 ps. A change to the routed block spends these first.
-- Hold between the block's own registers at FF is 7.0 ps on `core_clk` (a
-  scan link in the depth store) in both modes in run `release-1.0.1`,
-  whatever the clock pins' drive, so a top timing the block flat has little
-  room there.
+- Hold at FF keeps 9.0 ps in both modes, at a scan link within one leaf
+  (func) and at `ring_rst_n` into the ring bridge (shift), and inside the
+  block 9.0 ps; setup at SS keeps 12.2 ps. A change to the routed block
+  spends these first.
+- The port registers reach 29.8 ps from their clock's mean arrival on the
+  flow's extraction, against the 30 ps limit (27.2 ps at SS in sign-off).
+- Power fell by 0.045 mW only, while the chains stitched by leaf took
+  44,572 um more wire (7.7%); the wire was not split by net class.
+- A hold ECO on the routed database was written and tried, and is not in the
+  flow: it found two endpoints under its 9 ps margin, and the detailed router
+  then worked over the whole die (`runs/hold_cells.rst`).
 - The DRC deck ran on the 87 of 432 windows that sign-off draws. The other
   windows were not checked.
 - Two mutants survive (`runs/bench_mutants.rst`): the reset value of the
   bridge's `request_seen`, which the 40 ns reset rule makes unreachable from
   the ports, and the hold of the first skid entry in conflation, which no
   input reaches.
-- In run `release-1.0.1` the late and early timing models are at most 3.3 ps
-  optimistic and 30.5 ps pessimistic (input hold at `egress_ready`, SS)
-  against the flat block at any port. At FF the early model gives
-  `time_base[13]` -1.35 ps of hold where the flat block has +13.26 ps. The
-  SPEF files are one extraction, since the kit's rules hold one corner, and
-  shift mode is timed with `scan_en` left free in OpenSTA (`runs/views.rst`,
+- The early timing models' inputs carry no capacitance, so they are
+  pessimistic on input hold by up to 32.0 ps (`scan_in[6]`, SS) against the
+  flat block; at FF every input keeps a positive hold in them, the least
+  +1.2 ps at `scan_in[0]` (flat +9.3 ps), and `time_base[13]` has +24.4 ps
+  (flat +34.8 ps; release 1.0.1's model gave it -1.35 ps). The SPEF files are
+  one extraction, since the kit's rules hold one corner, and shift mode is
+  timed with `scan_en` left free in OpenSTA (`runs/views.rst`,
   `doc/integration.rst`).
 
 ## Releases
 
 - 1.0: commit `adda464`, run `release-1.0` (`runs/release_1_0.rst`)
 - 1.0.1: commit `8f2a5e5`, run `release-1.0.1` (`runs/release_1_0_1.rst`)
+- 1.1: commit `3454478`, run `release-1.1` (`runs/release_1_1.rst`)
 
 How each was built and what changed is in `runs/history.rst`. To rebuild a
-release, check out its commit in a fresh clone (`git checkout 8f2a5e5`) and
-run the lines below in an empty build folder. `make signoff` already ends with
-the own checks and `make views`, and the last line runs the release bars.
+release, check out its commit in a fresh clone (`git checkout 3454478` for
+1.1, `8f2a5e5` for 1.0.1) and run the lines below in an
+empty build folder. `make signoff` already ends with the own checks and
+`make views`; the second line runs the release bars.
 
     make signoff SIGNOFF_ARGS=--record
-    make views
     signoff run signoff/mdp_slice.toml --release --out build/signoff/release
 
 ## Repository
@@ -158,6 +158,7 @@ withdrawn `fakeram_256x128` views from the copy.
 | `make signoff` | the flow to GDS, the whole sign-off (`build/signoff/full`), the own checks and the views, about 4 hours from a clean checkout at twelve threads; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, the figures that later runs are held to |
 | `make own-checks` | the own checks on the final results (scan shift, four-state outputs, latency on the RTL and the final netlist, cells and Vt share, floorplan and scan, clock figures, withdrawn views); `make own-checks-faults` plants a fault for each |
 | `make views` | the hand-off views into `build/views` (GDS, abstract LEF, netlists, SPEF, boundary SDC, late and early timing models of both modes at SS, TT and FF), each read back, and the generated tables of `doc/integration.rst`; `make views-faults` plants a fault for each read-back |
+| `make hold-cells HOLD_NAME=name` | the hold-repair cells of the tree-stage, global-route and final databases by stage and by the class of the endpoint each serves, with hold slack by class, into `build/hold/NAME/summary.txt` |
 | `make cts-trial TRIAL=name` | the clock tree alone on the placed database, without repair, and its clock figures |
 | `make power-sources` | writes `signoff/mdp_slice.power.toml` (bump feed points) from the floorplan's M9 straps |
 | `make run-pictures RUN_NAME=name` | small copies of the routed layout and congestion pictures for `runs/` |
