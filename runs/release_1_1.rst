@@ -92,7 +92,9 @@ Views
 (``views: passed``). The LEF read-back found 464 pins, as in the database;
 ``scripts/integration_tables.tcl`` on this final database rewrote the pin,
 supply and macro tables of ``doc/integration.rst`` unchanged from release
-1.0.1's, so the pins, straps and macros stand where they stood. Model slack
+1.0.1's, so the pins, straps and macros stand where they stood. (Release
+1.0.1's LEF file was no longer at hand, so the two LEF files were not
+compared line by line.) Model slack
 less flat slack at the most optimistic and the most pessimistic port of each
 mode and corner (ps), with the bounds of +10 and -40 ps:
 
