@@ -476,7 +476,7 @@ Hold ECO on the routed database
 ===============================
 
 A hold ECO stage was written and tried on this run's routed database
-(``flow/hold_eco.tcl`` at ``0a8a9bf``): extraction in a session of its own,
+(``flow/hold_eco.tcl`` at ``811e2ff``): extraction in a session of its own,
 the functional SDC with ``scan_en`` free at both corners, one BUFx2 or
 HB4xp67 before each endpoint under 9 ps (5 ps for a top plus the 3.5 ps by
 which the flow's extraction had read above sign-off), every other cell

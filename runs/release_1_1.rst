@@ -6,9 +6,9 @@ One build from an empty folder with ``make signoff SIGNOFF_ARGS=--record``
 at twelve threads, started at 15:08 UTC on a clean checkout of ``3454478``.
 It was the second trial of the fixes of ``hold_cells.rst`` and ran as a
 release build. The commits after it change no input of a flow stage, of the
-sign-off configuration or of the own checks: ``0a8a9bf`` added a hold ECO
-stage on the routed database and ``6111906`` took it out again, so the tree
-at ``6111906`` equals that of ``3454478``, and the rest are records and
+sign-off configuration or of the own checks: ``811e2ff`` added a hold ECO
+stage on the routed database and ``42ae4c2`` took it out again, so the tree
+at ``42ae4c2`` equals that of ``3454478``, and the rest are records and
 documents. ``signoff run signoff/mdp_slice.toml --release`` then ran on the
 same build with an output folder of its own.
 
