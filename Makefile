@@ -175,6 +175,23 @@ hold-cells:
 	done
 	python3 scripts/hold_cells_table.py $(HOLD_DIR)
 
+# Sign-off's power at the workload by class (macro clock pins by kind, macro
+# data pins, allowances, clock tree, gates, registers, hold-repair cells,
+# logic) and the macros' accesses per 1,000 cycles, from a sign-off run's
+# folder: make power-classes [POWER_RUN=build/signoff/full]
+POWER_RUN ?= build/signoff/full
+.PHONY: power-classes
+power-classes:
+	python3 scripts/power_classes.py $(POWER_RUN) signoff/mdp_slice.power.toml
+
+# Pins of the abstract LEF against an earlier release's LEF, line by line
+# (header and every PIN block; OBS is not compared):
+# make lef-compare LEF_REFERENCE=path/to/earlier/mdp_slice.lef
+.PHONY: lef-compare
+lef-compare:
+	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare: set LEF_REFERENCE"; exit 1; }
+	python3 scripts/compare_lef_pins.py $(LEF_REFERENCE) $(VIEWS_DIR)/mdp_slice.lef
+
 # Bump feed points of the IR-drop check, read off the floorplan's M9 straps.
 # The generated file is committed; run this after a change to the grid.
 .PHONY: power-sources

@@ -1,6 +1,6 @@
 # After the tree: SRAM clocks, port budgets, port registers and timing repair
 
-global macro_clock_pins
+global macro_clock_pins macro_gates
 source flow/clock_arrival.tcl
 
 set block [ord::get_db_block]
@@ -14,6 +14,15 @@ proc iterm_center {iterm} {
 proc distance {iterm x y} {
     lassign [iterm_center $iterm] pin_x pin_y
     expr {abs($pin_x - $x) + abs($pin_y - $y)}
+}
+
+# Every clock gate but the macros' (hung below) has its clock after the tree
+# builder: it once dropped a gate that shared its point with another.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates
+        && [[$inst findITerm CLK] getNet] eq "NULL"} {
+        error "cts: clock gate [$inst getName] has no clock after the tree"
+    }
 }
 
 proc leaf_arrival {net} {
@@ -50,21 +59,23 @@ while {[llength $pending]} {
 }
 puts "cts: [llength $leaf_nets] leaf nets on the core_clk tree"
 
-# SRAM clock pins
-# Each macro gets a buffer from the nearest leaf net that serves no other
-# macro, so that its clock lands near the registers' behind their gates. The
-# two clock pins of the register file share one buffer. The buffer is an SLVT
-# BUFx12f: an LVT BUFx4f took about 42 ps into the 25 fF pin and left the
-# macros the latest sinks, 28 to 38 ps after the mean.
-set macro_buffers {}
+# SRAM clock gates
+# Each macro clock pin's gate (flow/cts_prepare.tcl) hangs on the nearest leaf
+# net that serves no other macro, as a register's gate does, so that the
+# macro's clock lands near the registers' behind their gates. The register
+# file's two gates (write and read port) take a leaf each. Up to release 1.1
+# the macros' clocks ran free and each macro hung on an SLVT BUFx12f here.
+set macro_hooks {}
 set used {}
-set macros {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm net_name
-    dict lappend macros [$iterm getInst] $iterm
-}
-dict for {macro iterms} $macros {
-    lassign [iterm_center [lindex $iterms 0]] x y
+    set macro_gate ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set macro_gate [$other getInst]
+        }
+    }
+    lassign [iterm_center $iterm] x y
     set best ""
     set best_distance 1e12
     foreach net $leaf_nets {
@@ -79,18 +90,8 @@ dict for {macro iterms} $macros {
         }
     }
     lappend used $best
-    set name "clock_[string map {\\ "" . _ [ "" ] ""} [$macro getName]]"
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend macro_buffers [list $buffer $iterms]
+    [$macro_gate findITerm CLK] connect $best
+    lappend macro_hooks [list $macro_gate [list $iterm]]
 }
 
 # Port budgets against the built tree
@@ -107,51 +108,69 @@ estimate_parasitics -placement
 set mean [register_mean core_clk]
 puts [format "cts: mean register clock arrival %.1f ps" $mean]
 
-# A macro that lands more than 12 ps off the mean moves to the free net of the
-# tree, leaf or not, among those with a load within 40 um of its clock pin,
-# whose arrival plus its own buffer's delay comes nearest the mean.
+# A macro that lands more than 12 ps off the mean moves its gate to another
+# free net of the tree, leaf or not, among those with a load within 40 um of
+# the gate. The four nets whose arrival plus the gate's delay to the macro pin
+# come nearest the mean are each tried and timed, and the gate stays on the
+# one that lands the macro nearest the mean (or where it was). The reach is
+# counted from the gate, not from the macro pin: the north row's clock pins
+# lie at the die's edge, some 44 um from the nearest row, where the gates
+# stand, and from there their delay to the pin was 57 ps against 31 ps in
+# the south row (release 1.2's first trial, no net of the tree within reach
+# of the pins). Estimated alone, a move left two north macros 35 and 39 ps
+# after the mean (second trial), hence the timed tries. A macro still more
+# than 12 ps off tries four more nets within 80 um: the north-east bank kept
+# 36 ps at 40 um (third trial), its near nets all taken by other macros.
 set reach [ord::microns_to_dbu 40.0]
-set moved 0
-foreach entry $macro_buffers {
-    lassign $entry buffer iterms
+foreach entry $macro_hooks {
+    lassign $entry macro_gate iterms
     set clock_pin [lindex $iterms 0]
-    if {abs([arrival $clock_pin] - $mean) <= 12.0} continue
-    set input [$buffer findITerm A]
+    set best_offset [expr {abs([arrival $clock_pin] - $mean)}]
+    if {$best_offset <= 12.0} continue
+    set input [$macro_gate findITerm CLK]
     set source [$input getNet]
     set delay [expr {[arrival $clock_pin] - [leaf_arrival $source]}]
-    lassign [iterm_center $clock_pin] x y
+    lassign [iterm_center $input] x y
     set best $source
-    set best_offset 1e9
-    foreach net $tree_nets {
-        if {$net in $used} continue
-        set near 0
-        foreach load [$net getITerms] {
-            if {[distance $load $x $y] < $reach} {
-                set near 1
-                break
+    foreach distance_limit [list $reach [expr {2 * $reach}]] {
+        if {$best_offset <= 12.0} break
+        set candidates {}
+        foreach net $tree_nets {
+            if {$net in $used} continue
+            foreach load [$net getITerms] {
+                if {[distance $load $x $y] < $distance_limit} {
+                    lappend candidates [list [expr {abs([leaf_arrival $net] + $delay - $mean)}] $net]
+                    break
+                }
             }
         }
-        if {!$near} continue
-        set offset [expr {abs([leaf_arrival $net] + $delay - $mean)}]
-        if {$offset < $best_offset} {
-            set best_offset $offset
-            set best $net
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+            set net [lindex $candidate 1]
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set offset [expr {abs([arrival $clock_pin] - $mean)}]
+            if {$offset < $best_offset} {
+                set best_offset $offset
+                set best $net
+            }
         }
     }
-    if {$best ne $source} {
+    if {[$input getNet] ne $best} {
         $input disconnect
         $input connect $best
+        estimate_parasitics -placement
+    }
+    if {$best ne $source} {
         lappend used $best
-        incr moved
     }
 }
-if {$moved} {
-    estimate_parasitics -placement
-}
-foreach entry $macro_buffers {
-    lassign $entry buffer iterms
-    puts [format "cts: %s on %s, %.1f ps from the mean" [$buffer getName] \
-        [[[$buffer findITerm A] getNet] getName] [expr {[arrival [lindex $iterms 0]] - $mean}]]
+foreach entry $macro_hooks {
+    lassign $entry macro_gate iterms
+    puts [format "cts: %s on %s, %.1f ps from the mean (gate clock pin %.1f ps, gate %.1f ps)" \
+        [$macro_gate getName] [[[$macro_gate findITerm CLK] getNet] getName] \
+        [expr {[arrival [lindex $iterms 0]] - $mean}] [arrival [$macro_gate findITerm CLK]] \
+        [expr {[arrival [lindex $iterms 0]] - [arrival [$macro_gate findITerm CLK]]}]]
 }
 
 # Ungated registers
@@ -227,7 +246,9 @@ estimate_parasitics -placement
 #          10.9 ps at the 99th percentile. At +4 ps (run hold-trial) sign-off
 #          read +2.3 ps, under the 5 ps that a top needs inside the block.
 #   +6 ps  the chains' first links from scan_in (up to 11.7 ps)
-#   +14 ps the SRAM clock pins (12.9 ps at the 90th percentile)
+#   +14 ps the SRAM clock pins (12.9 ps at the 90th percentile), and from
+#          release 1.2 their gates' clock pins, where the enables are held
+#          against the same branch of the tree
 #   +16 ps the registers behind time_base (up to 17.6 ps)
 # A pin takes the largest extra of its classes.
 # A clock uncertainty set on a pin replaces the clock's own at that pin for
@@ -284,7 +305,7 @@ set macro_insts [lsort -unique [lmap entry $::macro_clock_pins {[lindex $entry 0
 array set pin_extra {}
 foreach {extra class insts} [list $across_extra "scan links across leaves" $::scan_across_leaves \
                                  $across_extra "register links across leaves" $register_across \
-                                 6 "chain heads" $::scan_heads 14 "SRAM clock pins" $macro_insts \
+                                 6 "chain heads" $::scan_heads 14 "SRAM clock pins and their gates" [concat $macro_insts $::macro_gates] \
                                  16 "time_base registers" [lsort -unique $time_base_registers]] {
     set pins [clock_pins_of [lsort -unique $insts]]
     foreach pin $pins {

@@ -3,20 +3,48 @@
 set_wire_rc -clock -layer M5
 
 # The tree builder would put the 22 SRAMs on a tree of their own, clocked well
-# before the registers. Their clock pins are taken off the clock net here and
-# hung on the register tree once it is built.
+# before the registers. Each macro clock pin sits behind a clock gate of its
+# own, in the memory wrappers, which runs the macro's clock only in cycles
+# that access it. The gate is taken off the clock net here, moved next to its
+# macro clock pin, and hung on the register tree once it is built
+# (flow/cts.tcl). A macro clock pin that no such gate drives is an error.
+set macro_gate_master ICGx8DC_ASAP7_75t_SL
 set ::macro_clock_pins {}
+set ::macro_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal]} continue
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-        lappend ::macro_clock_pins [list $iterm [$net getName]]
-        $iterm disconnect
+        set gate ""
+        set loads 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set gate [$other getInst]
+            } elseif {[$other isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || $loads != 1} {
+            error "cts_prepare: [$inst getName]/[[$iterm getMTerm] getName] is not the only load of a clock gate"
+        }
+        set clock_pin [$gate findITerm CLK]
+        lappend ::macro_clock_pins [list $iterm [[$clock_pin getNet] getName]]
+        lappend ::macro_gates $gate
+        $clock_pin disconnect
+        # The gate stands at the pin; where that is off the rows, the tree
+        # stage's legalization moves it to the nearest row (for the north
+        # row, below the macro, about 44 um from its pin).
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
     }
 }
-puts "cts_prepare: [llength $::macro_clock_pins] macro clock pins taken off the clock net"
+puts "cts_prepare: [llength $::macro_gates] macro clock gates ($macro_gate_master) taken off the clock net"
 
 # Clock gates: clone by place, then size by load
 #
@@ -54,11 +82,16 @@ proc split_sinks {sinks limit span} {
 
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $::macro_gates} {
         lappend gates $inst
     }
 }
 set clones 0
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set gate_points {}
+foreach gate $::macro_gates {
+    dict set gate_points [$gate getLocation] 1
+}
 foreach gate $gates {
     set output [$gate findITerm GCLK]
     set net [$output getNet]
@@ -97,7 +130,16 @@ foreach gate $gates {
             incr x $pin_x
             incr y $pin_y
         }
-        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        # The tree builder drops one of two sinks at the same point (a copy
+        # lost its clock so at the tree stage of release 1.2's first trial),
+        # so a gate that would land on another's point moves by a site.
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        while {[dict exists $gate_points "$x $y"]} {
+            incr x $site_width
+        }
+        dict set gate_points "$x $y" 1
+        $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         incr index
     }
@@ -106,7 +148,7 @@ puts "cts_prepare: $clones clock gate copies for gates of more than $gate_group 
 
 set sizes {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $::macro_gates} continue
     set loads 0
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {

@@ -130,7 +130,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
 # Clocks and synchronizer pairs
 set flops [concat {*}$chains]
 foreach inst $flops {
-  lassign [restitch_clock $inst] domain($inst) leaf($inst) gate($inst)
+  lassign [restitch_clock $inst] domain($inst) leaf($inst) clock_gate_of($inst)
   if {$domain($inst) ni {core_clk ring_clk}} {
     error "scan_restitch: [$inst getName] is clocked from '$domain($inst)'"
   }
@@ -220,7 +220,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set members [list $inst]
     if {[info exists first_stage($inst)] && $first_stage($inst) ne ""} { lappend members $first_stage($inst) }
     lassign [$inst getLocation] x y
-    lappend units [list $x $y "$domain($inst)/$gate($inst)" $members]
+    lappend units [list $x $y "$domain($inst)/$clock_gate_of($inst)" $members]
     set unit_leaf([lindex $units end]) "$domain($inst)/$leaf($inst)"
   }
   set missing [expr {[llength $chain] - [llength [concat {*}[lmap unit $units {lindex $unit 3}]]]}]
