@@ -62,7 +62,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(RUN) STAGE=1_synth RUN_SCRIPT=flow/report.tcl RUN_LOG_NAME_STEM=1_report
 
 # Floorplan: outline, macros, pins, taps, power grid and scan swap
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_positions.tcl flow/pdn.tcl \
 	flow/scan_swap.tcl flow/check.tcl $(SDC_FILE) $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 

@@ -30,6 +30,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export CORE_UTILIZATION_TARGET = 53
 export CORE_ASPECT = 1.3
 export CORE_MARGIN_UM = 1.08
+# The core's size as fixed at RTL freeze (releases 1.0 to 1.1): the die stays
+# 231.822 x 178.740 um whatever the netlist's area (flow/floorplan.tcl)
+export CORE_WIDTH_UM = 229.662
+export CORE_HEIGHT_UM = 176.580
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

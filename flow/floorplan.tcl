@@ -1,4 +1,9 @@
-# Outline from the synthesized netlist: 1.3:1 landscape core at 53% utilization
+# Outline: 1.3:1 landscape core at 53% utilization of the synthesized
+# netlist, as sized at RTL freeze. From release 1.2 the core's size is fixed
+# (CORE_WIDTH_UM and CORE_HEIGHT_UM, flow/config.mk) at the one that the
+# synthesized netlist of releases 1.0 to 1.1 gave, so that a change to the
+# netlist's area no longer moves the outline, the macros or the pins; the
+# size that the current netlist would give is still reported.
 
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -25,6 +30,13 @@ set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
 set height [expr {round($core_area / $width / $row_height) * $row_height}]
+
+set sized "$width x $height"
+if {[info exists ::env(CORE_WIDTH_UM)] && $::env(CORE_WIDTH_UM) ne ""} {
+    set width $::env(CORE_WIDTH_UM)
+    set height $::env(CORE_HEIGHT_UM)
+    puts [format "outline: core fixed at %.3f x %.3f um (the netlist's area would give %s um)" $width $height $sized]
+}
 
 # Die with a margin for the pins, on both grids
 set margin $::env(CORE_MARGIN_UM)

@@ -66,6 +66,15 @@ foreach inst [$block getInsts] {
   set domain($inst) $clock
   if {[string match SDF* $master]} { lappend flops $inst }
 }
+# With every pin placed in the floorplan (flow/pin_positions.tcl, from
+# release 1.2), the flow skips its placement without pins, which the chains
+# follow; it is run here with the stock flow's settings instead.
+if {![[lindex $flops 0] isPlaced]} {
+  global_placement -skip_io -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
+}
 if {![[lindex $flops 0] isPlaced]} {
   error "scan_stitch: the scan flops are not placed yet, so the chains cannot follow placement"
 }
