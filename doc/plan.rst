@@ -782,6 +782,12 @@ core and is 1.3:1. With ``A`` the measured cell area in um2:
      - 53.03%
 
 The outline is fixed at RTL freeze from the measured row (``runs/rtl_freeze.rst``).
+Up to release 1.1 the flow derived it again from each synthesized netlist,
+which gave the same core until the memory clock gates of release 1.2 added
+area and made it one site narrower (run ``release-1.2-rc1``). From
+``68c0fe5`` the core's size is set (``CORE_WIDTH_UM`` = 229.662,
+``CORE_HEIGHT_UM`` = 176.580 in ``flow/config.mk``), and the size that the
+netlist would give is only reported.
 
 As built, ``flow/floorplan.tcl`` makes the core 1.3:1 rather than the die,
 with a margin of 1.08 um (``CORE_MARGIN_UM``): ``W = sqrt(1.3 * C)`` rounded
@@ -1030,6 +1036,13 @@ output registers (y 86 to 127 um). The ingest pins are below the buffer
 rather than above it because the buffer stands below the last-publish SRAM
 as built.
 
+Since the pin placer follows the placement, a change to the netlist moved
+the pins: the memory clock gates' build, ``release-1.2-rc1``, had 394 of 462
+pins elsewhere. From ``68c0fe5`` every signal pin is placed where release 1.1
+put it, from ``flow/pin_positions.tcl``, which ``scripts/pin_positions.py``
+generates from release 1.1's abstract LEF; ``flow/pins.tcl`` stops on a port
+missing from the table or a die of another size.
+
 Clocking
 ========
 
@@ -1080,6 +1093,7 @@ M7 and 19 ohm/um and 0.17 fF/um on M5, and without derate.
    * - gate
      - a clock gate (ICGx1 up to ICGx4) driving at most 16 flops, or one
        BUFx6f below it per 32 flops, or one BUFx12f per macro clock pin
+       (from release 1.2 a clock gate per macro clock pin, see below)
      - up to 25 um
      - 41 to 78 ps
      - 80 ps
@@ -1099,7 +1113,8 @@ more than one buffer level below a gate.
 
 An ICGx1 reaches the 60 ps clock-pin slew limit at typical with about 12 flops,
 so larger directly driven groups need the gate upsized to ICGx2 or ICGx4 or a
-buffer below it. A macro clock pin loads 25 fF and gets its own BUFx12f (45 ps).
+buffer below it. A macro clock pin loads 25 fF and gets its own BUFx12f (45 ps);
+from release 1.2 it gets its own clock gate instead (next section).
 
 The 80 ps skew is shared as follows.
 
@@ -1150,10 +1165,23 @@ The flow builds the tree with ``flow/cts_prepare.tcl``, ``flow/cts.tcl`` and
   BUFx12f, BUFx6f and BUFx4f. It buffers the wire from the corner pin to its
   root itself; the LVT trunk on M6 and M7 of the budget above is not built.
   SLVT took about 43 ps off every path against LVT (trials e1 and e2).
-* The SRAM clock pins are taken off the clock net before the tree and hung on
-  it after, each on an SLVT BUFx12f from the free leaf net nearest it. A macro that
-  lands more than 12 ps from the mean moves to the net of the tree, within
-  40 um of its pin, that brings it nearest the mean.
+* Up to release 1.1 the SRAM clock pins were taken off the clock net before
+  the tree and hung on it after, each on an SLVT BUFx12f from the free leaf
+  net nearest it. From release 1.2 each SRAM clock pin sits behind a clock
+  gate of its own in the memory wrapper (``rtl/sram_256x64.v``,
+  ``rtl/sram_256x34.v``, ``rtl/regfile_64x64.v``: one gate per single-port
+  SRAM, one per port of the register file), enabled by the macro's own
+  ``ce_in``, ``wen_in`` or ``ren_in``, with its test enable held low, since
+  no macro is on a scan chain. The 23 gates are taken off the clock net
+  before the tree, made ICGx8DC (SLVT), and hung after it on the free leaf
+  net nearest the macro pin. A macro that lands more than 12 ps from the
+  mean tries the four tree nets within 40 um of its gate whose arrival
+  promises the mean, timing each, then four within 80 um, and keeps the
+  best. The north row's clock pins lie at the die's edge, 44 um from the
+  nearest row where their gates stand, and the gate's delay into the pin is
+  about 58 ps there against 31 ps in the south row, so the north gates hang
+  one level up the tree (runs ``memclk-1`` to ``memclk-5``,
+  ``runs/release_1_2.rst``).
 * Registers without a gate, which the tree builder puts on a register tree of
   their own, sit about a gate's delay before the mean. Those that land more
   than 15 ps early get a BUFx4f for each leaf net, in place of the gate's

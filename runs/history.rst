@@ -1,5 +1,5 @@
 =================================================
-history: from the first placement to release 1.1
+history: from the first placement to release 1.2
 =================================================
 
 The runs below took the slice from its first full-size placement to a routed
@@ -330,6 +330,26 @@ Release 1.1 took out the hold-repair cells that no sign-off path needed
 * The ingest setup figure's move from 166.2 ps (``closure-pass``) to
   127.2 ps (``release-1.0``) was traced; ``doc/plan.rst`` gives the cause.
   In release 1.1 the ingest ports keep 207.5 ps.
+
+After release 1.1
+=================
+
+Release 1.2 gates the memories' clocks (``release_1_2.rst``), not yet
+released:
+
+* ``make power-classes`` split release 1.1's 107.589 mW by class: 52.6 mW in
+  the 23 macro clock pins, which took an edge every cycle while the enables
+  were high in 6% to 45% of the cycles, and 39 mW of fixed allowances.
+* Each SRAM clock pin got a clock gate in its wrapper, enabled by the
+  macro's own enable, test enable held low. Five trials (``memclk-1`` to
+  ``memclk-5``) hung the gates on the register tree: ICGx8DC, and for the
+  north row, whose pins lie 44 um from the nearest row, a net one level up
+  the tree, found by timed tries.
+* The candidate build ``release-1.2-rc1`` of ``6c5363c`` signed off at
+  65.439 mW, with 2,226 hold-repair cells, but its outline (derived from the
+  netlist's area) was one site narrower, 394 pins had moved, and the early
+  model's read-back at ``egress_ready`` hold missed its bound. ``68c0fe5``
+  fixes the outline and places every pin from release 1.1's LEF.
 
 Not run or not checked
 ======================

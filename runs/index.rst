@@ -211,3 +211,21 @@ run is in the file named in the first column.
      - 0 router violations; 0 judged DRC markers (87 of 432 windows); no short, no open
      - 9,554
      - 61,844
+   * - ``memclk-1`` to ``memclk-5`` (release_1_2.rst)
+     - memory clock gates hung on the register tree, five trials from synthesis on the gated RTL to the tree stage or global route; ``memclk-5`` (``6c5363c``): every macro within 13 ps of the mean but one (21 ps), 2,226 hold-repair cells to global route
+     - +19.6 (global route, after repair)
+     -
+     - +10.0 ps at FF (global route, flow's view)
+     - 0
+     - not routed
+     -
+     -
+   * - ``release-1.2-rc1`` (release_1_2.rst)
+     - candidate build of ``6c5363c`` from an empty folder; SIGNOFF PASS at 65.439 mW (estimate), own checks 9 of 9; outline one site narrower and 394 pins moved, early-model read-back missed at ``egress_ready`` hold (53.4 ps against 40); release bars not run
+     - +13.5 (func, SS, extracted)
+     - 0
+     - met in both modes at SS, TT and FF (+3.2 ps func and shift at FF)
+     - 0
+     - 0 router violations; 0 judged DRC markers (87 of 432 windows); no short, no open
+     - 9,563
+     - 61,810

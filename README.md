@@ -84,6 +84,24 @@ hold-repair cells: 2,514 against release 1.0.1's 13,970, counted by
 area 9,554 um2 against 10,382 and power 107.589 mW against 107.634 (estimates).
 `signoff/pending` has no row.
 
+Release 1.2 (power recovered at the memories' clocks) is not released yet.
+Since release 1.1 the RTL gates each SRAM clock pin with the macro's own
+access enable (`rtl/sram_256x64.v`, `rtl/sram_256x34.v`,
+`rtl/regfile_64x64.v`), the tree stage hangs those 23 gates on the register
+tree, and the outline and every signal pin are fixed at release 1.1's
+(`flow/pin_positions.tcl`). `make power-classes` splits sign-off's power by
+class: in release 1.1 the 23 macro clock pins took 52.6 of 107.6 mW. The
+first candidate build, run `release-1.2-rc1` of `6c5363c`, signed off
+(SIGNOFF PASS, own checks 9 of 9) at 65.439 mW (estimate; 10.6 mW in the
+macro clock pins), setup +13.5 ps at SS, hold +3.2 ps at FF at a scan input
+and 7.2 ps inside the block, 2,226 hold-repair cells, but its outline was one
+site narrower, 394 pins had moved, and one early-model read-back missed its
+bound (`egress_ready` hold 53.4 ps pessimistic at SS, bound 40 ps). The
+build of `68c0fe5`, which fixes outline and pins, has not run to sign-off;
+`runs/release_1_2.rst` gives the figures, the power table before and after,
+and the trials. The tables above stay release 1.1's until release 1.2 is
+built and signed off.
+
 Open, with no check failing, and the weak points that pass (figures of run
 `release-1.1`):
 
@@ -104,6 +122,13 @@ Open, with no check failing, and the weak points that pass (figures of run
   bridge's `request_seen`, which the 40 ns reset rule makes unreachable from
   the ports, and the hold of the first skid entry in conflation, which no
   input reaches.
+- Release 1.2 is open: the candidate build's outline and pins moved (fixed
+  since, not yet rebuilt), and its early model missed the read-back bound at
+  `egress_ready` hold (53.4 ps pessimistic at SS, bound 40 ps), from the
+  same missing input capacitance as below and a longer input wire.
+- `make cts-trial` last ran in trial `memclk-1`, where it stopped in the
+  chain restitching for the same reason as the flow then (a clock-gate copy
+  left without a clock); it has not run since the copies were spread.
 - The early timing models' inputs carry no capacitance, so they are
   pessimistic on input hold by up to 32.0 ps (`scan_in[6]`, SS) against the
   flat block; at FF every input keeps a positive hold in them, the least
@@ -160,6 +185,8 @@ withdrawn `fakeram_256x128` views from the copy.
 | `make views` | the hand-off views into `build/views` (GDS, abstract LEF, netlists, SPEF, boundary SDC, late and early timing models of both modes at SS, TT and FF), each read back, and the generated tables of `doc/integration.rst`; `make views-faults` plants a fault for each read-back |
 | `make hold-cells HOLD_NAME=name` | the hold-repair cells of the tree-stage, global-route and final databases by stage and by the class of the endpoint each serves, with hold slack by class, into `build/hold/NAME/summary.txt` |
 | `make cts-trial TRIAL=name` | the clock tree alone on the placed database, without repair, and its clock figures |
+| `make power-classes [POWER_RUN=folder]` | sign-off's power at the workload by class (macro clock pins by kind, macro data pins, allowances, clock tree, gates, registers, hold-repair cells, logic) and the macros' accesses per 1,000 cycles, from a sign-off folder (`build/signoff/full` by default) |
+| `make lef-compare LEF_REFERENCE=file` | the abstract LEF's header and pins against an earlier release's LEF, line by line (OBS left out) |
 | `make power-sources` | writes `signoff/mdp_slice.power.toml` (bump feed points) from the floorplan's M9 straps |
 | `make run-pictures RUN_NAME=name` | small copies of the routed layout and congestion pictures for `runs/` |
 | `signoff run signoff/mdp_slice.toml --only design,bench` | the testbench on the RTL |
