@@ -229,3 +229,12 @@ run is in the file named in the first column.
      - 0 router violations; 0 judged DRC markers (87 of 432 windows); no short, no open
      - 9,563
      - 61,810
+   * - ``pins-fixed`` (release_1_2.rst)
+     - ``make signoff`` of ``68c0fe5`` (outline and pins fixed at release 1.1's) in the working build, stopped in sign-off by the session's end; every macro within 11.3 ps of the mean, 2,260 hold-repair cells, sign-off's slack check passed
+     - +12.0 (func, SS, extracted)
+     - 0
+     - +6.3 ps at FF (func and shift)
+     - 0
+     - 0 router violations
+     -
+     -

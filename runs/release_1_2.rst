@@ -308,3 +308,36 @@ all 462 pins at the table's centres and the 22 macros at release 1.1's
 locations and orientations. ``egress_ready`` then stands where it stood in
 release 1.1, but the placer decides where its input buffer goes, so the
 model's read-back has to be seen again in that build.
+
+Full run of ``68c0fe5`` (``pins-fixed``)
+========================================
+
+``make signoff`` in the working build, on the database placed at
+``68c0fe5`` (the floorplan and placement of the pin check above), without
+``--record``. It reached the final stage and was in sign-off when this record
+was written; it did not finish, so the sign-off verdict, the power, the own
+checks and the views of this commit are not known yet. Figures read so far:
+
+* Tree stage: every macro within 11.3 ps of the register mean (bank 5 at
+  -10.6 ps, the link SRAMs and banks 10 and 11 at +10.3 to +11.3 ps); 142
+  delay cells, 1,851 hold buffers and 118 shift-mode delay cells;
+  ``core_clk`` 256.8 to 311.4 ps, skew 54.6 ps, port registers within
+  16.9 ps of the mean (placement parasitics).
+* Global route: 0 overflow; setup +19.5 ps and hold +10.0 ps after the
+  repair, with 148 hold buffers and one delay cell (2,260 hold-repair cells
+  in all at that stage).
+* Detailed route: 0 violations, 624,418 um of wire. Final stage: the Vt ECO
+  took setup from +4.6 to +12.0 ps with 44 swaps in five rounds, none undone
+  for hold; ``core_clk`` 229.8 to 287.7 ps, skew 57.9 ps, port registers
+  within 20.4 ps of the mean (``6_clocks.log``).
+* Sign-off, the checks that had finished: lock (``tb/`` equal to the locked
+  copy), design, placement, size, bench, structure, grid, crossings,
+  parasitics, electrical, coverage, slack and corners passed. Its timing
+  reports read setup +12.0 ps at SS and hold +6.3 ps at FF in both modes,
+  +26.2 ps at SS.
+
+Still to do for the release: this commit's build from an empty folder with
+``--record``, ``make views`` (the ``egress_ready`` read-back in particular),
+``make lef-compare`` against release 1.1's LEF, ``make power-classes``,
+``make hold-cells`` and the release bars.
+

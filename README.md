@@ -97,7 +97,9 @@ macro clock pins), setup +13.5 ps at SS, hold +3.2 ps at FF at a scan input
 and 7.2 ps inside the block, 2,226 hold-repair cells, but its outline was one
 site narrower, 394 pins had moved, and one early-model read-back missed its
 bound (`egress_ready` hold 53.4 ps pessimistic at SS, bound 40 ps). The
-build of `68c0fe5`, which fixes outline and pins, has not run to sign-off;
+build of `68c0fe5`, which fixes outline and pins, reached sign-off in the
+working build (setup +12.0 ps at SS and hold +6.3 ps at FF in its timing
+reports, its slack check passed) but did not finish it;
 `runs/release_1_2.rst` gives the figures, the power table before and after,
 and the trials. The tables above stay release 1.1's until release 1.2 is
 built and signed off.
