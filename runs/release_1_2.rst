@@ -332,9 +332,13 @@ checks and the views of this commit are not known yet. Figures read so far:
   within 20.4 ps of the mean (``6_clocks.log``).
 * Sign-off, the checks that had finished: lock (``tb/`` equal to the locked
   copy), design, placement, size, bench, structure, grid, crossings,
-  parasitics, electrical, coverage, slack and corners passed. Its timing
-  reports read setup +12.0 ps at SS and hold +6.3 ps at FF in both modes,
-  +26.2 ps at SS.
+  parasitics, electrical, coverage, slack, corners, macros, LVS,
+  equivalence, exceptions, constrained, clocks, SDC, power, routing, IR and
+  gate simulation (24 of 24) passed; mutants, RTL, DRC and the goals had not
+  finished. Its timing reports read setup +12.0 ps at SS and hold +6.3 ps
+  at FF in both modes, +26.2 ps at SS. Its power step's instance table adds
+  up to 26.391 mW, 65.391 mW with the 39 mW of allowances (estimate; read
+  off the table, since the run's report was not yet written).
 
 Still to do for the release: this commit's build from an empty folder with
 ``--record``, ``make views`` (the ``egress_ready`` read-back in particular),
