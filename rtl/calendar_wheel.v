@@ -1,9 +1,11 @@
 // Calendar wheel of one subscriber class. Each slot keeps a list of pending
 // instruments sorted by release tick, with its head, tail, head release and a
 // nonempty flag in flops and the next pointers in the link SRAM (row =
-// instrument). The cursor follows the time base one tick a cycle and offers
-// the head of its slot while that head is due; popping a head that has others
-// behind it reads the next head from the link SRAM in the following cycle.
+// instrument). A flag per slot marks a head whose release still lies ahead of
+// now, so the slots with a due head are known in every cycle, and the cursor
+// jumps to the one whose tick is oldest counting from now+1. It stays on that
+// head until it is popped, and a pop that leaves others behind reads the next
+// head from the link SRAM in the following cycle.
 module calendar_wheel #(
   parameter WHEEL_SLOTS = 64,
   parameter SLOT_BITS   = 6
@@ -12,15 +14,14 @@ module calendar_wheel #(
   input  wire        rst_n,
   input  wire        test_enable,
   input  wire [15:0] now,
+  input  wire [WHEEL_SLOTS-1:0] slots_after_now,
+  input  wire [WHEEL_SLOTS-1:0] slots_reached,
   input  wire        clear_busy,
 
   input  wire        append_valid,
   input  wire [7:0]  append_inst,
   input  wire [15:0] append_release,
   output wire        append_ready,
-
-  input  wire        staged_valid,
-  input  wire [15:0] staged_release,
 
   output reg         offer_valid,
   output reg  [7:0]  offer_inst,
@@ -31,9 +32,10 @@ module calendar_wheel #(
   localparam FLAG_GROUPS = WHEEL_SLOTS / 32;
   localparam LAP_BITS = 16 - SLOT_BITS;
 
-  reg  [15:0]                     cursor;
+  reg  [SLOT_BITS-1:0]            cursor;
   reg                             refilling;
   wire [WHEEL_SLOTS-1:0]          nonempty;
+  wire [WHEEL_SLOTS-1:0]          ahead;
   wire [8*WHEEL_SLOTS-1:0]        slot_head;
   wire [8*WHEEL_SLOTS-1:0]        slot_tail;
   wire [LAP_BITS*WHEEL_SLOTS-1:0] slot_lap;
@@ -44,7 +46,7 @@ module calendar_wheel #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Cursor slot
-  wire [SLOT_BITS-1:0] cursor_slot = cursor[SLOT_BITS-1:0];
+  wire [SLOT_BITS-1:0] cursor_slot = cursor;
   wire [7:0]           cursor_head = slot_head[8*cursor_slot +: 8];
   wire [7:0]           cursor_tail = slot_tail[8*cursor_slot +: 8];
   wire [15:0]          cursor_release = {slot_lap[LAP_BITS*cursor_slot +: LAP_BITS], cursor_slot};
@@ -84,7 +86,10 @@ module calendar_wheel #(
 
   // Head bus shared by all slots
   wire [7:0]  head_bus_inst = refilling ? link_read_data[23:16] : append_inst;
-  wire [LAP_BITS-1:0] head_bus_lap = refilling ? link_read_data[15:SLOT_BITS] : append_release[15:SLOT_BITS];
+  wire [15:0] head_bus_release = refilling ? link_read_data[15:0] : append_release;
+  wire [LAP_BITS-1:0] head_bus_lap = head_bus_release[15:SLOT_BITS];
+  wire [15:0] head_bus_wait = head_bus_release - now;
+  wire        head_bus_ahead = (head_bus_wait[15:SLOT_BITS] == 0) & (head_bus_wait[SLOT_BITS-1:0] != 0);
 
   // Slot registers. A head release keeps only its lap bits, since its low
   // bits are the slot number.
@@ -187,15 +192,105 @@ module calendar_wheel #(
     offer_release <= cursor_release;
   end
 
-  // Cursor holds while an append for its tick is staged or waiting
-  wire cursor_held = (staged_valid & (staged_release == cursor)) | (append_valid & (append_release == cursor));
-  wire cursor_advance = (cursor != now) & ~(cursor_nonempty & cursor_due) & ~refilling & ~pop & ~cursor_held;
+  // An append under way whose release is already behind now holds the
+  // cursor, so that no later head overtakes it
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [15:0] append_wait = append_release - now;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        append_behind = append_valid & (append_wait[15:SLOT_BITS] != 0);
+
+  // Head release still ahead of now, per slot. It is set when a head is
+  // loaded ahead of now, and cleared when now reaches the slot's tick. A head
+  // that has waited nearly a wrap reads as ahead again, so a cursor that
+  // finds its head not due also sets the flag, one cycle later. A pop in that
+  // cycle cancels it, since an append could start a new head there.
+  reg                 found_ahead;
+  reg [SLOT_BITS-1:0] found_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      found_ahead <= 1'b0;
+    end else begin
+      found_ahead <= cursor_nonempty & ~cursor_due & ~refilling & ~pop;
+    end
+  end
+
+  always @(posedge clk) begin
+    found_slot <= cursor_slot;
+  end
+
+  generate
+    for (group = 0; group < FLAG_GROUPS; group = group + 1) begin : g_ahead
+      wire [31:0] loaded = head_load[32*group +: 32];
+      wire [31:0] reached = slots_reached[32*group +: 32];
+      wire [31:0] found;
+      wire        ahead_clk;
+      reg  [31:0] flags;
+
+      for (slot = 0; slot < 32; slot = slot + 1) begin : g_found
+        assign found[slot] = found_ahead & (found_slot == 32 * group + slot);
+      end
+
+      clock_gate u_ahead_gate (
+        .clk         (clk),
+        .enable      ((|loaded) | (|(flags & reached)) | (|found)),
+        .test_enable (test_enable),
+        .gated_clk   (ahead_clk)
+      );
+
+      always @(posedge ahead_clk) begin
+        flags <= (loaded & {32{head_bus_ahead}}) | (~loaded & (flags | found) & ~reached);
+      end
+
+      assign ahead[32*group +: 32] = flags;
+    end
+  endgenerate
+
+  // Slots with a due head
+  wire [WHEEL_SLOTS-1:0] candidates = nonempty & ~(ahead & ~slots_reached);
+
+  // First candidate counting from the slot of now+1, the oldest tick a due
+  // head can have while the class keeps up. The low half of the search holds
+  // the slots after now's and the high half all slots, so the lowest set bit
+  // is that candidate.
+  localparam SEARCH = 2 * WHEEL_SLOTS;
+  localparam INDEX_BITS = SLOT_BITS + 1;
+
+  wire [SEARCH-1:0]                       search_bits = {candidates, candidates & slots_after_now};
+  wire [2*SEARCH-1:1]                     node_any;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [INDEX_BITS*2*SEARCH-1:INDEX_BITS] node_index;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  genvar node;
+  generate
+    for (node = 1; node < 2 * SEARCH; node = node + 1) begin : g_search
+      if (node >= SEARCH) begin : g_leaf
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire [31:0] position = node - SEARCH;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign node_any[node] = search_bits[node - SEARCH];
+        assign node_index[INDEX_BITS*node +: INDEX_BITS] = position[INDEX_BITS-1:0];
+      end else begin : g_pair
+        assign node_any[node] = node_any[2*node] | node_any[2*node+1];
+        assign node_index[INDEX_BITS*node +: INDEX_BITS] = node_any[2*node] ?
+          node_index[INDEX_BITS*(2*node) +: INDEX_BITS] : node_index[INDEX_BITS*(2*node+1) +: INDEX_BITS];
+      end
+    end
+  endgenerate
+
+  wire                 search_found = node_any[1];
+  wire [SLOT_BITS-1:0] search_slot = node_index[INDEX_BITS +: SLOT_BITS];
+
+  // The cursor stays while its head is due, offered or being refilled
+  wire cursor_move = search_found & ~(cursor_nonempty & cursor_due) & ~refilling & ~offer_valid & ~append_behind;
 
   always @(posedge clk) begin
     if (clear_busy) begin
-      cursor <= now;
-    end else if (cursor_advance) begin
-      cursor <= cursor + 16'd1;
+      cursor <= {SLOT_BITS{1'b0}};
+    end else if (cursor_move) begin
+      cursor <= search_slot;
     end
   end
 

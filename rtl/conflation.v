@@ -39,9 +39,7 @@ module conflation #(
   output reg  [3:0]             append_valid,
   output reg  [7:0]             append_inst,
   output reg  [63:0]            append_release,
-  input  wire [3:0]             append_ready,
-  output wire [3:0]             staged_valid,
-  output wire [63:0]            staged_release
+  input  wire [3:0]             append_ready
 );
 
   // Clear pass
@@ -410,9 +408,6 @@ module conflation #(
       assign release_tick[16*class_index +: 16] = waits ? earliest : now;
     end
   endgenerate
-
-  assign staged_valid = {4{u3_valid}} & u3_mask;
-  assign staged_release = release_tick;
 
   // U4 holds each class until its wheel takes the append
   wire u4_clk;

@@ -108,8 +108,6 @@ module mdp_slice #(
   wire [7:0]             append_inst;
   wire [63:0]            append_release;
   wire [3:0]             append_ready;
-  wire [3:0]             staged_valid;
-  wire [63:0]            staged_release;
 
   conflation #(
     .SLOT_BITS(SLOT_BITS)
@@ -139,10 +137,44 @@ module mdp_slice #(
     .append_valid      (append_valid),
     .append_inst       (append_inst),
     .append_release    (append_release),
-    .append_ready      (append_ready),
-    .staged_valid      (staged_valid),
-    .staged_release    (staged_release)
+    .append_ready      (append_ready)
   );
+
+  // Slots after now's, and slots whose tick now reached in this cycle (all
+  // of them after a step of WHEEL_SLOTS ticks or more)
+  reg  [15:0]            now_previous;
+  wire [WHEEL_SLOTS-1:0] slots_after_now;
+  wire [WHEEL_SLOTS-1:0] slots_after_previous;
+  wire [WHEEL_SLOTS-1:0] slots_reached;
+
+  always @(posedge core_clk) begin
+    now_previous <= now;
+  end
+
+  wire [SLOT_BITS-1:0] now_slot = now[SLOT_BITS-1:0];
+  wire [SLOT_BITS-1:0] previous_slot = now_previous[SLOT_BITS-1:0];
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [15:0]          now_step = now - now_previous;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire                 long_step = now_step[15:SLOT_BITS] != 0;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < WHEEL_SLOTS; slot = slot + 1) begin : g_slot_order
+      if (slot == 0) begin : g_first
+        assign slots_after_now[slot] = 1'b0;
+        assign slots_after_previous[slot] = 1'b0;
+      end else begin : g_later
+        assign slots_after_now[slot] = slot > now_slot;
+        assign slots_after_previous[slot] = slot > previous_slot;
+      end
+    end
+  endgenerate
+
+  assign slots_reached = long_step ? {WHEEL_SLOTS{1'b1}} :
+                         (previous_slot == now_slot) ? {WHEEL_SLOTS{1'b0}} :
+                         (previous_slot < now_slot) ? (slots_after_previous & ~slots_after_now) :
+                         (slots_after_previous | ~slots_after_now);
 
   // Calendar wheels, one per class
   wire [3:0]  offer_valid;
@@ -161,13 +193,13 @@ module mdp_slice #(
         .rst_n          (core_rst_sync_n),
         .test_enable    (scan_en),
         .now            (now),
+        .slots_after_now(slots_after_now),
+        .slots_reached  (slots_reached),
         .clear_busy     (clear_busy),
         .append_valid   (append_valid[class_index]),
         .append_inst    (append_inst),
         .append_release (append_release[16*class_index +: 16]),
         .append_ready   (append_ready[class_index]),
-        .staged_valid   (staged_valid[class_index]),
-        .staged_release (staged_release[16*class_index +: 16]),
         .offer_valid    (offer_valid[class_index]),
         .offer_inst     (offer_inst[8*class_index +: 8]),
         .offer_release  (offer_release[16*class_index +: 16]),
