@@ -60,14 +60,67 @@ module mdp_model;
   integer    class_snapshots [0:3];
   integer    wrapped_headers;
 
-  initial begin
+  // Time base as the slice samples it, by the low 16 bits of the tick: the
+  // full tick, the first cycle in which it was presented, and the largest
+  // advance of now over the two cycles up to a cycle with that tick
+  reg [31:0] time_full    [0:65535];
+  reg [31:0] time_first   [0:65535];
+  reg [31:0] time_advance [0:65535];
+  reg [31:0] time_before  [0:1];
+  reg        time_started;
+
+  initial begin : start
+    integer t;
     errors = 0;
     wheel_slots = 64;
     update_total = 0;
     snapshot_total = 0;
     owed_total = 0;
     wrapped_headers = 0;
+    time_started = 1'b0;
+    for (t = 0; t < 65536; t = t + 1) begin
+      time_full[t] = FOREVER;
+      time_first[t] = 32'd0;
+      time_advance[t] = 32'd0;
+    end
   end
+
+  // Called at every core_clk edge with the tick that the slice samples
+  // there, which the bench presented in the cycle that the edge ends
+  task note_time;
+    input [31:0] tick;
+    input [31:0] cycle;
+    reg [31:0] advance;
+    begin
+      if (!time_started) begin
+        time_before[0] = tick;
+        time_before[1] = tick;
+        time_started = 1'b1;
+      end
+      advance = tick - time_before[1];
+      if ($signed(advance) < 0)
+        advance = 32'd0;
+      time_before[1] = time_before[0];
+      time_before[0] = tick;
+      if (time_full[tick[15:0]] != tick) begin
+        time_full[tick[15:0]] = tick;
+        time_first[tick[15:0]] = cycle;
+        time_advance[tick[15:0]] = advance;
+      end
+      else if (advance > time_advance[tick[15:0]])
+        time_advance[tick[15:0]] = advance;
+    end
+  endtask
+
+  function [31:0] first_presented;
+    input [15:0] value;
+    begin
+      if (time_full[value] == FOREVER)
+        first_presented = FOREVER;
+      else
+        first_presented = time_first[value];
+    end
+  endfunction
 
   // Release rule: now, unless last publish plus the interval lies after now
   // by at most the interval (modulo 2^16)
@@ -328,10 +381,12 @@ module mdp_model;
 
   // Every header beat, including those of snapshots that a core reset cuts.
   // A head is not due while its release lies 1 to WHEEL_SLOTS-1 ticks after
-  // now, but the time base can step between the due test and the publish
-  // point. So a release WHEEL_SLOTS-2 or WHEEL_SLOTS-1 ticks after the
-  // publish tick is a whole wrap behind it, and is legal only when the
-  // entry's first update was accepted at least that long before.
+  // now. The due test is made two cycles before the publish point, and an
+  // entry that has waited nearly a wrap is due by a whole wrap. If now then
+  // advances by k ticks before the publish point, the release can lie from
+  // WHEEL_SLOTS-k to WHEEL_SLOTS-1 ticks after the publish tick. The publish
+  // point cannot be seen at the ports, so k is taken as the largest advance
+  // over two cycles up to any cycle in which now was the publish tick.
   task note_header;
     input [255:0] header;
     input [31:0] tick;
@@ -339,6 +394,7 @@ module mdp_model;
     integer pair;
     integer first_new;
     reg [15:0] ahead;
+    reg [31:0] advance;
     reg [31:0] publish_abs;
     reg [31:0] waited;
     reg legal;
@@ -356,13 +412,17 @@ module mdp_model;
         first_new = instrument_first[header[7:0]];
       publish_abs = tick - {16'd0, tick[15:0] - header[47:32]};
       ahead = header[31:16] - header[47:32];
+      if (time_full[header[47:32]] == FOREVER)
+        advance = 32'd0;
+      else
+        advance = time_advance[header[47:32]];
       legal = 1'b1;
-      if (ahead >= 16'd1 && ahead <= wheel_slots - 3)
-        legal = 1'b0;
-      else if (ahead >= wheel_slots - 2 && ahead <= wheel_slots - 1) begin
+      if (ahead >= 16'd1 && ahead <= wheel_slots - 1) begin
         waited = 32'h0001_0000 - {16'd0, ahead};
-        if (first_new == 0 || publish_abs - update_tick[first_new] < waited ||
-            publish_abs < update_tick[first_new])
+        if ({16'd0, ahead} + advance < wheel_slots)
+          legal = 1'b0;
+        else if (first_new == 0 || publish_abs - update_tick[first_new] < waited ||
+                 publish_abs < update_tick[first_new])
           legal = 1'b0;
         else
           wrapped_headers = wrapped_headers + 1;
@@ -370,7 +430,8 @@ module mdp_model;
       if (!legal) begin
         errors = errors + 1;
         if (errors <= REPORT_LIMIT)
-          $display("model: cycle %0d instrument %0d class %0d: published at tick %h before its release %h", cycle, header[7:0], header[9:8], header[47:32], header[31:16]);
+          $display("model: cycle %0d instrument %0d class %0d: published at tick %h before its release %h (now advanced at most %0d ticks in the two cycles before that tick)",
+                   cycle, header[7:0], header[9:8], header[47:32], header[31:16], advance);
       end
     end
   endtask

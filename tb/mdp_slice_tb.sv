@@ -129,6 +129,10 @@ module mdp_slice_tb;
   assign time_base = tick[15:0];
 
   always @(posedge core_clk) begin
+    model.note_time(tick, cycle);
+  end
+
+  always @(posedge core_clk) begin
     if (loads_requested != loads_done) begin
       tick <= #(core_skew) tick_load;
       loads_done <= loads_requested;
