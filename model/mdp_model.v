@@ -6,6 +6,7 @@ module mdp_model;
   localparam CHANGE_LIMIT = 128;
   localparam SETTLE_CYCLES = 2000;
   localparam REPORT_LIMIT = 25;
+  localparam EXCEPTION_LIMIT = 256;
   localparam [31:0] FOREVER = 32'hFFFF_FFFF;
 
   integer errors;
@@ -21,6 +22,7 @@ module mdp_model;
   reg [31:0] update_prior_write [0:UPDATE_LIMIT-1];
   reg [31:0] update_next_write  [0:UPDATE_LIMIT-1];
   reg [31:0] update_next        [0:UPDATE_LIMIT-1];
+  reg [3:0]  update_queues      [0:UPDATE_LIMIT-1];
   integer    update_total;
 
   // Depth state per instrument, since the last clear pass
@@ -69,6 +71,24 @@ module mdp_model;
   reg [31:0] time_before  [0:1];
   reg        time_started;
 
+  // Release order per class. For the entry last published in each class:
+  // release and publish ticks, the update that queued it, and whether that
+  // update surely queued it (subscribed and settled at acceptance). A class
+  // may leave release order only while one of its pending entries has been
+  // due for WHEEL_SLOTS ticks or more. An entry published out of order is
+  // held as an exception until a later entry shows that this was so.
+  reg        order_valid      [0:3];
+  reg [31:0] order_release    [0:3];
+  reg [31:0] order_publish    [0:3];
+  reg [31:0] order_serial     [0:3];
+  reg        order_queued     [0:3];
+  reg [7:0]  order_instrument [0:3];
+  reg [31:0] exception_publish [0:4*EXCEPTION_LIMIT-1];
+  reg [31:0] exception_cycle   [0:4*EXCEPTION_LIMIT-1];
+  reg [31:0] exception_text    [0:4*EXCEPTION_LIMIT-1];
+  integer    exception_count   [0:3];
+  integer    order_free;
+
   initial begin : start
     integer t;
     errors = 0;
@@ -77,7 +97,12 @@ module mdp_model;
     snapshot_total = 0;
     owed_total = 0;
     wrapped_headers = 0;
+    order_free = 0;
     time_started = 1'b0;
+    for (t = 0; t < 4; t = t + 1) begin
+      order_valid[t] = 1'b0;
+      exception_count[t] = 0;
+    end
     for (t = 0; t < 65536; t = t + 1) begin
       time_full[t] = FOREVER;
       time_first[t] = 32'd0;
@@ -184,7 +209,9 @@ module mdp_model;
         last_publish[i] = 32'd0;
         last_snapshot[i] = 1024'd0;
       end
+      settle_order("core reset");
       for (c = 0; c < 4; c = c + 1) begin
+        order_valid[c] = 1'b0;
         change_start[c * CHANGE_LIMIT] = tick;
         change_end[c * CHANGE_LIMIT] = tick;
         change_value[c * CHANGE_LIMIT] = 16'd0;
@@ -351,6 +378,7 @@ module mdp_model;
       update_cycle[serial] = cycle;
       update_next_write[serial] = 32'd0;
       update_next[serial] = 32'd0;
+      update_queues[serial] = 4'd0;
 
       update_prior_write[serial] = write_last[row];
       if (write_last[row] != 32'd0)
@@ -370,6 +398,7 @@ module mdp_model;
       for (c = 0; c < 4; c = c + 1) begin
         pair = instrument * 4 + c;
         if (subscribed[pair] && !unsettled[pair]) begin
+          update_queues[serial][c] = 1'b1;
           if (owed_index[pair] == 32'd0)
             owed_total = owed_total + 1;
           owed_index[pair] = instrument_count[instrument];
@@ -432,6 +461,91 @@ module mdp_model;
         if (errors <= REPORT_LIMIT)
           $display("model: cycle %0d instrument %0d class %0d: published at tick %h before its release %h (now advanced at most %0d ticks in the two cycles before that tick)",
                    cycle, header[7:0], header[9:8], header[47:32], header[31:16], advance);
+      end
+    end
+  endtask
+
+  // Order within class c. The previous entry k and this entry k+1 were
+  // both pending at k's publish tick, since an entry queued later has a
+  // release at or after that tick. Entries with equal releases keep queue
+  // order, which is the order of the updates that queued them.
+  task check_order;
+    input integer class_number;
+    input integer instrument;
+    input [31:0] release_abs;
+    input [31:0] publish_abs;
+    input integer serial;
+    input [31:0] cycle;
+    integer j;
+    integer kept;
+    integer slot;
+    reg behind;
+    reg queued;
+    begin
+      kept = 0;
+      for (j = 0; j < exception_count[class_number]; j = j + 1) begin
+        slot = class_number * EXCEPTION_LIMIT + j;
+        if ($signed(exception_publish[slot] - release_abs) >= wheel_slots)
+          order_free = order_free + 1;
+        else begin
+          exception_publish[class_number * EXCEPTION_LIMIT + kept] = exception_publish[slot];
+          exception_cycle[class_number * EXCEPTION_LIMIT + kept] = exception_cycle[slot];
+          exception_text[class_number * EXCEPTION_LIMIT + kept] = exception_text[slot];
+          kept = kept + 1;
+        end
+      end
+      exception_count[class_number] = kept;
+
+      queued = update_queues[serial][class_number];
+      if (order_valid[class_number]) begin
+        behind = $signed(release_abs - order_release[class_number]) < 0;
+        if (release_abs == order_release[class_number] && queued && order_queued[class_number] &&
+            serial < order_serial[class_number])
+          behind = 1'b1;
+        if (behind) begin
+          if ($signed(order_publish[class_number] - order_release[class_number]) >= wheel_slots ||
+              $signed(order_publish[class_number] - release_abs) >= wheel_slots)
+            order_free = order_free + 1;
+          else if (exception_count[class_number] >= EXCEPTION_LIMIT) begin
+            errors = errors + 1;
+            if (errors <= REPORT_LIMIT)
+              $display("model: class %0d: more than %0d snapshots out of release order wait to be settled", class_number, EXCEPTION_LIMIT);
+          end
+          else begin
+            slot = class_number * EXCEPTION_LIMIT + exception_count[class_number];
+            exception_publish[slot] = order_publish[class_number];
+            exception_cycle[slot] = cycle;
+            exception_text[slot] = {order_instrument[class_number], instrument[7:0], order_release[class_number][15:0] - release_abs[15:0]};
+            exception_count[class_number] = exception_count[class_number] + 1;
+          end
+        end
+      end
+      order_valid[class_number] = 1'b1;
+      order_release[class_number] = release_abs;
+      order_publish[class_number] = publish_abs;
+      order_serial[class_number] = serial;
+      order_queued[class_number] = queued;
+      order_instrument[class_number] = instrument;
+    end
+  endtask
+
+  // Exceptions that no later entry settled are misses of the order rule
+  task settle_order;
+    input [8*16:1] when;
+    integer c;
+    integer j;
+    integer slot;
+    begin
+      for (c = 0; c < 4; c = c + 1) begin
+        for (j = 0; j < exception_count[c]; j = j + 1) begin
+          slot = c * EXCEPTION_LIMIT + j;
+          errors = errors + 1;
+          if (errors <= REPORT_LIMIT)
+            $display("model: cycle %0d class %0d: instrument %0d published at tick %h ahead of instrument %0d, whose release is %0d ticks earlier (0: queued earlier at the same tick), while no entry of the class had been due for %0d ticks (%0s)",
+                     exception_cycle[slot], c, exception_text[slot][31:24], exception_publish[slot][15:0],
+                     exception_text[slot][23:16], exception_text[slot][15:0], wheel_slots, when);
+        end
+        exception_count[c] = 0;
       end
     end
   endtask
@@ -611,6 +725,9 @@ module mdp_model;
         end
       end
 
+      if (first_new != 0 && errors == failures)
+        check_order(class_number, instrument, release_abs, publish_abs, first_new, cycle);
+
       if (shown != 0 && errors == failures) begin
         instrument_shown[instrument] = shown;
         published[pair] = 1'b1;
@@ -635,6 +752,7 @@ module mdp_model;
     integer b;
     reg [63:0] word;
     begin
+      settle_order("drained");
       compared = 0;
       for (pair = 0; pair < 1024; pair = pair + 1) begin
         instrument = pair / 4;
@@ -660,9 +778,12 @@ module mdp_model;
 
   task report;
     begin
+      settle_order("end of run");
       $display("model: %0d updates, %0d snapshots (classes %0d %0d %0d %0d), %0d owed, %0d errors",
                update_total, snapshot_total, class_snapshots[0], class_snapshots[1],
                class_snapshots[2], class_snapshots[3], owed_total, errors);
+      $display("model: %0d snapshots out of release order where a class held an entry due for %0d ticks or more",
+               order_free, wheel_slots);
     end
   endtask
 
