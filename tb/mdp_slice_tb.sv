@@ -1615,6 +1615,97 @@ module mdp_slice_tb;
              pair_release[held * 4 + class_number], pair_publish[held * 4 + class_number], order_count);
   endtask
 
+  // Class 0 waits on a due head while egress is full and the time base runs
+  // on by more than a wrap. Head X fills egress, A is queued at T0 behind
+  // it, and B at T0 + WHEEL_SLOTS + 28. The time base then steps far
+  // ahead and holds 8 ticks past T0 + 2^16, where B's release lies more
+  // than WHEEL_SLOTS-1 ticks after now. So all three are due, and they must
+  // follow soon after egress_ready rises.
+  task automatic lap_lost_trial;
+    integer    k;
+    integer    waited;
+    integer    instrument;
+    integer    earlier [0:2];
+    reg [31:0] origin;
+    reg [31:0] held;
+    reg [15:0] ahead;
+    reg        missing;
+    generator = 0;
+    source_mode = 2;
+    ready_mode = 2;
+    tick_period = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    tick_load = {tick[31:16] + 16'd1, 16'h3A12};
+    loads_requested = loads_requested + 1;
+    repeat (50) @(posedge core_clk);
+    core_reset_release(0.5);
+    wait_clear;
+    write_config(ADDRESS_SUBSCRIBE + 15'd14, 16'h0007);
+    origin = tick;
+    for (k = 0; k < 3; k = k + 1)
+      earlier[k] = pair_snapshots[(224 + k) * 4];
+
+    // X is popped and its beats fill egress
+    update_queue.push_back(make_update(224, 1, price_serial, 20'hA0));
+    wait_accepted(accepted_updates + 1);
+    waited = 0;
+    while (!egress_valid && waited < 200) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (!egress_valid)
+      check_failed("bench: lap lost, head X never presented");
+
+    // A at T0, then B at T0 + WHEEL_SLOTS + 28
+    repeat (100) @(negedge core_clk);
+    update_queue.push_back(make_update(225, 2, price_serial + 1, 20'hA1));
+    wait_accepted(accepted_updates + 1);
+    repeat (100) @(negedge core_clk);
+    tick_load = origin + wheel_slots + 28;
+    loads_requested = loads_requested + 1;
+    repeat (20) @(negedge core_clk);
+    update_queue.push_back(make_update(226, 3, price_serial + 2, 20'hA2));
+    price_serial = price_serial + 3;
+    wait_accepted(accepted_updates + 1);
+
+    // Fifteen steps of 0x1000, then 2^16 + 8 past T0, held there
+    for (k = 0; k < 16; k = k + 1) begin
+      repeat (600) @(negedge core_clk);
+      tick_load = (k < 15) ? tick + 32'h1000 : origin + 32'h0001_0008;
+      loads_requested = loads_requested + 1;
+    end
+    repeat (20) @(negedge core_clk);
+    held = tick;
+    if (pair_snapshots[224 * 4] != earlier[0] || pair_snapshots[225 * 4] != earlier[1] || pair_snapshots[226 * 4] != earlier[2])
+      check_failed("bench: lap lost, a snapshot went out while egress_ready was low");
+
+    ready_mode = 0;
+    waited = 0;
+    missing = 1'b1;
+    while (missing && waited < 3000) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+      missing = 1'b0;
+      for (k = 0; k < 3; k = k + 1)
+        if (pair_snapshots[(224 + k) * 4] == earlier[k])
+          missing = 1'b1;
+    end
+    if (tick != held)
+      check_failed("bench: lap lost, the time base moved");
+    for (k = 0; k < 3; k = k + 1) begin
+      instrument = 224 + k;
+      if (pair_snapshots[instrument * 4] == earlier[k]) begin
+        ahead = (k == 2 ? origin[15:0] + wheel_slots + 28 : origin[15:0]) - held[15:0];
+        check_failed($sformatf("lap lost, %0d slots: instrument %0d of class 0 not published 3,000 cycles after egress_ready rose, time base held at %h, release %0d ticks after now (due)",
+                               wheel_slots, instrument, held[15:0], ahead));
+      end
+    end
+    $display("%s: lap lost, %0d slots: %0d cycles after egress_ready rose, X, A and B published %0d, %0d and %0d times",
+             test_name, wheel_slots, waited, pair_snapshots[224 * 4] - earlier[0], pair_snapshots[225 * 4] - earlier[1],
+             pair_snapshots[226 * 4] - earlier[2]);
+  endtask
+
   // egress_ready low across more than 2^15 ticks of a fast time base
   task automatic run_long_stall;
     integer c;
@@ -1646,6 +1737,7 @@ module mdp_slice_tb;
     due_boundary;
     for (c = 0; c < 4; c = c + 1)
       refill_boundary_trial(c);
+    lap_lost_trial;
     drain(20000);
   endtask
 
