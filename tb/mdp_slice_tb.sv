@@ -321,6 +321,8 @@ module mdp_slice_tb;
   integer       beat_index = 0;
   integer       beats_seen = 0;
   integer       snapshots_seen = 0;
+  integer       headers_seen = 0;
+  reg [31:0]    header_log [0:63];
   integer       cut_snapshots = 0;
   integer       egress_reset_edges = 0;
   reg [255:0]   snapshot_header = 256'd0;
@@ -385,6 +387,8 @@ module mdp_slice_tb;
           check_failed("egress_last on a header beat");
         snapshot_header = egress_data;
         header_cycle = cycle;
+        header_log[headers_seen % 64] = cycle;
+        headers_seen = headers_seen + 1;
         model.note_header(egress_data, tick, cycle);
         if (order_record && order_count < 256) begin
           order_class[order_count] = egress_data[9:8];
@@ -2212,6 +2216,128 @@ module mdp_slice_tb;
                              ahead, first_header - due_cycle, release_tick));
   endtask
 
+  // Headers presented from cycle first to cycle last - 1
+  function automatic integer headers_between(input [31:0] first, input [31:0] last);
+    integer k;
+    headers_between = 0;
+    for (k = 1; k <= 64 && k <= headers_seen; k = k + 1)
+      if (header_log[(headers_seen - k) % 64] >= first && header_log[(headers_seen - k) % 64] < last)
+        headers_between = headers_between + 1;
+  endfunction
+
+  // The time base steps every cycle and each instrument's next update is
+  // sent as its snapshot completes, so every entry after an instrument's
+  // first is queued WHEEL_SLOTS-1 ticks ahead. Its header must follow
+  // within 11 cycles of time_base first presenting the release, plus five
+  // for each other header in between. The classes of the mask get count
+  // instruments each, first sent 8 cycles apart.
+  task automatic stepping_latency_trial(input [3:0] mask, input integer count, input integer rounds);
+    integer    c;
+    integer    k;
+    integer    total;
+    integer    finished;
+    integer    elapsed;
+    integer    limit;
+    integer    latency;
+    integer    bound;
+    integer    checked;
+    integer    misses;
+    integer    longest;
+    integer    pair;
+    integer    instrument [0:15];
+    integer    class_of [0:15];
+    integer    earlier [0:15];
+    integer    done [0:15];
+    reg [15:0] bits;
+    reg [31:0] presented;
+    reg [31:0] header;
+    string     first_miss;
+
+    // Core reset, so that every wheel starts from now
+    generator = 0;
+    source_mode = 2;
+    ready_mode = 0;
+    tick_period = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (50) @(posedge core_clk);
+    core_reset_release(0.5);
+    wait_clear;
+    total = 0;
+    for (c = 0; c < 4; c = c + 1)
+      if (mask[c]) begin
+        bits = 16'd0;
+        for (k = 0; k < count; k = k + 1) begin
+          instrument[total] = 192 + 4 * c + k;
+          class_of[total] = c;
+          bits[4 * c + k] = 1'b1;
+          total = total + 1;
+        end
+        set_interval(c, wheel_slots - 1);
+        write_config(ADDRESS_SUBSCRIBE + 16 * c + 12, bits);
+      end
+    for (k = 0; k < total; k = k + 1) begin
+      earlier[k] = pair_snapshots[instrument[k] * 4 + class_of[k]];
+      done[k] = 0;
+    end
+
+    tick_period = 1;
+    elapsed = 0;
+    limit = rounds * (wheel_slots + 100) + 8 * total + 500;
+    finished = 0;
+    checked = 0;
+    misses = 0;
+    longest = 0;
+    first_miss = "";
+    while (finished < total && elapsed < limit) begin
+      for (k = 0; k < total; k = k + 1)
+        if (elapsed == 8 * k) begin
+          update_queue.push_back(make_update(instrument[k], 0, price_serial, 20'hB0));
+          price_serial = price_serial + 1;
+        end
+      @(negedge core_clk);
+      elapsed = elapsed + 1;
+      for (k = 0; k < total; k = k + 1) begin
+        pair = instrument[k] * 4 + class_of[k];
+        if (pair_snapshots[pair] - earlier[k] > done[k]) begin
+          done[k] = done[k] + 1;
+
+          // The first entry of each instrument is released as it is queued
+          if (done[k] > 1) begin
+            header = pair_cycle[pair];
+            presented = model.first_presented(pair_release[pair]);
+            latency = header - presented;
+            bound = 11 + 5 * headers_between(presented, header);
+            checked = checked + 1;
+            if (latency > longest)
+              longest = latency;
+            if (presented > header || latency > bound) begin
+              misses = misses + 1;
+              if (misses == 1)
+                first_miss = $sformatf("class %0d instrument %0d, entry %0d: header %0d cycles after time_base first presented the release %h, at most %0d",
+                                       class_of[k], instrument[k], done[k], latency, pair_release[pair], bound);
+            end
+          end
+          if (done[k] < rounds) begin
+            update_queue.push_back(make_update(instrument[k], done[k] % 16, price_serial, 20'hB1));
+            price_serial = price_serial + 1;
+          end
+          else
+            finished = finished + 1;
+        end
+      end
+    end
+    tick_period = 0;
+    $display("%s: time base stepping every cycle, classes %b, %0d slots: %0d headers checked, at most %0d cycles after the release was presented, %0d late",
+             test_name, mask, wheel_slots, checked, longest, misses);
+    if (finished < total)
+      check_failed($sformatf("time base stepping every cycle, classes %b: %0d of %0d instruments did not reach %0d snapshots in %0d cycles",
+                             mask, total - finished, total, rounds, limit));
+    if (misses != 0)
+      check_failed($sformatf("time base stepping every cycle, classes %b, %0d slots: %0d of %0d headers late, first %s",
+                             mask, wheel_slots, misses, checked, first_miss));
+  endtask
+
   task automatic run_wheels;
     integer    k;
     integer    offset;
@@ -2248,6 +2374,9 @@ module mdp_slice_tb;
       lagging_cursor_trial(4, start, ahead[k]);
       start = start + 16'h0100;
     end
+    drain(20000);
+    stepping_latency_trial(4'b0010, 1, 40);
+    stepping_latency_trial(4'b1111, 3, 40);
     drain(20000);
   endtask
 
