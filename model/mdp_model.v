@@ -173,6 +173,22 @@ module mdp_model;
     end
   endfunction
 
+  // First update that no snapshot of an owed pair shows yet (0 if none)
+  function integer owed_first;
+    input integer instrument;
+    input integer class_number;
+    integer pair;
+    begin
+      pair = instrument * 4 + class_number;
+      if (owed_index[pair] == 32'd0)
+        owed_first = 0;
+      else if (published[pair])
+        owed_first = update_next[shown_serial[pair]];
+      else
+        owed_first = instrument_first[instrument];
+    end
+  endfunction
+
   task set_wheel_slots;
     input integer slots;
     begin

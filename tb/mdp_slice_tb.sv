@@ -856,6 +856,78 @@ module mdp_slice_tb;
     drain(40000);
   endtask
 
+  // The bursty load with one tick every 32 cycles. A round's new entries
+  // then sit in the slots of its first five or six ticks, and the later
+  // ticks of the round queue nothing. A backlog of 128 entries keeps due
+  // entries waiting, so every round must still carry 128 snapshots.
+  task automatic sparse_slots_trial(input integer rounds);
+    integer i;
+    integer k;
+    integer round;
+    integer first_headers;
+    integer round_headers;
+    integer waiting;
+    integer fewest;
+    integer serial;
+    integer short_rounds;
+    integer judged;
+    string  first_short;
+    generator = 0;
+    source_mode = 2;
+    ready_mode = 0;
+    tick_period = 32;
+    for (i = 0; i < 128; i = i + 1)
+      update_queue.push_back(make_update(128 + i, i % 16, price_serial + i, 20'hC0));
+    price_serial = price_serial + 128;
+    wait_accepted(accepted_updates + 128);
+
+    @(negedge core_clk);
+    bursty_origin = cycle;
+    bursty_round = -1;
+    source_phase = 0;
+    source_credit = 0;
+    generator = 2;
+    source_mode = 1;
+    short_rounds = 0;
+    judged = 0;
+    first_short = "";
+    for (round = 0; round < rounds; round = round + 1) begin
+      first_headers = headers_seen;
+      fewest = 256;
+      for (k = 0; k < 16; k = k + 1) begin
+        repeat (40) @(negedge core_clk);
+        waiting = 0;
+        for (i = 0; i < 256; i = i + 1) begin
+          serial = model.owed_first(i, 1);
+          if (serial != 0 && cycle - model.update_cycle[serial] >= 400)
+            waiting = waiting + 1;
+        end
+        if (waiting < fewest)
+          fewest = waiting;
+      end
+      round_headers = headers_seen - first_headers;
+      $display("%s: one tick in 32 cycles, round %0d: %0d snapshots, never fewer than %0d entries waiting 400 cycles or more",
+               test_name, round, round_headers, fewest);
+      // The first round fills the pipeline
+      if (round > 0 && fewest > 0) begin
+        judged = judged + 1;
+        if (round_headers < 128) begin
+          short_rounds = short_rounds + 1;
+          if (short_rounds == 1)
+            first_short = $sformatf("round %0d had %0d", round, round_headers);
+        end
+      end
+    end
+    generator = 0;
+    source_mode = 2;
+    tick_period = 4;
+    if (judged < rounds - 1)
+      check_failed($sformatf("bench: one tick in 32 cycles, only %0d of %0d rounds kept due entries waiting", judged, rounds - 1));
+    if (short_rounds != 0)
+      check_failed($sformatf("one tick in 32 cycles, %0d slots: %0d of %0d rounds carried fewer than 128 snapshots while due entries waited, %s",
+                             wheel_slots, short_rounds, judged, first_short));
+  endtask
+
   // Bursts of new entries that load the last-publish SRAM
   task automatic run_bursty;
     integer first_updates;
@@ -887,6 +959,8 @@ module mdp_slice_tb;
              test_name, rate, burst_not_idle, pending_misses);
     if (rate < 800.0)
       check_failed($sformatf("bursty load: %0.1f updates per 1,000 cycles, at least 800 required", rate));
+    drain(40000);
+    sparse_slots_trial(6);
     drain(40000);
   endtask
 
