@@ -126,11 +126,28 @@ module mdp_slice_tb;
   integer    loads_requested = 0;
   integer    loads_done = 0;
 
+  // Random steps: one tick in 45% of cycles, 1,000 or 2,000 ticks in 1%.
+  // A large step is left out where it would advance the time base by 2^15
+  // ticks or more within 4,096 cycles.
+  localparam integer TICK_WINDOW = 4096;
+  reg        tick_random = 1'b0;
+  reg [31:0] tick_history [0:TICK_WINDOW-1];
+  reg [31:0] random_start_cycle = 32'd0;
+  reg [31:0] random_start_tick = 32'd0;
+
   assign time_base = tick[15:0];
 
   always @(posedge core_clk) begin
     model.note_time(tick, cycle);
+    tick_history[cycle % TICK_WINDOW] <= tick;
   end
+
+  task automatic start_random_ticks;
+    random_start_cycle = cycle;
+    random_start_tick = tick;
+    tick_period = 0;
+    tick_random = 1'b1;
+  endtask
 
   always @(posedge core_clk) begin
     if (loads_requested != loads_done) begin
@@ -141,6 +158,24 @@ module mdp_slice_tb;
     else if (steps_requested != steps_done) begin
       tick <= #(core_skew) tick + 32'd1;
       steps_done <= steps_done + 1;
+    end
+    else if (tick_random) begin : random_step
+      integer    roll;
+      reg [31:0] step;
+      reg [31:0] window_start;
+      roll = $urandom % 100;
+      step = 32'd0;
+      if (roll < 45)
+        step = 32'd1;
+      else if (roll == 45)
+        step = ($urandom % 2 == 0) ? 32'd1000 : 32'd2000;
+      if (cycle + 1 - random_start_cycle >= TICK_WINDOW)
+        window_start = tick_history[(cycle + 1) % TICK_WINDOW];
+      else
+        window_start = random_start_tick;
+      if (tick + step - window_start >= 32'h8000)
+        step = 32'd0;
+      tick <= #(core_skew) tick + step;
     end
     else if (tick_period > 0) begin
       if (tick_count + 1 >= tick_period) begin
@@ -153,7 +188,7 @@ module mdp_slice_tb;
   end
 
   // Ingest source
-  integer      source_mode = 0;          // 0 hold, 1 four in five cycles, 2 every cycle, 3 one in source_gap
+  integer      source_mode = 0;          // 0 hold, 1 four in five cycles, 2 every cycle, 3 one in source_gap, 4 half at random
   integer      source_gap = 20;
   integer      source_credit = 0;
   integer      source_phase = 0;
@@ -286,6 +321,7 @@ module mdp_slice_tb;
         source_phase = (source_phase + 1) % 5;
       end
       2: source_credit = 1;
+      4: source_credit = $urandom % 2;
       3: begin
         if (source_phase == 0)
           source_credit = 1;
@@ -2454,6 +2490,83 @@ module mdp_slice_tb;
     drain(20000);
   endtask
 
+  // Every instrument in every class with interval 0, updates to random
+  // instruments in half the cycles and the time base in random steps, so
+  // that every head is due and the sweeper is the bottleneck. After 4,000
+  // cycles both stop. An entry's release is then the tick at which it was
+  // computed, somewhere from its update's acceptance to the held tick. A
+  // pair whose release could read as not due at the held tick may stay
+  // owed and is counted apart. Every other owed pair must be published.
+  task automatic saturated_trial(input integer duration);
+    integer    c;
+    integer    i;
+    integer    serial;
+    integer    waited;
+    integer    owed_stop;
+    integer    due_left;
+    integer    may_stay;
+    integer    first_instrument;
+    integer    first_class;
+    reg [31:0] held;
+    reg [31:0] start_tick;
+    reg [31:0] first_tick;
+    for (c = 0; c < 4; c = c + 1) begin
+      set_interval(c, 0);
+      subscribe(c, ALL_INSTRUMENTS);
+    end
+    start_tick = tick;
+    generator = 1;
+    traffic_low = 0;
+    traffic_high = 255;
+    ready_mode = 0;
+    source_mode = 4;
+    start_random_ticks;
+    repeat (duration) @(negedge core_clk);
+    generator = 0;
+    source_mode = 0;
+    tick_random = 1'b0;
+    while (ingest_valid)
+      @(negedge core_clk);
+    repeat (4) @(negedge core_clk);
+    held = tick;
+    owed_stop = model.owed_total;
+
+    // Due pairs drain at one snapshot every five cycles at most
+    waited = 0;
+    while (model.owed_total != 0 && waited < 7000) begin
+      repeat (50) @(negedge core_clk);
+      waited = waited + 50;
+    end
+    due_left = 0;
+    may_stay = 0;
+    first_instrument = -1;
+    first_class = 0;
+    first_tick = 32'd0;
+    for (i = 0; i < 256; i = i + 1)
+      for (c = 0; c < 4; c = c + 1) begin
+        serial = model.owed_first(i, c);
+        if (serial != 0) begin
+          if (held - model.update_tick[serial] >= 32'h0001_0000 - wheel_slots + 1)
+            may_stay = may_stay + 1;
+          else begin
+            due_left = due_left + 1;
+            if (first_instrument < 0) begin
+              first_instrument = i;
+              first_class = c;
+              first_tick = model.update_tick[serial];
+            end
+          end
+        end
+      end
+    if (tick != held)
+      check_failed("bench: saturated load, the time base moved");
+    $display("%s: saturated load for %0d cycles, %0d slots: time base from %h to %h, %0d pairs owed at the stop, after %0d cycles %0d due pairs and %0d pairs that may read as not due still owed",
+             test_name, duration, wheel_slots, start_tick, held, owed_stop, waited, due_left, may_stay);
+    if (due_left != 0)
+      check_failed($sformatf("saturated load for %0d cycles, %0d slots: %0d instrument-class pairs with due entries not published %0d cycles after the time base stopped at %h (first: instrument %0d class %0d, update accepted at tick %h)",
+                             duration, wheel_slots, due_left, waited, held[15:0], first_instrument, first_class, first_tick[15:0]));
+  endtask
+
   // Time base wrapping through zero under traffic
   task automatic run_wrap;
     integer c;
@@ -2471,6 +2584,10 @@ module mdp_slice_tb;
     repeat (3000) @(negedge core_clk);
     if (tick < TICK_BASE + 32'h0001_0000)
       check_failed("bench: time base did not wrap");
+    drain(40000);
+    saturated_trial(4000);
+    drain(40000);
+    saturated_trial(12000);
     drain(40000);
   endtask
 
