@@ -216,3 +216,13 @@ clean-flow:
 .PHONY: ci
 ci:
 	sh scripts/ci.sh
+
+# The testbench on the RTL with other wheel sizes, built against a copy of
+# rtl/mdp_slice.v under build/ with another WHEEL_SLOTS default. Sign-off
+# builds only the default. make bench-slots [BENCH_SLOTS="32 128"]
+# [BENCH_TESTS="long_stall wheels"]
+BENCH_SLOTS ?= 32 128
+BENCH_TESTS ?=
+.PHONY: bench-slots
+bench-slots:
+	BENCH_SLOTS='$(BENCH_SLOTS)' BENCH_TESTS='$(BENCH_TESTS)' sh scripts/bench_slots.sh

@@ -192,3 +192,4 @@ withdrawn `fakeram_256x128` views from the copy.
 | `make power-sources` | writes `signoff/mdp_slice.power.toml` (bump feed points) from the floorplan's M9 straps |
 | `make run-pictures RUN_NAME=name` | small copies of the routed layout and congestion pictures for `runs/` |
 | `signoff run signoff/mdp_slice.toml --only design,bench` | the testbench on the RTL |
+| `make bench-slots [BENCH_SLOTS="32 128"] [BENCH_TESTS="wheels wrap"]` | the testbench's runs on the RTL with `WHEEL_SLOTS` 32 and 128 (or the sizes given), from a copy of `rtl/mdp_slice.v` under `build/bench_slots` with another default. It prints a line per run and fails on a failed build, on a run that does not end in `BENCH PASS` and on a run past 300 s |
