@@ -6,6 +6,7 @@ module mdp_model;
   localparam CHANGE_LIMIT = 128;
   localparam SETTLE_CYCLES = 2000;
   localparam REPORT_LIMIT = 25;
+  localparam EXCEPTION_LIMIT = 256;
   localparam [31:0] FOREVER = 32'hFFFF_FFFF;
 
   integer errors;
@@ -21,6 +22,7 @@ module mdp_model;
   reg [31:0] update_prior_write [0:UPDATE_LIMIT-1];
   reg [31:0] update_next_write  [0:UPDATE_LIMIT-1];
   reg [31:0] update_next        [0:UPDATE_LIMIT-1];
+  reg [3:0]  update_queues      [0:UPDATE_LIMIT-1];
   integer    update_total;
 
   // Depth state per instrument, since the last clear pass
@@ -60,14 +62,90 @@ module mdp_model;
   integer    class_snapshots [0:3];
   integer    wrapped_headers;
 
-  initial begin
+  // Time base as the slice samples it, by the low 16 bits of the tick: the
+  // full tick, the first cycle in which it was presented, and the largest
+  // advance of now over the two cycles up to a cycle with that tick
+  reg [31:0] time_full    [0:65535];
+  reg [31:0] time_first   [0:65535];
+  reg [31:0] time_advance [0:65535];
+  reg [31:0] time_before  [0:1];
+  reg        time_started;
+
+  // Release order per class. For the entry last published in each class:
+  // release and publish ticks, the update that queued it, and whether that
+  // update surely queued it (subscribed and settled at acceptance). A class
+  // may leave release order only while one of its pending entries has been
+  // due for WHEEL_SLOTS ticks or more. An entry published out of order is
+  // held as an exception until a later entry shows that this was so.
+  reg        order_valid      [0:3];
+  reg [31:0] order_release    [0:3];
+  reg [31:0] order_publish    [0:3];
+  reg [31:0] order_serial     [0:3];
+  reg        order_queued     [0:3];
+  reg [7:0]  order_instrument [0:3];
+  reg [31:0] exception_publish [0:4*EXCEPTION_LIMIT-1];
+  reg [31:0] exception_cycle   [0:4*EXCEPTION_LIMIT-1];
+  reg [31:0] exception_text    [0:4*EXCEPTION_LIMIT-1];
+  integer    exception_count   [0:3];
+  integer    order_free;
+
+  initial begin : start
+    integer t;
     errors = 0;
     wheel_slots = 64;
     update_total = 0;
     snapshot_total = 0;
     owed_total = 0;
     wrapped_headers = 0;
+    order_free = 0;
+    time_started = 1'b0;
+    for (t = 0; t < 4; t = t + 1) begin
+      order_valid[t] = 1'b0;
+      exception_count[t] = 0;
+    end
+    for (t = 0; t < 65536; t = t + 1) begin
+      time_full[t] = FOREVER;
+      time_first[t] = 32'd0;
+      time_advance[t] = 32'd0;
+    end
   end
+
+  // Called at every core_clk edge with the tick that the slice samples
+  // there, which the bench presented in the cycle that the edge ends
+  task note_time;
+    input [31:0] tick;
+    input [31:0] cycle;
+    reg [31:0] advance;
+    begin
+      if (!time_started) begin
+        time_before[0] = tick;
+        time_before[1] = tick;
+        time_started = 1'b1;
+      end
+      advance = tick - time_before[1];
+      if ($signed(advance) < 0)
+        advance = 32'd0;
+      time_before[1] = time_before[0];
+      time_before[0] = tick;
+      if (time_full[tick[15:0]] != tick) begin
+        time_full[tick[15:0]] = tick;
+        time_first[tick[15:0]] = cycle;
+        time_advance[tick[15:0]] = advance;
+      end
+      else if (advance > time_advance[tick[15:0]])
+        time_advance[tick[15:0]] = advance;
+    end
+  endtask
+
+  function [31:0] first_presented;
+    input [15:0] value;
+    begin
+      if (time_full[value] == FOREVER)
+        first_presented = FOREVER;
+      else
+        first_presented = time_first[value];
+    end
+  endfunction
 
   // Release rule: now, unless last publish plus the interval lies after now
   // by at most the interval (modulo 2^16)
@@ -92,6 +170,22 @@ module mdp_model;
     input integer class_number;
     begin
       owed = owed_index[instrument * 4 + class_number] != 32'd0;
+    end
+  endfunction
+
+  // First update that no snapshot of an owed pair shows yet (0 if none)
+  function integer owed_first;
+    input integer instrument;
+    input integer class_number;
+    integer pair;
+    begin
+      pair = instrument * 4 + class_number;
+      if (owed_index[pair] == 32'd0)
+        owed_first = 0;
+      else if (published[pair])
+        owed_first = update_next[shown_serial[pair]];
+      else
+        owed_first = instrument_first[instrument];
     end
   endfunction
 
@@ -131,7 +225,9 @@ module mdp_model;
         last_publish[i] = 32'd0;
         last_snapshot[i] = 1024'd0;
       end
+      settle_order("core reset");
       for (c = 0; c < 4; c = c + 1) begin
+        order_valid[c] = 1'b0;
         change_start[c * CHANGE_LIMIT] = tick;
         change_end[c * CHANGE_LIMIT] = tick;
         change_value[c * CHANGE_LIMIT] = 16'd0;
@@ -298,6 +394,7 @@ module mdp_model;
       update_cycle[serial] = cycle;
       update_next_write[serial] = 32'd0;
       update_next[serial] = 32'd0;
+      update_queues[serial] = 4'd0;
 
       update_prior_write[serial] = write_last[row];
       if (write_last[row] != 32'd0)
@@ -317,6 +414,7 @@ module mdp_model;
       for (c = 0; c < 4; c = c + 1) begin
         pair = instrument * 4 + c;
         if (subscribed[pair] && !unsettled[pair]) begin
+          update_queues[serial][c] = 1'b1;
           if (owed_index[pair] == 32'd0)
             owed_total = owed_total + 1;
           owed_index[pair] = instrument_count[instrument];
@@ -328,10 +426,12 @@ module mdp_model;
 
   // Every header beat, including those of snapshots that a core reset cuts.
   // A head is not due while its release lies 1 to WHEEL_SLOTS-1 ticks after
-  // now, but the time base can step between the due test and the publish
-  // point. So a release WHEEL_SLOTS-2 or WHEEL_SLOTS-1 ticks after the
-  // publish tick is a whole wrap behind it, and is legal only when the
-  // entry's first update was accepted at least that long before.
+  // now. The due test is made two cycles before the publish point, and an
+  // entry that has waited nearly a wrap is due by a whole wrap. If now then
+  // advances by k ticks before the publish point, the release can lie from
+  // WHEEL_SLOTS-k to WHEEL_SLOTS-1 ticks after the publish tick. The publish
+  // point cannot be seen at the ports, so k is taken as the largest advance
+  // over two cycles up to any cycle in which now was the publish tick.
   task note_header;
     input [255:0] header;
     input [31:0] tick;
@@ -339,6 +439,7 @@ module mdp_model;
     integer pair;
     integer first_new;
     reg [15:0] ahead;
+    reg [31:0] advance;
     reg [31:0] publish_abs;
     reg [31:0] waited;
     reg legal;
@@ -356,13 +457,17 @@ module mdp_model;
         first_new = instrument_first[header[7:0]];
       publish_abs = tick - {16'd0, tick[15:0] - header[47:32]};
       ahead = header[31:16] - header[47:32];
+      if (time_full[header[47:32]] == FOREVER)
+        advance = 32'd0;
+      else
+        advance = time_advance[header[47:32]];
       legal = 1'b1;
-      if (ahead >= 16'd1 && ahead <= wheel_slots - 3)
-        legal = 1'b0;
-      else if (ahead >= wheel_slots - 2 && ahead <= wheel_slots - 1) begin
+      if (ahead >= 16'd1 && ahead <= wheel_slots - 1) begin
         waited = 32'h0001_0000 - {16'd0, ahead};
-        if (first_new == 0 || publish_abs - update_tick[first_new] < waited ||
-            publish_abs < update_tick[first_new])
+        if ({16'd0, ahead} + advance < wheel_slots)
+          legal = 1'b0;
+        else if (first_new == 0 || publish_abs - update_tick[first_new] < waited ||
+                 publish_abs < update_tick[first_new])
           legal = 1'b0;
         else
           wrapped_headers = wrapped_headers + 1;
@@ -370,7 +475,93 @@ module mdp_model;
       if (!legal) begin
         errors = errors + 1;
         if (errors <= REPORT_LIMIT)
-          $display("model: cycle %0d instrument %0d class %0d: published at tick %h before its release %h", cycle, header[7:0], header[9:8], header[47:32], header[31:16]);
+          $display("model: cycle %0d instrument %0d class %0d: published at tick %h before its release %h (now advanced at most %0d ticks in the two cycles before that tick)",
+                   cycle, header[7:0], header[9:8], header[47:32], header[31:16], advance);
+      end
+    end
+  endtask
+
+  // Order within class c. The previous entry k and this entry k+1 were
+  // both pending at k's publish tick, since an entry queued later has a
+  // release at or after that tick. Entries with equal releases keep queue
+  // order, which is the order of the updates that queued them.
+  task check_order;
+    input integer class_number;
+    input integer instrument;
+    input [31:0] release_abs;
+    input [31:0] publish_abs;
+    input integer serial;
+    input [31:0] cycle;
+    integer j;
+    integer kept;
+    integer slot;
+    reg behind;
+    reg queued;
+    begin
+      kept = 0;
+      for (j = 0; j < exception_count[class_number]; j = j + 1) begin
+        slot = class_number * EXCEPTION_LIMIT + j;
+        if ($signed(exception_publish[slot] - release_abs) >= wheel_slots)
+          order_free = order_free + 1;
+        else begin
+          exception_publish[class_number * EXCEPTION_LIMIT + kept] = exception_publish[slot];
+          exception_cycle[class_number * EXCEPTION_LIMIT + kept] = exception_cycle[slot];
+          exception_text[class_number * EXCEPTION_LIMIT + kept] = exception_text[slot];
+          kept = kept + 1;
+        end
+      end
+      exception_count[class_number] = kept;
+
+      queued = update_queues[serial][class_number];
+      if (order_valid[class_number]) begin
+        behind = $signed(release_abs - order_release[class_number]) < 0;
+        if (release_abs == order_release[class_number] && queued && order_queued[class_number] &&
+            serial < order_serial[class_number])
+          behind = 1'b1;
+        if (behind) begin
+          if ($signed(order_publish[class_number] - order_release[class_number]) >= wheel_slots ||
+              $signed(order_publish[class_number] - release_abs) >= wheel_slots)
+            order_free = order_free + 1;
+          else if (exception_count[class_number] >= EXCEPTION_LIMIT) begin
+            errors = errors + 1;
+            if (errors <= REPORT_LIMIT)
+              $display("model: class %0d: more than %0d snapshots out of release order wait to be settled", class_number, EXCEPTION_LIMIT);
+          end
+          else begin
+            slot = class_number * EXCEPTION_LIMIT + exception_count[class_number];
+            exception_publish[slot] = order_publish[class_number];
+            exception_cycle[slot] = cycle;
+            exception_text[slot] = {order_instrument[class_number], instrument[7:0], order_release[class_number][15:0] - release_abs[15:0]};
+            exception_count[class_number] = exception_count[class_number] + 1;
+          end
+        end
+      end
+      order_valid[class_number] = 1'b1;
+      order_release[class_number] = release_abs;
+      order_publish[class_number] = publish_abs;
+      order_serial[class_number] = serial;
+      order_queued[class_number] = queued;
+      order_instrument[class_number] = instrument;
+    end
+  endtask
+
+  // Exceptions that no later entry settled are misses of the order rule
+  task settle_order;
+    input [8*16:1] when;
+    integer c;
+    integer j;
+    integer slot;
+    begin
+      for (c = 0; c < 4; c = c + 1) begin
+        for (j = 0; j < exception_count[c]; j = j + 1) begin
+          slot = c * EXCEPTION_LIMIT + j;
+          errors = errors + 1;
+          if (errors <= REPORT_LIMIT)
+            $display("model: cycle %0d class %0d: instrument %0d published at tick %h ahead of instrument %0d, whose release is %0d ticks earlier (0: queued earlier at the same tick), while no entry of the class had been due for %0d ticks (%0s)",
+                     exception_cycle[slot], c, exception_text[slot][31:24], exception_publish[slot][15:0],
+                     exception_text[slot][23:16], exception_text[slot][15:0], wheel_slots, when);
+        end
+        exception_count[c] = 0;
       end
     end
   endtask
@@ -550,6 +741,9 @@ module mdp_model;
         end
       end
 
+      if (first_new != 0 && errors == failures)
+        check_order(class_number, instrument, release_abs, publish_abs, first_new, cycle);
+
       if (shown != 0 && errors == failures) begin
         instrument_shown[instrument] = shown;
         published[pair] = 1'b1;
@@ -574,6 +768,7 @@ module mdp_model;
     integer b;
     reg [63:0] word;
     begin
+      settle_order("drained");
       compared = 0;
       for (pair = 0; pair < 1024; pair = pair + 1) begin
         instrument = pair / 4;
@@ -599,9 +794,12 @@ module mdp_model;
 
   task report;
     begin
+      settle_order("end of run");
       $display("model: %0d updates, %0d snapshots (classes %0d %0d %0d %0d), %0d owed, %0d errors",
                update_total, snapshot_total, class_snapshots[0], class_snapshots[1],
                class_snapshots[2], class_snapshots[3], owed_total, errors);
+      $display("model: %0d snapshots out of release order where a class held an entry due for %0d ticks or more",
+               order_free, wheel_slots);
     end
   endtask
 

@@ -126,7 +126,28 @@ module mdp_slice_tb;
   integer    loads_requested = 0;
   integer    loads_done = 0;
 
+  // Random steps: one tick in 45% of cycles, 1,000 or 2,000 ticks in 1%.
+  // A large step is left out where it would advance the time base by 2^15
+  // ticks or more within 4,096 cycles.
+  localparam integer TICK_WINDOW = 4096;
+  reg        tick_random = 1'b0;
+  reg [31:0] tick_history [0:TICK_WINDOW-1];
+  reg [31:0] random_start_cycle = 32'd0;
+  reg [31:0] random_start_tick = 32'd0;
+
   assign time_base = tick[15:0];
+
+  always @(posedge core_clk) begin
+    model.note_time(tick, cycle);
+    tick_history[cycle % TICK_WINDOW] <= tick;
+  end
+
+  task automatic start_random_ticks;
+    random_start_cycle = cycle;
+    random_start_tick = tick;
+    tick_period = 0;
+    tick_random = 1'b1;
+  endtask
 
   always @(posedge core_clk) begin
     if (loads_requested != loads_done) begin
@@ -137,6 +158,24 @@ module mdp_slice_tb;
     else if (steps_requested != steps_done) begin
       tick <= #(core_skew) tick + 32'd1;
       steps_done <= steps_done + 1;
+    end
+    else if (tick_random) begin : random_step
+      integer    roll;
+      reg [31:0] step;
+      reg [31:0] window_start;
+      roll = $urandom % 100;
+      step = 32'd0;
+      if (roll < 45)
+        step = 32'd1;
+      else if (roll == 45)
+        step = ($urandom % 2 == 0) ? 32'd1000 : 32'd2000;
+      if (cycle + 1 - random_start_cycle >= TICK_WINDOW)
+        window_start = tick_history[(cycle + 1) % TICK_WINDOW];
+      else
+        window_start = random_start_tick;
+      if (tick + step - window_start >= 32'h8000)
+        step = 32'd0;
+      tick <= #(core_skew) tick + step;
     end
     else if (tick_period > 0) begin
       if (tick_count + 1 >= tick_period) begin
@@ -149,7 +188,7 @@ module mdp_slice_tb;
   end
 
   // Ingest source
-  integer      source_mode = 0;          // 0 hold, 1 four in five cycles, 2 every cycle, 3 one in source_gap
+  integer      source_mode = 0;          // 0 hold, 1 four in five cycles, 2 every cycle, 3 one in source_gap, 4 half at random
   integer      source_gap = 20;
   integer      source_credit = 0;
   integer      source_phase = 0;
@@ -282,6 +321,7 @@ module mdp_slice_tb;
         source_phase = (source_phase + 1) % 5;
       end
       2: source_credit = 1;
+      4: source_credit = $urandom % 2;
       3: begin
         if (source_phase == 0)
           source_credit = 1;
@@ -317,6 +357,8 @@ module mdp_slice_tb;
   integer       beat_index = 0;
   integer       beats_seen = 0;
   integer       snapshots_seen = 0;
+  integer       headers_seen = 0;
+  reg [31:0]    header_log [0:63];
   integer       cut_snapshots = 0;
   integer       egress_reset_edges = 0;
   reg [255:0]   snapshot_header = 256'd0;
@@ -381,6 +423,8 @@ module mdp_slice_tb;
           check_failed("egress_last on a header beat");
         snapshot_header = egress_data;
         header_cycle = cycle;
+        header_log[headers_seen % 64] = cycle;
+        headers_seen = headers_seen + 1;
         model.note_header(egress_data, tick, cycle);
         if (order_record && order_count < 256) begin
           order_class[order_count] = egress_data[9:8];
@@ -848,6 +892,78 @@ module mdp_slice_tb;
     drain(40000);
   endtask
 
+  // The bursty load with one tick every 32 cycles. A round's new entries
+  // then sit in the slots of its first five or six ticks, and the later
+  // ticks of the round queue nothing. A backlog of 128 entries keeps due
+  // entries waiting, so every round must still carry 128 snapshots.
+  task automatic sparse_slots_trial(input integer rounds);
+    integer i;
+    integer k;
+    integer round;
+    integer first_headers;
+    integer round_headers;
+    integer waiting;
+    integer fewest;
+    integer serial;
+    integer short_rounds;
+    integer judged;
+    string  first_short;
+    generator = 0;
+    source_mode = 2;
+    ready_mode = 0;
+    tick_period = 32;
+    for (i = 0; i < 128; i = i + 1)
+      update_queue.push_back(make_update(128 + i, i % 16, price_serial + i, 20'hC0));
+    price_serial = price_serial + 128;
+    wait_accepted(accepted_updates + 128);
+
+    @(negedge core_clk);
+    bursty_origin = cycle;
+    bursty_round = -1;
+    source_phase = 0;
+    source_credit = 0;
+    generator = 2;
+    source_mode = 1;
+    short_rounds = 0;
+    judged = 0;
+    first_short = "";
+    for (round = 0; round < rounds; round = round + 1) begin
+      first_headers = headers_seen;
+      fewest = 256;
+      for (k = 0; k < 16; k = k + 1) begin
+        repeat (40) @(negedge core_clk);
+        waiting = 0;
+        for (i = 0; i < 256; i = i + 1) begin
+          serial = model.owed_first(i, 1);
+          if (serial != 0 && cycle - model.update_cycle[serial] >= 400)
+            waiting = waiting + 1;
+        end
+        if (waiting < fewest)
+          fewest = waiting;
+      end
+      round_headers = headers_seen - first_headers;
+      $display("%s: one tick in 32 cycles, round %0d: %0d snapshots, never fewer than %0d entries waiting 400 cycles or more",
+               test_name, round, round_headers, fewest);
+      // The first round fills the pipeline
+      if (round > 0 && fewest > 0) begin
+        judged = judged + 1;
+        if (round_headers < 128) begin
+          short_rounds = short_rounds + 1;
+          if (short_rounds == 1)
+            first_short = $sformatf("round %0d had %0d", round, round_headers);
+        end
+      end
+    end
+    generator = 0;
+    source_mode = 2;
+    tick_period = 4;
+    if (judged < rounds - 1)
+      check_failed($sformatf("bench: one tick in 32 cycles, only %0d of %0d rounds kept due entries waiting", judged, rounds - 1));
+    if (short_rounds != 0)
+      check_failed($sformatf("one tick in 32 cycles, %0d slots: %0d of %0d rounds carried fewer than 128 snapshots while due entries waited, %s",
+                             wheel_slots, short_rounds, judged, first_short));
+  endtask
+
   // Bursts of new entries that load the last-publish SRAM
   task automatic run_bursty;
     integer first_updates;
@@ -879,6 +995,8 @@ module mdp_slice_tb;
              test_name, rate, burst_not_idle, pending_misses);
     if (rate < 800.0)
       check_failed($sformatf("bursty load: %0.1f updates per 1,000 cycles, at least 800 required", rate));
+    drain(40000);
+    sparse_slots_trial(6);
     drain(40000);
   endtask
 
@@ -1611,6 +1729,97 @@ module mdp_slice_tb;
              pair_release[held * 4 + class_number], pair_publish[held * 4 + class_number], order_count);
   endtask
 
+  // Class 0 waits on a due head while egress is full and the time base runs
+  // on by more than a wrap. Head X fills egress, A is queued at T0 behind
+  // it, and B at T0 + WHEEL_SLOTS + 28. The time base then steps far
+  // ahead and holds 8 ticks past T0 + 2^16, where B's release lies more
+  // than WHEEL_SLOTS-1 ticks after now. So all three are due, and they must
+  // follow soon after egress_ready rises.
+  task automatic lap_lost_trial;
+    integer    k;
+    integer    waited;
+    integer    instrument;
+    integer    earlier [0:2];
+    reg [31:0] origin;
+    reg [31:0] held;
+    reg [15:0] ahead;
+    reg        missing;
+    generator = 0;
+    source_mode = 2;
+    ready_mode = 2;
+    tick_period = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    tick_load = {tick[31:16] + 16'd1, 16'h3A12};
+    loads_requested = loads_requested + 1;
+    repeat (50) @(posedge core_clk);
+    core_reset_release(0.5);
+    wait_clear;
+    write_config(ADDRESS_SUBSCRIBE + 15'd14, 16'h0007);
+    origin = tick;
+    for (k = 0; k < 3; k = k + 1)
+      earlier[k] = pair_snapshots[(224 + k) * 4];
+
+    // X is popped and its beats fill egress
+    update_queue.push_back(make_update(224, 1, price_serial, 20'hA0));
+    wait_accepted(accepted_updates + 1);
+    waited = 0;
+    while (!egress_valid && waited < 200) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (!egress_valid)
+      check_failed("bench: lap lost, head X never presented");
+
+    // A at T0, then B at T0 + WHEEL_SLOTS + 28
+    repeat (100) @(negedge core_clk);
+    update_queue.push_back(make_update(225, 2, price_serial + 1, 20'hA1));
+    wait_accepted(accepted_updates + 1);
+    repeat (100) @(negedge core_clk);
+    tick_load = origin + wheel_slots + 28;
+    loads_requested = loads_requested + 1;
+    repeat (20) @(negedge core_clk);
+    update_queue.push_back(make_update(226, 3, price_serial + 2, 20'hA2));
+    price_serial = price_serial + 3;
+    wait_accepted(accepted_updates + 1);
+
+    // Fifteen steps of 0x1000, then 2^16 + 8 past T0, held there
+    for (k = 0; k < 16; k = k + 1) begin
+      repeat (600) @(negedge core_clk);
+      tick_load = (k < 15) ? tick + 32'h1000 : origin + 32'h0001_0008;
+      loads_requested = loads_requested + 1;
+    end
+    repeat (20) @(negedge core_clk);
+    held = tick;
+    if (pair_snapshots[224 * 4] != earlier[0] || pair_snapshots[225 * 4] != earlier[1] || pair_snapshots[226 * 4] != earlier[2])
+      check_failed("bench: lap lost, a snapshot went out while egress_ready was low");
+
+    ready_mode = 0;
+    waited = 0;
+    missing = 1'b1;
+    while (missing && waited < 3000) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+      missing = 1'b0;
+      for (k = 0; k < 3; k = k + 1)
+        if (pair_snapshots[(224 + k) * 4] == earlier[k])
+          missing = 1'b1;
+    end
+    if (tick != held)
+      check_failed("bench: lap lost, the time base moved");
+    for (k = 0; k < 3; k = k + 1) begin
+      instrument = 224 + k;
+      if (pair_snapshots[instrument * 4] == earlier[k]) begin
+        ahead = (k == 2 ? origin[15:0] + wheel_slots + 28 : origin[15:0]) - held[15:0];
+        check_failed($sformatf("lap lost, %0d slots: instrument %0d of class 0 not published 3,000 cycles after egress_ready rose, time base held at %h, release %0d ticks after now (due)",
+                               wheel_slots, instrument, held[15:0], ahead));
+      end
+    end
+    $display("%s: lap lost, %0d slots: %0d cycles after egress_ready rose, X, A and B published %0d, %0d and %0d times",
+             test_name, wheel_slots, waited, pair_snapshots[224 * 4] - earlier[0], pair_snapshots[225 * 4] - earlier[1],
+             pair_snapshots[226 * 4] - earlier[2]);
+  endtask
+
   // egress_ready low across more than 2^15 ticks of a fast time base
   task automatic run_long_stall;
     integer c;
@@ -1642,6 +1851,7 @@ module mdp_slice_tb;
     due_boundary;
     for (c = 0; c < 4; c = c + 1)
       refill_boundary_trial(c);
+    lap_lost_trial;
     drain(20000);
   endtask
 
@@ -2116,6 +2326,128 @@ module mdp_slice_tb;
                              ahead, first_header - due_cycle, release_tick));
   endtask
 
+  // Headers presented from cycle first to cycle last - 1
+  function automatic integer headers_between(input [31:0] first, input [31:0] last);
+    integer k;
+    headers_between = 0;
+    for (k = 1; k <= 64 && k <= headers_seen; k = k + 1)
+      if (header_log[(headers_seen - k) % 64] >= first && header_log[(headers_seen - k) % 64] < last)
+        headers_between = headers_between + 1;
+  endfunction
+
+  // The time base steps every cycle and each instrument's next update is
+  // sent as its snapshot completes, so every entry after an instrument's
+  // first is queued WHEEL_SLOTS-1 ticks ahead. Its header must follow
+  // within 11 cycles of time_base first presenting the release, plus five
+  // for each other header in between. The classes of the mask get count
+  // instruments each, first sent 8 cycles apart.
+  task automatic stepping_latency_trial(input [3:0] mask, input integer count, input integer rounds);
+    integer    c;
+    integer    k;
+    integer    total;
+    integer    finished;
+    integer    elapsed;
+    integer    limit;
+    integer    latency;
+    integer    bound;
+    integer    checked;
+    integer    misses;
+    integer    longest;
+    integer    pair;
+    integer    instrument [0:15];
+    integer    class_of [0:15];
+    integer    earlier [0:15];
+    integer    done [0:15];
+    reg [15:0] bits;
+    reg [31:0] presented;
+    reg [31:0] header;
+    string     first_miss;
+
+    // Core reset, so that every wheel starts from now
+    generator = 0;
+    source_mode = 2;
+    ready_mode = 0;
+    tick_period = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (50) @(posedge core_clk);
+    core_reset_release(0.5);
+    wait_clear;
+    total = 0;
+    for (c = 0; c < 4; c = c + 1)
+      if (mask[c]) begin
+        bits = 16'd0;
+        for (k = 0; k < count; k = k + 1) begin
+          instrument[total] = 192 + 4 * c + k;
+          class_of[total] = c;
+          bits[4 * c + k] = 1'b1;
+          total = total + 1;
+        end
+        set_interval(c, wheel_slots - 1);
+        write_config(ADDRESS_SUBSCRIBE + 16 * c + 12, bits);
+      end
+    for (k = 0; k < total; k = k + 1) begin
+      earlier[k] = pair_snapshots[instrument[k] * 4 + class_of[k]];
+      done[k] = 0;
+    end
+
+    tick_period = 1;
+    elapsed = 0;
+    limit = rounds * (wheel_slots + 100) + 8 * total + 500;
+    finished = 0;
+    checked = 0;
+    misses = 0;
+    longest = 0;
+    first_miss = "";
+    while (finished < total && elapsed < limit) begin
+      for (k = 0; k < total; k = k + 1)
+        if (elapsed == 8 * k) begin
+          update_queue.push_back(make_update(instrument[k], 0, price_serial, 20'hB0));
+          price_serial = price_serial + 1;
+        end
+      @(negedge core_clk);
+      elapsed = elapsed + 1;
+      for (k = 0; k < total; k = k + 1) begin
+        pair = instrument[k] * 4 + class_of[k];
+        if (pair_snapshots[pair] - earlier[k] > done[k]) begin
+          done[k] = done[k] + 1;
+
+          // The first entry of each instrument is released as it is queued
+          if (done[k] > 1) begin
+            header = pair_cycle[pair];
+            presented = model.first_presented(pair_release[pair]);
+            latency = header - presented;
+            bound = 11 + 5 * headers_between(presented, header);
+            checked = checked + 1;
+            if (latency > longest)
+              longest = latency;
+            if (presented > header || latency > bound) begin
+              misses = misses + 1;
+              if (misses == 1)
+                first_miss = $sformatf("class %0d instrument %0d, entry %0d: header %0d cycles after time_base first presented the release %h, at most %0d",
+                                       class_of[k], instrument[k], done[k], latency, pair_release[pair], bound);
+            end
+          end
+          if (done[k] < rounds) begin
+            update_queue.push_back(make_update(instrument[k], done[k] % 16, price_serial, 20'hB1));
+            price_serial = price_serial + 1;
+          end
+          else
+            finished = finished + 1;
+        end
+      end
+    end
+    tick_period = 0;
+    $display("%s: time base stepping every cycle, classes %b, %0d slots: %0d headers checked, at most %0d cycles after the release was presented, %0d late",
+             test_name, mask, wheel_slots, checked, longest, misses);
+    if (finished < total)
+      check_failed($sformatf("time base stepping every cycle, classes %b: %0d of %0d instruments did not reach %0d snapshots in %0d cycles",
+                             mask, total - finished, total, rounds, limit));
+    if (misses != 0)
+      check_failed($sformatf("time base stepping every cycle, classes %b, %0d slots: %0d of %0d headers late, first %s",
+                             mask, wheel_slots, misses, checked, first_miss));
+  endtask
+
   task automatic run_wheels;
     integer    k;
     integer    offset;
@@ -2153,6 +2485,86 @@ module mdp_slice_tb;
       start = start + 16'h0100;
     end
     drain(20000);
+    stepping_latency_trial(4'b0010, 1, 40);
+    stepping_latency_trial(4'b1111, 3, 40);
+    drain(20000);
+  endtask
+
+  // Every instrument in every class with interval 0, updates to random
+  // instruments in half the cycles and the time base in random steps, so
+  // that every head is due and the sweeper is the bottleneck. After 4,000
+  // cycles both stop. An entry's release is then the tick at which it was
+  // computed, somewhere from its update's acceptance to the held tick. A
+  // pair whose release could read as not due at the held tick may stay
+  // owed and is counted apart. Every other owed pair must be published.
+  task automatic saturated_trial(input integer duration);
+    integer    c;
+    integer    i;
+    integer    serial;
+    integer    waited;
+    integer    owed_stop;
+    integer    due_left;
+    integer    may_stay;
+    integer    first_instrument;
+    integer    first_class;
+    reg [31:0] held;
+    reg [31:0] start_tick;
+    reg [31:0] first_tick;
+    for (c = 0; c < 4; c = c + 1) begin
+      set_interval(c, 0);
+      subscribe(c, ALL_INSTRUMENTS);
+    end
+    start_tick = tick;
+    generator = 1;
+    traffic_low = 0;
+    traffic_high = 255;
+    ready_mode = 0;
+    source_mode = 4;
+    start_random_ticks;
+    repeat (duration) @(negedge core_clk);
+    generator = 0;
+    source_mode = 0;
+    tick_random = 1'b0;
+    while (ingest_valid)
+      @(negedge core_clk);
+    repeat (4) @(negedge core_clk);
+    held = tick;
+    owed_stop = model.owed_total;
+
+    // Due pairs drain at one snapshot every five cycles at most
+    waited = 0;
+    while (model.owed_total != 0 && waited < 7000) begin
+      repeat (50) @(negedge core_clk);
+      waited = waited + 50;
+    end
+    due_left = 0;
+    may_stay = 0;
+    first_instrument = -1;
+    first_class = 0;
+    first_tick = 32'd0;
+    for (i = 0; i < 256; i = i + 1)
+      for (c = 0; c < 4; c = c + 1) begin
+        serial = model.owed_first(i, c);
+        if (serial != 0) begin
+          if (held - model.update_tick[serial] >= 32'h0001_0000 - wheel_slots + 1)
+            may_stay = may_stay + 1;
+          else begin
+            due_left = due_left + 1;
+            if (first_instrument < 0) begin
+              first_instrument = i;
+              first_class = c;
+              first_tick = model.update_tick[serial];
+            end
+          end
+        end
+      end
+    if (tick != held)
+      check_failed("bench: saturated load, the time base moved");
+    $display("%s: saturated load for %0d cycles, %0d slots: time base from %h to %h, %0d pairs owed at the stop, after %0d cycles %0d due pairs and %0d pairs that may read as not due still owed",
+             test_name, duration, wheel_slots, start_tick, held, owed_stop, waited, due_left, may_stay);
+    if (due_left != 0)
+      check_failed($sformatf("saturated load for %0d cycles, %0d slots: %0d instrument-class pairs with due entries not published %0d cycles after the time base stopped at %h (first: instrument %0d class %0d, update accepted at tick %h)",
+                             duration, wheel_slots, due_left, waited, held[15:0], first_instrument, first_class, first_tick[15:0]));
   endtask
 
   // Time base wrapping through zero under traffic
@@ -2172,6 +2584,10 @@ module mdp_slice_tb;
     repeat (3000) @(negedge core_clk);
     if (tick < TICK_BASE + 32'h0001_0000)
       check_failed("bench: time base did not wrap");
+    drain(40000);
+    saturated_trial(4000);
+    drain(40000);
+    saturated_trial(12000);
     drain(40000);
   endtask
 
