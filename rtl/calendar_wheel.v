@@ -34,6 +34,7 @@ module calendar_wheel #(
 
   reg  [SLOT_BITS-1:0]            cursor;
   reg                             refilling;
+  reg                             refilled;
   wire [WHEEL_SLOTS-1:0]          nonempty;
   wire [WHEEL_SLOTS-1:0]          ahead;
   wire [8*WHEEL_SLOTS-1:0]        slot_head;
@@ -183,7 +184,7 @@ module calendar_wheel #(
     if (!rst_n) begin
       offer_valid <= 1'b0;
     end else begin
-      offer_valid <= cursor_nonempty & cursor_due & ~refilling & ~pop;
+      offer_valid <= cursor_nonempty & cursor_due & ~refilling & ~refilled & ~pop;
     end
   end
 
@@ -283,8 +284,18 @@ module calendar_wheel #(
   wire                 search_found = node_any[1];
   wire [SLOT_BITS-1:0] search_slot = node_index[INDEX_BITS +: SLOT_BITS];
 
-  // The cursor stays while its head is due, offered or being refilled
-  wire cursor_move = search_found & ~(cursor_nonempty & cursor_due) & ~refilling & ~offer_valid & ~append_behind;
+  // The cursor stays while its head is due or offered. A refilled head can be
+  // of a later lap while another slot's head is older, so after a refill the
+  // head is not offered until a search has placed the cursor again.
+  wire cursor_move = search_found & (refilling | refilled | ~(cursor_nonempty & cursor_due)) & ~offer_valid & ~append_behind;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      refilled <= 1'b0;
+    end else begin
+      refilled <= (refilling | refilled) & ~cursor_move;
+    end
+  end
 
   always @(posedge clk) begin
     if (clear_busy) begin
