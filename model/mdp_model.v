@@ -741,8 +741,13 @@ module mdp_model;
         end
       end
 
+      // An entry can wait more than a wrap, so its release for the order
+      // check is unwrapped from the tick at which its first update was
+      // accepted, which comes at most a few cycles before the release
       if (first_new != 0 && errors == failures)
-        check_order(class_number, instrument, release_abs, publish_abs, first_new, cycle);
+        check_order(class_number, instrument,
+                    update_tick[first_new] + {16'd0, release_tick - update_tick[first_new][15:0]},
+                    publish_abs, first_new, cycle);
 
       if (shown != 0 && errors == failures) begin
         instrument_shown[instrument] = shown;

@@ -1820,6 +1820,198 @@ module mdp_slice_tb;
              pair_snapshots[226 * 4] - earlier[2]);
   endtask
 
+
+  // A core reset with the time base held, so that a trial starts from
+  // empty wheels
+  task automatic fresh_core;
+    generator = 0;
+    source_mode = 2;
+    tick_period = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (50) @(posedge core_clk);
+    core_reset_release(0.5);
+    wait_clear;
+  endtask
+
+  // Entries of all four classes are offered while a blocker holds egress,
+  // then one step leaves each release exactly ahead ticks after now. None
+  // may leave while the time base holds, and all leave once it reaches the
+  // release.
+  task automatic due_reading_trial(input integer ahead);
+    integer    c;
+    integer    waited;
+    integer    earlier [0:4];
+    reg [31:0] origin;
+    reg        missing;
+    ready_mode = 2;
+    for (c = 0; c < 5; c = c + 1)
+      earlier[c] = pair_snapshots[(c < 4 ? (236 + c) * 4 + c : 232 * 4)];
+
+    // Blocker, then the four entries at the held tick
+    update_queue.push_back(make_update(232, 0, price_serial, 20'hC0));
+    wait_accepted(accepted_updates + 1);
+    waited = 0;
+    while (!egress_valid && waited < 200) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    repeat (20) @(negedge core_clk);
+    for (c = 0; c < 4; c = c + 1)
+      update_queue.push_back(make_update(236 + c, c, price_serial + 1 + c, 20'hC1));
+    price_serial = price_serial + 5;
+    wait_accepted(accepted_updates + 4);
+    repeat (20) @(negedge core_clk);
+    origin = tick;
+
+    // Half a wrap, then to ahead ticks before the release's next lap
+    tick_load = origin + 32'h8000;
+    loads_requested = loads_requested + 1;
+    repeat (10) @(negedge core_clk);
+    tick_load = origin + 32'h0001_0000 - ahead;
+    loads_requested = loads_requested + 1;
+    repeat (20) @(negedge core_clk);
+
+    ready_mode = 0;
+    repeat (80) @(negedge core_clk);
+    if (pair_snapshots[232 * 4] == earlier[4])
+      check_failed($sformatf("due reading, %0d ahead: the blocker was not published", ahead));
+    for (c = 0; c < 4; c = c + 1)
+      if (pair_snapshots[(236 + c) * 4 + c] != earlier[c])
+        check_failed($sformatf("due reading: class %0d published an entry whose release lies %0d ticks after now",
+                               c, ahead));
+
+    tick_load = origin + 32'h0001_0000;
+    loads_requested = loads_requested + 1;
+    waited = 0;
+    missing = 1'b1;
+    while (missing && waited < 200) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+      missing = 1'b0;
+      for (c = 0; c < 4; c = c + 1)
+        if (pair_snapshots[(236 + c) * 4 + c] == earlier[c])
+          missing = 1'b1;
+    end
+    if (missing)
+      check_failed($sformatf("due reading, %0d ahead: an entry was not published 200 cycles after its release", ahead));
+  endtask
+
+  task automatic due_reading_sweep;
+    integer ahead;
+    fresh_core;
+    write_config(ADDRESS_SUBSCRIBE + 15'd14, 16'h1100);
+    write_config(ADDRESS_SUBSCRIBE + 15'd30, 16'h2000);
+    write_config(ADDRESS_SUBSCRIBE + 15'd46, 16'h4000);
+    write_config(ADDRESS_SUBSCRIBE + 15'd62, 16'h8000);
+    for (ahead = 1; ahead < wheel_slots; ahead = ahead + 1)
+      due_reading_trial(ahead);
+    $display("%s: due reading, %0d slots: entries of four classes held at 1 to %0d ticks ahead after half a wrap and more",
+             test_name, wheel_slots, wheel_slots - 1);
+  endtask
+
+  // A backlog of one entry a slot in every class, queued while egress is
+  // held, then drained with the time base held (at a tick of slot
+  // held_slot) or stepping by 1,000 and 2,000 ticks in alternate cycles
+  task automatic backlog_drain(input integer mode, input integer held_slot);
+    integer k;
+    integer waited;
+    integer first;
+    ready_mode = 2;
+    tick_period = 2;
+    first = accepted_updates;
+    for (k = 0; k < 64; k = k + 1) begin
+      update_queue.push_back(make_update(k, k % 16, price_serial + k, 20'hC8));
+      repeat (2) @(negedge core_clk);
+    end
+    price_serial = price_serial + 64;
+    wait_accepted(first + 64);
+    repeat (20) @(negedge core_clk);
+    tick_period = 0;
+    if (mode == 0) begin
+      tick_load = tick + 32'd256;
+      while (tick_load % wheel_slots != held_slot)
+        tick_load = tick_load + 32'd1;
+      loads_requested = loads_requested + 1;
+      repeat (4) @(negedge core_clk);
+    end
+
+    ready_mode = 0;
+    waited = 0;
+    while (model.owed_total != 0 && waited < 4000) begin
+      if (mode == 1) begin
+        tick_load = tick + ((waited % 2 == 0) ? 32'd1000 : 32'd2000);
+        loads_requested = loads_requested + 1;
+      end
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (model.owed_total != 0 && mode == 0)
+      check_failed($sformatf("backlog drained with the time base held at %h: %0d instrument-class pairs owed after 4,000 cycles",
+                             tick[15:0], model.owed_total));
+    if (model.owed_total != 0 && mode == 1)
+      check_failed($sformatf("backlog drained with the time base stepping: %0d instrument-class pairs owed after 4,000 cycles",
+                             model.owed_total));
+    if (mode == 0)
+      $display("%s: backlog of 256 entries drained in %0d cycles, time base held at %h", test_name, waited, tick[15:0]);
+    else
+      $display("%s: backlog of 256 entries drained in %0d cycles, time base stepping", test_name, waited);
+  endtask
+
+  task automatic backlog_trials;
+    integer c;
+    fresh_core;
+    for (c = 0; c < 4; c = c + 1)
+      subscribe(c, instrument_range(0, 63));
+    backlog_drain(1, 0);
+    backlog_drain(0, 0);
+    backlog_drain(0, wheel_slots - 1);
+  endtask
+
+  // Sixteen entries of one class become due together at a step of the
+  // time base, while the sweeper is idle, and the time base goes on
+  // stepping by 1,000 ticks a cycle. The head that the cursor reached must
+  // be the one offered and popped, whatever the next step does to the
+  // order.
+  task automatic landing_step_trial(input integer class_number);
+    integer k;
+    integer waited;
+    integer first;
+    fresh_core;
+    set_interval(class_number, wheel_slots - 1);
+    write_config(ADDRESS_SUBSCRIBE + 16 * class_number, 16'hFFFF);
+    ready_mode = 0;
+
+    // Published once each, one tick apart, then queued again with the
+    // time base held, so that every release lies ahead
+    tick_period = 1;
+    first = accepted_updates;
+    for (k = 0; k < 16; k = k + 1) begin
+      update_queue.push_back(make_update(k, k, price_serial + k, 20'hE0));
+      @(negedge core_clk);
+    end
+    wait_accepted(first + 16);
+    wait_idle(2000, "landing step, first round");
+    tick_period = 0;
+    repeat (4) @(negedge core_clk);
+    first = accepted_updates;
+    for (k = 0; k < 16; k = k + 1)
+      update_queue.push_back(make_update(k, (k + 1) % 16, price_serial + 16 + k, 20'hE1));
+    price_serial = price_serial + 32;
+    wait_accepted(first + 16);
+    repeat (20) @(negedge core_clk);
+
+    waited = 0;
+    while (model.owed_total != 0 && waited < 1000) begin
+      tick_load = tick + 32'd1000;
+      loads_requested = loads_requested + 1;
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (model.owed_total != 0)
+      check_failed($sformatf("landing step, class %0d: %0d entries not published after 1,000 steps", class_number, model.owed_total));
+  endtask
+
   // egress_ready low across more than 2^15 ticks of a fast time base
   task automatic run_long_stall;
     integer c;
@@ -1852,6 +2044,10 @@ module mdp_slice_tb;
     for (c = 0; c < 4; c = c + 1)
       refill_boundary_trial(c);
     lap_lost_trial;
+    due_reading_sweep;
+    backlog_trials;
+    for (c = 0; c < 4; c = c + 1)
+      landing_step_trial(c);
     drain(20000);
   endtask
 
@@ -2448,6 +2644,76 @@ module mdp_slice_tb;
                              mask, wheel_slots, misses, checked, first_miss));
   endtask
 
+  // Entries that are not due are loaded as heads in the cycles before an
+  // entry's release, while the time base steps every cycle. They must not
+  // delay it: the header still follows within 11 cycles.
+  task automatic fresh_heads_trial(input integer class_number);
+    integer    offset;
+    integer    k;
+    integer    waited;
+    integer    latency;
+    integer    longest;
+    integer    other;
+    integer    earlier;
+    reg [15:0] published;
+    reg [15:0] release_tick;
+    fresh_core;
+    set_interval(class_number, wheel_slots - 1);
+    write_config(ADDRESS_SUBSCRIBE + 16 * class_number + 12, 16'h0100);
+    for (k = 13; k < 16; k = k + 1)
+      write_config(ADDRESS_SUBSCRIBE + 16 * class_number + k, 16'hFFFF);
+    tick_period = 1;
+    longest = 0;
+    for (offset = 0; offset < 12 && offset <= wheel_slots - 30; offset = offset + 1) begin
+      earlier = pair_snapshots[200 * 4 + class_number];
+      other = 208 + 3 * offset;
+
+      // X is published and queued again for WHEEL_SLOTS-1 ticks later.
+      // Three idle instruments are published right after it.
+      update_queue.push_back(make_update(200, offset % 16, price_serial, 20'hD0));
+      price_serial = price_serial + 1;
+      waited = 0;
+      while (pair_snapshots[200 * 4 + class_number] == earlier && waited < 400) begin
+        @(negedge core_clk);
+        waited = waited + 1;
+      end
+      published = pair_publish[200 * 4 + class_number];
+      release_tick = published + wheel_slots - 1;
+      update_queue.push_back(make_update(200, (offset + 1) % 16, price_serial, 20'hD1));
+      for (k = 0; k < 3; k = k + 1)
+        update_queue.push_back(make_update(other + k, k, price_serial + 1 + k, 20'hD2));
+      price_serial = price_serial + 4;
+
+      // Queued again shortly before X's release, their entries are heads
+      // that are not due
+      while (tick[15:0] != release_tick - 16'd4 - offset)
+        @(negedge core_clk);
+      for (k = 0; k < 3; k = k + 1)
+        update_queue.push_back(make_update(other + k, k + 4, price_serial + k, 20'hD3));
+      price_serial = price_serial + 3;
+      waited = 0;
+      while (pair_snapshots[200 * 4 + class_number] != earlier + 2 && waited < 400) begin
+        @(negedge core_clk);
+        waited = waited + 1;
+      end
+      if (pair_snapshots[200 * 4 + class_number] != earlier + 2 || pair_release[200 * 4 + class_number] != release_tick) begin
+        check_failed($sformatf("bench: fresh heads, class %0d, offset %0d: X's second entry, released at %h, not seen",
+                               class_number, offset, release_tick));
+      end
+      else begin
+        latency = pair_cycle[200 * 4 + class_number] - model.first_presented(release_tick);
+        if (latency > longest)
+          longest = latency;
+        if (latency > 11)
+          check_failed($sformatf("fresh heads, class %0d, offset %0d: header %0d cycles after time_base first presented the release %h, at most 11",
+                                 class_number, offset, latency, release_tick));
+      end
+    end
+    tick_period = 0;
+    $display("%s: heads that are not due loaded before a release, class %0d, %0d slots: headers at most %0d cycles after the release",
+             test_name, class_number, wheel_slots, longest);
+  endtask
+
   task automatic run_wheels;
     integer    k;
     integer    offset;
@@ -2482,11 +2748,15 @@ module mdp_slice_tb;
       if (ahead[k] > wheel_slots - 1)
         ahead[k] = wheel_slots - 1;
       lagging_cursor_trial(4, start, ahead[k]);
-      start = start + 16'h0100;
+
+      // The last publish must lie more than an interval behind the next start
+      start = start + ((wheel_slots > 64) ? 4 * wheel_slots : 16'h0100);
     end
     drain(20000);
     stepping_latency_trial(4'b0010, 1, 40);
     stepping_latency_trial(4'b1111, 3, 40);
+    for (k = 0; k < 4; k = k + 1)
+      fresh_heads_trial(k);
     drain(20000);
   endtask
 
