@@ -54,9 +54,22 @@ module calendar_wheel #(
   wire                 cursor_nonempty = nonempty[cursor_slot];
   wire                 cursor_multiple = cursor_tail != cursor_head;
 
-  // A head is due unless its release lies 1 to WHEEL_SLOTS-1 ticks ahead
-  wire [15:0] release_ahead = cursor_release - now;
-  wire        cursor_due = (release_ahead[15:SLOT_BITS] != 0) | (release_ahead[SLOT_BITS-1:0] == 0);
+  // A release lies 1 to WHEEL_SLOTS-1 ticks ahead of now when it is in now's
+  // lap after now's slot, or in the next lap before it
+  wire [LAP_BITS-1:0]  now_lap = now[15:SLOT_BITS];
+  wire [LAP_BITS-1:0]  next_lap = now_lap + 1'b1;
+  wire [SLOT_BITS-1:0] now_slot = now[SLOT_BITS-1:0];
+
+  function lies_ahead;
+    input [15:0] tick;
+    begin
+      lies_ahead = ((tick[15:SLOT_BITS] == now_lap) & (tick[SLOT_BITS-1:0] > now_slot)) |
+                   ((tick[15:SLOT_BITS] == next_lap) & (tick[SLOT_BITS-1:0] < now_slot));
+    end
+  endfunction
+
+  // A head is due unless its release lies ahead
+  wire cursor_due = ~lies_ahead(cursor_release);
 
   // Append slot
   wire [SLOT_BITS-1:0] append_slot = append_release[SLOT_BITS-1:0];
@@ -89,8 +102,7 @@ module calendar_wheel #(
   wire [7:0]  head_bus_inst = refilling ? link_read_data[23:16] : append_inst;
   wire [15:0] head_bus_release = refilling ? link_read_data[15:0] : append_release;
   wire [LAP_BITS-1:0] head_bus_lap = head_bus_release[15:SLOT_BITS];
-  wire [15:0] head_bus_wait = head_bus_release - now;
-  wire        head_bus_ahead = (head_bus_wait[15:SLOT_BITS] == 0) & (head_bus_wait[SLOT_BITS-1:0] != 0);
+  wire        head_bus_ahead = lies_ahead(head_bus_release);
 
   // Slot registers. A head release keeps only its lap bits, since its low
   // bits are the slot number.
@@ -195,10 +207,7 @@ module calendar_wheel #(
 
   // An append under way whose release is already behind now holds the
   // cursor, so that no later head overtakes it
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [15:0] append_wait = append_release - now;
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire        append_behind = append_valid & (append_wait[15:SLOT_BITS] != 0);
+  wire append_behind = append_valid & (append_release != now) & ~lies_ahead(append_release);
 
   // Head release still ahead of now, per slot. It is set when a head is
   // loaded ahead of now, and cleared when now reaches the slot's tick. A head
