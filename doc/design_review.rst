@@ -10,12 +10,15 @@ could show with a failing case. R1 to R14 came from the first review. R15 to
 R17 came from a second review of the fixed plan, and R18 to R20 from a review
 of the changed plan against the requirements. Every fix of R1 to R20 is part
 of the plan and the interface document. Where the RTL carries out a fix in
-another way than the plan first gave it (R6, R7 and R17), or the flow does (R5
-and R11), the table gives the fix as built.
+another way than the plan first gave it (R2, R6, R7, R10 and R17), or the flow
+does (R5 and R11), the table gives the fix as built.
 
 R21 to R25 are not review findings. The routed run ``second-pass`` found
 them in the layout, and run ``closure-pass`` shows each fix at sign-off (the
-class records in ``runs/`` give the figures before and after).
+class records in ``runs/`` give the figures before and after). R26 to R28 are
+faults of the wheel's cursor as it stood until then, following the time base
+one tick a cycle, each with a failing case at the ports. The cursor is now a
+search (``runs/wheel_cursor.rst``).
 
 Every ``+test`` run named below passes in the sign-off of run ``closure-pass``,
 on the RTL and on the synthesized and final netlists.
@@ -48,8 +51,10 @@ on the RTL and on the synthesized and final netlists.
        lap or a whole tick wrap. A pop followed by a head refill had the same
        gap.
      - serious
-     - The cursor holds while an append of its class with a release at the
-       cursor tick is in U3 or U4, or a head refill is outstanding.
+     - Every due head is a candidate of the cursor's search until it is
+       popped, so no entry can be left behind. The cursor does not move while
+       U4 holds an append of its class whose release is behind ``now``, and a
+       refilled head is offered only after a search.
      - |hazards|: the time base steps in each cycle of an append to an idle
        slot, and a slot holding two or more entries is popped across a tick
        edge
@@ -142,7 +147,8 @@ on the RTL and on the synthesized and final netlists.
        ahead of now, and a head 30 ticks in the future as due.
      - moderate
      - A head is due unless its release lies 1 to ``WHEEL_SLOTS-1`` ticks after
-       now, and the cursor advances whenever it differs from now.
+       now, tested on the cursor's head in every cycle, and a head found not
+       due is left out of the search until now reaches its tick.
      - |long-stall|: ``egress_ready`` held low across more than 2^15 ticks of a
        fast time base
    * - R11
@@ -325,6 +331,38 @@ on the RTL and on the synthesized and final netlists.
      - Fixed in the grid. The straps' V8 arrays are kept to ten columns,
        in step with the stacks' cuts. No V8 marker is left, and the deck finds no marker beyond the rules that stock blocks break.
      - |run-closure|, ``runs/closure_drc.rst``
+   * - R26
+     - The cursor compared its tick with ``now`` modulo 2^16. After a stall
+       of 2^16 ticks or more it swept only to ``now``'s tick and left due
+       entries in the slots beyond, for as long as the time base held (with
+       ``egress_ready`` low from T0 to T0 + 2^16 + 8, entry B queued at T0 +
+       92 was never published).
+     - serious
+     - The cursor searches all slots for a due head, counted from the slot of
+       ``now+1``, and jumps to it in one cycle.
+     - |long-stall|: the stall of the failing case at every accepted
+       ``WHEEL_SLOTS`` (``make bench-slots``), due readings 1 to
+       ``WHEEL_SLOTS-1`` ticks ahead after half a wrap, and backlogs drained
+       with the time base held or stepping by 1,000 ticks; |wrap|: a
+       saturated load, then the time base held
+   * - R27
+     - With the time base stepping every cycle the cursor, one tick a cycle
+       and none while it popped, never caught up. With ``INTERVAL`` 63 the
+       header came 4 cycles later each round (9, 13, ... 65), and once the
+       lag passed ``WHEEL_SLOTS`` a class left release order.
+     - serious
+     - As R26. The search reaches the due head in one cycle whatever the lag,
+       and each head's ahead flag is cleared when ``now`` reaches its tick.
+     - |wheels|: one class and all four classes with the time base stepping
+       every cycle, 40 rounds, header within 11 cycles and release order;
+       heads that are not due loaded just before a release
+   * - R28
+     - The sweeper idled while the cursor walked empty slots one a cycle,
+       with due entries waiting further on: 126 or 127 snapshots in a
+       640-cycle round of the bursty last-publish load instead of 128.
+     - moderate
+     - As R26. Empty slots are never visited.
+     - |bursty|: 128 snapshots in every round at one tick every 32 cycles
 
 Runs named above
 ================

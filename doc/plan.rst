@@ -224,7 +224,7 @@ Snapshot path
    * - Stage
      - Work
    * - S0
-     - Each wheel offers the head of slot ``cursor mod WHEEL_SLOTS`` from flops,
+     - Each wheel offers the head of the cursor's slot from flops,
        when it is present, not being refilled and due.
    * - S1
      - When ``snapshot_ready`` is high, no clear pass runs and no publication
@@ -246,14 +246,47 @@ Wheels
 ------
 
 A head is due unless its release lies 1 to ``WHEEL_SLOTS-1`` ticks after
-``now``. The cursor pops its slot's head while it is due and advances by one
-tick when all of these hold: it differs from ``now``, its slot's head is absent
-or not due, no head refill is outstanding, no pop happens in the cycle, and no
-entry of its class in U3 or U4 has a release equal to the cursor. The cursor is
-set to ``now`` during reset and the clear pass. Words waiting in the skid
-entries beside U3 have no release yet and do not hold the cursor. Their
-release is computed later in U3 and is never behind the cursor, because the
-cursor never passes ``now``.
+``now``, that is, in ``now``'s lap after ``now``'s slot or in the next lap
+before it. The wheel tests this on lap bits and slot numbers, with no
+subtraction. Beside its nonempty flag each slot keeps an ahead flag, which is set
+when a head is loaded with a release that lies ahead of ``now`` and cleared in
+the cycle in which ``now`` reaches the slot's tick. A step of ``WHEEL_SLOTS``
+ticks or more reaches every slot. The slots whose tick ``now`` reached, and the
+slots after ``now``'s slot, are decoded once in ``mdp_slice`` for all four
+wheels. So in every cycle the nonempty slots without the flag are exactly the
+slots with a due head. The one exception is a head that has waited nearly
+2^16 ticks and reads as ahead again. When the cursor finds such a head not due,
+it sets the flag one cycle later, and the head becomes due again when ``now``
+reaches its tick.
+
+The cursor is a slot number. While its slot's head is due or offered, it
+stays there, so an offered head is popped before any other head of the class.
+Otherwise it jumps in one cycle to the first slot with a due head, counting
+from the slot of ``now+1``. A head refilled after a pop can be of a later lap
+while another slot holds an older due head, so a refilled head is offered
+only once a search has placed the cursor again, on the same slot or
+another. While the class keeps up, that is
+the oldest tick a due head can have, so heads leave in order of release. A
+search tree over ``2 x WHEEL_SLOTS`` bits (the candidates after ``now``'s slot,
+then all candidates) gives that slot. The cursor does not move while U4 holds
+an append of its class whose release is already behind ``now``, so that the
+entry is not overtaken by a head with a later release. A release computed in
+U3 is never behind ``now``, so U3 holds nothing. Nothing can be left behind
+the cursor however far ``now`` runs ahead, because every due head stays a
+candidate until it is popped.
+
+For example, with ``WHEEL_SLOTS`` 64 and ``now`` at 0x1005, a head released
+at 0x1003 (slot 3) is found before one released at 0x1004 (slot 4), and a
+head released at 0x1046 (slot 6) keeps its ahead flag until ``now`` reaches
+0x1046. If ``now`` then steps to 0x9005, every flag is cleared and all three
+heads are due.
+
+With the time base counting one tick a cycle, an entry released at T is
+popped at most 3 cycles after ``time_base`` first presents T: the time-base
+register, the cursor's jump and the offer register. After a pop the cursor
+moves on or is placed again in the next cycle, so the wheel can offer a head
+three cycles after a pop, and the sweeper, which pops at most every fifth
+cycle, is never left idle while due heads wait.
 
 Egress
 ------
@@ -365,9 +398,8 @@ Ordering rules
 4. The release rule is the formula above. The interval register is
    ``SLOT_BITS`` wide, so an entry is never more than ``WHEEL_SLOTS-1`` ticks
    after the ``now`` at which its release was computed. Each slot's list
-   therefore stays sorted by release tick, even while the cursor lags ``now``
-   and even though an entry can wait in the append queue, because the release
-   is computed after the queue.
+   therefore stays sorted by release tick, even though an entry can wait in
+   the append queue, because the release is computed after the queue.
 5. The slot head and tail read-modify-write is one cycle, with a bypass for an
    append and a pop on the same slot in the same cycle. The append sees the
    slot as the pop leaves it. The wheel detects the pop of a slot's only entry
@@ -591,10 +623,11 @@ before the ring half can raise it again.
 Size
 ====
 
-``WHEEL_SLOTS`` moves the size most. Each slot of each wheel holds 27 flops at
+``WHEEL_SLOTS`` moves the size most. Each slot of each wheel holds 28 flops at
 64 slots (head 8, tail 8, the head's lap of ``16 - SLOT_BITS`` bits, nonempty
-1) and needs about 55 more cells for its share of the slot read multiplexers,
-the head write multiplexers and the slot decode. The rest of the design does
+1, ahead 1) and needs about 70 more cells for its share of the slot read
+multiplexers, the head write multiplexers, the slot decode and the cursor's
+search. The rest of the design does
 not depend on it. The flop counts below are those of the RTL.
 
 .. list-table::
@@ -605,8 +638,8 @@ not depend on it. The flop counts below are those of the RTL.
      - Flops
      - Main contributors
    * - four wheels of 64 slots
-     - 7,080
-     - 4 x 64 x 27 slot flops, cursors, offers
+     - 7,324
+     - 4 x 64 x 28 slot flops, cursors, offers
    * - conflation
      - 3,546
      - 2,048 flags, 1,056 append queue, U2 to U4 with the two skid entries
@@ -617,10 +650,10 @@ not depend on it. The flop counts below are those of the RTL.
      - 798
      - output register, two skid registers, held publish tick
    * - sweeper, control, ring node, bridge, ingest, top
-     - 409
+     - 425
      -
    * - total
-     - 12,859
+     - 13,119
      -
 
 .. list-table::
@@ -782,6 +815,9 @@ core and is 1.3:1. With ``A`` the measured cell area in um2:
      - 53.03%
 
 The outline is fixed at RTL freeze from the measured row (``runs/rtl_freeze.rst``).
+The wheel's cursor search, added after the freeze, brings the synthesized
+cell area to 8,200 um2 (60,984 cells at ``d499e8a``), so the fixed core now
+starts at 53.93%.
 Up to release 1.1 the flow derived it again from each synthesized netlist,
 which gave the same core until the memory clock gates of release 1.2 added
 area and made it one site narrower (run ``release-1.2-rc1``). From
@@ -1268,9 +1304,12 @@ crossing (the request and acknowledge levels into ``sync_2ff``, the held
 address, data and write flag, the held response, the ``clear_busy`` level and
 the resets into ``reset_sync``) is bounded by a ``set_max_delay
 -ignore_clock_latency`` of one ``core_clk`` period (1,176 ps) with
-``set_false_path -hold``, and there are no clock groups. The bound is one ``core_clk`` period because held data is stable
-for at least one ``ring_clk`` period before its qualifying level changes, and
-the receiving side samples the level two edges after it arrives.
+``set_false_path -hold``, and there are no clock groups. Held data changes at
+the same edge as its qualifying level, and the receiving side captures it at
+the third edge of its clock after the level arrives (two synchronizer stages,
+then the capture gate), so the data has two receiving periods (2,352 ps from
+ring to core, 20 ns from core to ring). The one-period bound leaves about
+1,176 ps of that.
 
 Port timing budgets
 ===================

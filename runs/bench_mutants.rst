@@ -293,3 +293,43 @@ second entry is never full. The same probes saw the core half leave reset
 222 times (193 of them in ``+test=bridge_reset``, where ``request_level`` is
 high in 1,061 cycles of a core-half reset) and ``request_core`` low at every
 first edge after it.
+
+Survivors after the cursor search
+=================================
+
+``signoff run signoff/mdp_slice.toml --only coverage,mutants`` on ``79f224f``
+(the wheel's cursor as a search, ``runs/wheel_cursor.rst``) and again on
+``d499e8a`` (its ahead-of-now tests by lap): lines and branches 99.4%, 28 of
+30 mutants caught over all modules and 19 of 20 in control logic, with the
+same three survivors. The draw took four mutants from the new cursor logic. On the
+bench before the aimed trials (``e89e187``) they all survived, with 26 of 30
+and 18 of 20. Three of them now fail a trial (the due readings, the fresh
+heads and the landing steps), and the search tree's mutant of an earlier draw
+fails the backlog drained with the time base held (that draw was on
+``f1dd266``, with the bench before the cursor's trials). The survivors are the two
+above and one more.
+
+``~loaded`` stuck at 1 for one slot's ahead flag (``calendar_wheel.v``,
+survivor). With the fault the flag keeps its old value, or the cursor's
+finding, through a head load instead of taking the loaded head's reading. We
+find no stimulus that reaches the difference:
+
+* A slot's flag is 1 only while its head's release lies ahead of ``now``. It
+  is set from an exact reading at a load or by the cursor's own due test, and
+  cleared when ``now`` reaches the slot's tick. So a head whose flag is 1 is
+  never offered or popped.
+* A slot becomes empty only by a pop, so its flag is 0 when it empties, and
+  nothing sets the flag of an empty slot (the cursor's finding needs a
+  nonempty slot). A refill follows a pop of the same slot, and an append
+  starts a list only in an empty slot or beside a pop of its only entry. In
+  every load the flag is therefore 0.
+* The cursor's finding that meets a load of the same slot would have been
+  made in the cycle before, on a head that was not due and so not offered.
+  A refill needs a pop in that cycle, which cancels the finding, and an
+  append that starts a list needs the slot empty or a pop in the load's
+  cycle, which needs an offer in the cycle before.
+
+The flags have no reset, and the argument holds from a reset on. A start with
+a flag at 1 on an empty slot, as the gate-level simulations' random starts
+give, would expose the fault, but the mutants are judged on the RTL from a
+start of zeros.

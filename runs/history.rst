@@ -351,6 +351,10 @@ released:
   model's read-back at ``egress_ready`` hold missed its bound. ``68c0fe5``
   fixes the outline and places every pin from release 1.1's LEF.
 
+The wheel's cursor became a search (``wheel_cursor.rst``): runs
+``wheel-cursor`` and ``wheel-cursor-2``, the second signed off with two own
+checks missed.
+
 Not run or not checked
 ======================
 
@@ -361,5 +365,6 @@ Not run or not checked
 * Up to ``second-pass``, the latency from a due pop to the first egress beat
   was measured only on the RTL, and no run had read the GDS for the
   withdrawn view. Both were measured afterwards (``rebank.rst``).
-* 128 wheel slots were never run, and the global route of ``cts-trial-stock``
+* 128 wheel slots were never run through the flow (the bench runs at 32
+  and 128 slots, ``make bench-slots``), and the global route of ``cts-trial-stock``
   was stopped before it finished.

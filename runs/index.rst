@@ -238,3 +238,21 @@ run is in the file named in the first column.
      - 0 router violations
      -
      -
+   * - ``wheel-cursor`` (wheel_cursor.rst)
+     - ``make signoff`` of ``e89e187`` (cursor as a search) in the working build; sign-off failed ``electrical`` (``scan_mode`` slew 327.4 ps) and ``record``, own floorplan check failed (start utilization 54.11%)
+     - +12.5 (func, SS, extracted)
+     - 0
+     - +8.4 ps at FF
+     - 0
+     - 0 router violations
+     - 10,114
+     - 62,242 synthesized
+   * - ``wheel-cursor-2`` (wheel_cursor.rst)
+     - ``make signoff SIGNOFF_ARGS=--record`` of ``d499e8a`` from a clean checkout; SIGNOFF PASS, own checks 7 of 9 (``core_clk`` skew 82.1 ps, four-state netlist latency simulation)
+     - +13.7 (func, SS, extracted)
+     - 0
+     - +7.6 ps at FF (func and shift)
+     - 0
+     - 0 router violations; no judged DRC marker
+     - 9,979
+     - 60,962 synthesized

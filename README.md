@@ -20,8 +20,8 @@ band. Its congestion map is `runs/release_1_1_congestion.png`.
 
 Release 1.1 is signed off and meets every target of the specification. The
 figures are from run `release-1.1`, built at `3454478`
-(`runs/release_1_1.rst`); the commits after it leave every input of the
-flow, the sign-off and the own checks as it was there. Sign-off figures are
+(`runs/release_1_1.rst`). The RTL and flow at the head differ from that tree
+(see below). Sign-off figures are
 in `build/signoff/full/report.json` (paths in
 `build/signoff/full/timing/MODE/CORNER/`), the flow's logs, reports and
 results under `build/flow/` (logs in `logs/asap7/mdp_slice/base/`) and own
@@ -71,7 +71,7 @@ planned size, not a second estimate, so the table gives the planned 52,000.
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review (`doc/design_review.rst`, R1 to R25, each with its test or run), the
+review (`doc/design_review.rst`, R1 to R28, each with its test or run), the
 full-size RTL (frozen at `53686ce`, `runs/rtl_freeze.rst`), the reference
 model and the testbench with twelve runs, the func and shift constraints, the
 flow from synthesis to GDS with scan (16 chains, lockup latches), the sign-off
@@ -83,6 +83,23 @@ hold-repair cells: 2,514 against release 1.0.1's 13,970, counted by
 `make hold-cells` on both final databases (`runs/hold_cells.rst`), with cell
 area 9,554 um2 against 10,382 and power 107.589 mW against 107.634 (estimates).
 `signoff/pending` has no row.
+
+The wheel's cursor is now a search (`runs/wheel_cursor.rst`, design review
+R26 to R28). It followed `now` one tick a cycle, so it left due entries
+behind after a stall of 2^16 ticks, lost latency and release order with a
+time base stepping every cycle, and left the sweeper idle behind empty slots.
+Each slot now keeps an ahead flag, and the cursor jumps in one cycle to the
+first slot with a due head counted from `now+1`. The bench holds the three
+failing cases and four trials aimed at the new logic, all twelve runs pass
+at 64 slots, and `make bench-slots` runs them at 32 and 128. Run
+`wheel-cursor-2` (`make signoff SIGNOFF_ARGS=--record` of `d499e8a` from a
+clean checkout) signed off: SIGNOFF PASS, setup +13.7 ps at SS, hold +7.6 ps
+at FF and 7.63 ps inside the block, 60,962 synthesized cells, start
+utilization 53.93% in the fixed outline, 65.9 mW (estimate); its figures are
+in `runs/signoff.csv`. Two own checks failed on it: `core_clk` skew 82.1 ps
+on the flow's extraction against 80 ps, and the four-state simulation of the
+final netlist, which reads the pop as unknown because the wheels' ahead flags
+have no reset. The table above stays release 1.1's, the released tree.
 
 Release 1.2 (power recovered at the memories' clocks) is not released yet.
 Since release 1.1 the RTL gates each SRAM clock pin with the macro's own
@@ -120,10 +137,20 @@ Open, with no check failing, and the weak points that pass (figures of run
   then worked over the whole die (`runs/hold_cells.rst`).
 - The DRC deck ran on the 87 of 432 windows that sign-off draws. The other
   windows were not checked.
-- Two mutants survive (`runs/bench_mutants.rst`): the reset value of the
+- Three mutants survive (`runs/bench_mutants.rst`): the reset value of the
   bridge's `request_seen`, which the 40 ns reset rule makes unreachable from
-  the ports, and the hold of the first skid entry in conflation, which no
-  input reaches.
+  the ports, the hold of the first skid entry in conflation, which no input
+  reaches, and a wheel's ahead flag kept through a head load, which no load
+  meets with the flag set.
+- Run `wheel-cursor-2` misses two own checks: `core_clk` skew 82.1 ps
+  (limit 80 ps; sign-off's clock check passed) and the four-state netlist
+  latency simulation (unreset ahead flags read as unknown in the gates). The
+  flags' reset and a tree-stage trial are the next steps.
+- The saturated-load trial of the wheel (`+test=wrap`) also passes on the
+  cursor before the search, so it does not show the lap-lost fault; the
+  stall trial in `+test=long_stall` does.
+- The wheel search raised the synthesized cell area by about 5%, and the
+  fixed outline now starts at 53.93% utilization (53.03% at RTL freeze).
 - Release 1.2 is open: the candidate build's outline and pins moved (fixed
   since, not yet rebuilt), and its early model missed the read-back bound at
   `egress_ready` hold (53.4 ps pessimistic at SS, bound 40 ps), from the
