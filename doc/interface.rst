@@ -250,8 +250,8 @@ Ticks
 The slice registers ``time_base`` every cycle, and that value, ``now``, is the
 tick used inside. All tick arithmetic is modulo 2^16, and "T lies 1 to N ticks
 after U" means ``1 <= (T - U) mod 2^16 <= N``. ``time_base`` is expected to
-count up. It may step by any amount, but it must never step back except when it
-wraps from 0xFFFF to 0x0000.
+count up. Each step is less than ``2^16 - WHEEL_SLOTS`` ticks. Any rate of
+advance is allowed.
 
 Apply point and depth state
 ---------------------------
@@ -308,9 +308,12 @@ past its release this changes nothing: the publish tick is the release or
 later. An entry that has waited longer, which takes ``egress_ready`` held low
 for about 65,000 ticks, is taken as due because its release reads as far
 behind ``now``. If the time base then steps before the publish point, the
-header's release tick can read up to two ticks after its publish tick modulo
-2^16, that is, the release lies ``WHEEL_SLOTS-2`` or ``WHEEL_SLOTS-1`` ticks
-after the publish tick. The header is still correct in full ticks. The tick
+header's release tick can read as after its publish tick modulo 2^16. The
+release can then lie d ticks after the publish tick, where d is less than
+``WHEEL_SLOTS`` and at least ``WHEEL_SLOTS`` less the advance of ``now`` over
+the two cycles before the publish point (``WHEEL_SLOTS-2`` or
+``WHEEL_SLOTS-1`` with steps of one tick). The header is still correct in full
+ticks. The tick
 fields are 16 bits, so a wait of a whole wrap cannot be told from a wait of a
 few ticks, and the subscriber must not read such a header as an early
 release. Taking the publish tick at the due test instead would stamp the
@@ -320,11 +323,10 @@ Order
 -----
 
 Within one class, entries are published in order of release tick, and entries
-with equal release ticks in the order they were queued. This holds while the
-class keeps up. When a class falls behind ``now`` by ``WHEEL_SLOTS`` ticks or
-more (egress held off), entries of later laps of one slot can leave together
-with the earlier ones, and the order among due entries of that class is then
-free. Across classes, when several have a due entry, the class after the last
+with equal release ticks in the order they were queued, while no pending entry
+of the class has been due for ``WHEEL_SLOTS`` ticks or more. Otherwise (egress
+held off, the other classes taking the sweeper, or a step of ``time_base``),
+the order among the due entries of that class is free. Across classes, when several have a due entry, the class after the last
 one served is taken first, in the order 0, 1, 2, 3, 0.
 
 Latency
@@ -429,7 +431,8 @@ Ring-local registers are answered in the same pass with status done.
      - ``STATUS``
      - read
      - [0] core available (the core is not in reset, as seen on ``ring_clk``),
-       [1] core clearing (the clear pass runs, as seen on ``ring_clk``),
+       [1] core clearing (the core is in reset or runs its clear pass, as
+       seen on ``ring_clk``; it can rise one edge after bit 0 falls),
        [2] a core-register access is in flight, [3] a core-register result is
        held, [15:4] zero
 
@@ -464,7 +467,9 @@ reached through the bridge.
    * - 0x1200 + c (c 0 to 3)
      - ``SEQUENCE[c]``
      - read
-     - the sequence number that class c's next snapshot will carry
+     - the sequence number that class c's next snapshot will carry. A snapshot
+       counts from its publish point, so a read can include one snapshot whose
+       header has not been presented yet.
 
 An access to any other address from 0x1000 to 0x1FFF, a write to
 ``SEQUENCE``, and every core-register access during core reset and the clear
@@ -515,11 +520,12 @@ collects its own result.
      - error, no effect. A held result is kept.
 
 For example, a requester writes 5 to ``INTERVAL[2]``. Its first frame (op 2,
-address 0x1002, data 5) comes back busy. A few ``ring_clk`` cycles later the
-core has performed the write and the node holds the result. The next identical
-frame comes back done and the node is idle again. The bridge finishes its
-handshake within a few more ``ring_clk`` cycles, and a different access sent in
-that time is answered busy and has to be repeated.
+address 0x1002, data 5) comes back busy. At the rated clocks a frame sampled 4
+``ring_clk`` edges after the one that started the access finds the result, so
+the next identical frame from then on comes back done and the node is idle
+again. The bridge has finished its handshake by the 6th edge, from which a
+different access can start. A different access sent before that is answered
+busy and has to be repeated.
 
 Two requesters can meet at the node. Say requester X writes 0x11 and
 requester Y writes 0x22 to ``INTERVAL[1]``, and their frames reach the node
@@ -628,8 +634,11 @@ clear pass writes rows at edges B+2 to B+257, and the ring keeps running.
        split-access rules. Ring-local registers answer as usual, with
        ``STATUS[0]`` 0.
      - ``STATUS[0]`` rises at the latest 3 ``ring_clk`` edges after
-       ``core_rst_n`` rises. A core-register access started during the clear
-       pass (``STATUS[1]`` 1) completes with error. After it, all core
+       ``core_rst_n`` rises. A core-register access that reaches the core
+       during the clear pass completes with error. One started at one of the
+       last three edges at which ``STATUS[1]`` reads 1 can complete done
+       instead, and is then performed after the clear pass. After the pass,
+       all core
        registers read their reset values (``INTERVAL`` 0, ``SUBSCRIBE`` 0,
        ``SEQUENCE`` 0).
 
@@ -758,7 +767,7 @@ Where requests meet
    * - two requesters sending different core-register accesses
      - each access is performed once. The one that starts first is answered
        first, and the other starts at its first frame after that result is
-       collected or dropped.
+       collected or dropped and the bridge has finished its handshake.
    * - two requesters sending the same access
      - the first matching frame after the result arrives takes it
    * - reset during a ring access or a stream transfer
@@ -787,10 +796,12 @@ Checking from the ports
 A self-checking testbench can hold the slice to these rules with a reference
 model of the depth state, the flags and the registers.
 
-* In every header the zero fields are zero, and the release tick does not lie 1
-  to ``WHEEL_SLOTS-3`` ticks after the publish tick. ``WHEEL_SLOTS-2`` and
-  ``WHEEL_SLOTS-1`` are allowed only for an entry that has waited at least
-  ``2^16 - WHEEL_SLOTS`` ticks past its release (see Due and publish).
+* In every header the zero fields are zero. The release tick lies d ticks
+  after the publish tick, with d from 1 to ``WHEEL_SLOTS-1``, only for an
+  entry that has waited more than ``2^16 - WHEEL_SLOTS`` ticks past its
+  release, and d is at least ``WHEEL_SLOTS`` less the advance of ``now`` over
+  the two cycles before the publish point (``WHEEL_SLOTS-2`` or
+  ``WHEEL_SLOTS-1`` with steps of one tick, see Due and publish).
 * Sequence numbers of each class count up by one from 0 after each core reset.
 * The data beats of each snapshot equal the model's depth state of the
   instrument after some prefix of the accepted updates, which never shrinks. The

@@ -67,10 +67,10 @@ reason = "the ring reset pin is synchronized into each clock domain, assertion a
 scheme = "qualified"
 from = ["u_ring_node.access_write", "u_ring_node.access_address", "u_ring_node.access_data"]
 to = ["u_ring_bridge.request_write", "u_ring_bridge.request_address", "u_ring_bridge.request_data"]
-reason = "the ring side holds the access from before the request level rises until the acknowledge returns; the core side captures it behind u_request_gate, enabled by the rise of the synchronized request level"
+reason = "the ring node loads the access at the edge that raises the request level and holds it until the acknowledge returns; the core side captures it behind u_request_gate at the third core_clk edge after the level arrives (two synchronizer stages, then the gate), so the data has two core_clk periods (2,352 ps) against the 1,176 ps bound"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.response_data_held", "u_ring_bridge.response_error_held"]
 to = ["u_ring_node.result_data", "u_ring_node.result_error"]
-reason = "the core side holds the response from before the acknowledge level rises until the request falls; the ring side captures it behind u_result_gate, enabled by the synchronized acknowledge"
+reason = "the core half loads the held response at the edge that raises the acknowledge level and holds it until the request falls; the ring side captures it behind u_result_gate at the third ring_clk edge after the level arrives, so the data has two ring_clk periods (20 ns) against the 1,176 ps bound"
