@@ -892,11 +892,12 @@ module mdp_slice_tb;
     drain(40000);
   endtask
 
-  // The bursty load with one tick every 32 cycles. A round's new entries
-  // then sit in the slots of its first five or six ticks, and the later
-  // ticks of the round queue nothing. A backlog of 128 entries keeps due
-  // entries waiting, so every round must still carry 128 snapshots.
-  task automatic sparse_slots_trial(input integer rounds);
+  // The bursty load on top of a backlog of 128 entries, which keeps due
+  // entries waiting, so every round must carry 128 snapshots. With one tick
+  // every 32 cycles a round's new entries sit in the slots of its first five
+  // or six ticks, and the later ticks queue nothing. With one tick a cycle
+  // every append lands a tick or more behind now.
+  task automatic sparse_slots_trial(input integer rounds, input integer period);
     integer i;
     integer k;
     integer round;
@@ -911,7 +912,7 @@ module mdp_slice_tb;
     generator = 0;
     source_mode = 2;
     ready_mode = 0;
-    tick_period = 32;
+    tick_period = period;
     for (i = 0; i < 128; i = i + 1)
       update_queue.push_back(make_update(128 + i, i % 16, price_serial + i, 20'hC0));
     price_serial = price_serial + 128;
@@ -942,8 +943,8 @@ module mdp_slice_tb;
           fewest = waiting;
       end
       round_headers = headers_seen - first_headers;
-      $display("%s: one tick in 32 cycles, round %0d: %0d snapshots, never fewer than %0d entries waiting 400 cycles or more",
-               test_name, round, round_headers, fewest);
+      $display("%s: one tick in %0d cycles, round %0d: %0d snapshots, never fewer than %0d entries waiting 400 cycles or more",
+               test_name, period, round, round_headers, fewest);
       // The first round fills the pipeline
       if (round > 0 && fewest > 0) begin
         judged = judged + 1;
@@ -958,10 +959,10 @@ module mdp_slice_tb;
     source_mode = 2;
     tick_period = 4;
     if (judged < rounds - 1)
-      check_failed($sformatf("bench: one tick in 32 cycles, only %0d of %0d rounds kept due entries waiting", judged, rounds - 1));
+      check_failed($sformatf("bench: one tick in %0d cycles, only %0d of %0d rounds kept due entries waiting", period, judged, rounds - 1));
     if (short_rounds != 0)
-      check_failed($sformatf("one tick in 32 cycles, %0d slots: %0d of %0d rounds carried fewer than 128 snapshots while due entries waited, %s",
-                             wheel_slots, short_rounds, judged, first_short));
+      check_failed($sformatf("one tick in %0d cycles, %0d slots: %0d of %0d rounds carried fewer than 128 snapshots while due entries waited, %s",
+                             period, wheel_slots, short_rounds, judged, first_short));
   endtask
 
   // Bursts of new entries that load the last-publish SRAM
@@ -996,7 +997,9 @@ module mdp_slice_tb;
     if (rate < 800.0)
       check_failed($sformatf("bursty load: %0.1f updates per 1,000 cycles, at least 800 required", rate));
     drain(40000);
-    sparse_slots_trial(6);
+    sparse_slots_trial(6, 32);
+    drain(40000);
+    sparse_slots_trial(6, 1);
     drain(40000);
   endtask
 
