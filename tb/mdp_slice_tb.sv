@@ -2717,6 +2717,127 @@ module mdp_slice_tb;
              test_name, class_number, wheel_slots, longest);
   endtask
 
+  // Class c's cursor waits on the slot of A's second entry, released at
+  // T0 + WHEEL_SLOTS, when K is queued with release T0 + WHEEL_SLOTS-1 in the
+  // slot before it. The time base then steps to A's release offset cycles
+  // after K's acceptance. K's release is the earlier one unless the step came
+  // before it was computed, in which case the two tie and A was queued first.
+  task automatic cursor_slot_trial(input integer class_number, input integer first, input integer offset,
+                                   output reg earlier_release);
+    integer    waited;
+    integer    held;
+    integer    again;
+    integer    late;
+    integer    held_before;
+    integer    again_before;
+    integer    late_before;
+    reg [31:0] origin;
+    reg [15:0] again_release;
+    reg [15:0] late_release;
+    reg        late_first;
+    held = first;
+    again = first + 1;
+    late = first + 2;
+    earlier_release = 1'b0;
+    ready_mode = 2;
+    origin = tick + 4 * wheel_slots;
+    tick_load = origin;
+    loads_requested = loads_requested + 1;
+    repeat (4) @(negedge core_clk);
+
+    // X is published at T0 and its header held, A waits behind it
+    update_queue.push_back(make_update(held, 1, price_serial, 20'hF0));
+    wait_accepted(accepted_updates + 1);
+    waited = 0;
+    while (!egress_valid && waited < 200) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (!egress_valid)
+      check_failed($sformatf("bench: cursor slot, offset %0d: X never presented", offset));
+    repeat (60) @(negedge core_clk);
+    update_queue.push_back(make_update(again, 2, price_serial + 1, 20'hF1));
+    wait_accepted(accepted_updates + 1);
+    repeat (60) @(negedge core_clk);
+
+    // A is published at T0 + 1
+    steps_requested = steps_requested + 1;
+    repeat (20) @(negedge core_clk);
+    again_before = pair_snapshots[again * 4 + class_number];
+    ready_mode = 0;
+    waited = 0;
+    while (pair_snapshots[again * 4 + class_number] == again_before && waited < 200) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (pair_snapshots[again * 4 + class_number] == again_before || pair_publish[again * 4 + class_number] != origin[15:0] + 16'd1)
+      check_failed($sformatf("bench: cursor slot, offset %0d: A not published at %h", offset, origin[15:0] + 16'd1));
+
+    // A again, released in the slot where the cursor waits, then K at now
+    repeat (20) @(negedge core_clk);
+    again_before = pair_snapshots[again * 4 + class_number];
+    held_before = pair_snapshots[held * 4 + class_number];
+    late_before = pair_snapshots[late * 4 + class_number];
+    update_queue.push_back(make_update(again, 3, price_serial + 2, 20'hF2));
+    wait_accepted(accepted_updates + 1);
+    repeat (40) @(negedge core_clk);
+    tick_load = origin + wheel_slots - 1;
+    loads_requested = loads_requested + 1;
+    repeat (20) @(negedge core_clk);
+    update_queue.push_back(make_update(late, 4, price_serial + 3, 20'hF3));
+    price_serial = price_serial + 4;
+    wait_accepted(accepted_updates + 1);
+    repeat (offset) @(negedge core_clk);
+    steps_requested = steps_requested + 1;
+
+    waited = 0;
+    while ((pair_snapshots[again * 4 + class_number] == again_before || pair_snapshots[late * 4 + class_number] == late_before) &&
+           waited < 400) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    again_release = pair_release[again * 4 + class_number];
+    late_release = pair_release[late * 4 + class_number];
+    if (pair_snapshots[again * 4 + class_number] == again_before || pair_snapshots[late * 4 + class_number] == late_before ||
+        pair_snapshots[held * 4 + class_number] != held_before)
+      check_failed($sformatf("bench: cursor slot, offset %0d: A and K not published once each within 400 cycles", offset));
+    else if (again_release != origin[15:0] + wheel_slots ||
+             (late_release != origin[15:0] + wheel_slots - 1 && late_release != origin[15:0] + wheel_slots))
+      check_failed($sformatf("bench: cursor slot, offset %0d: A released at %h and K at %h, T0 %h", offset,
+                             again_release, late_release, origin[15:0]));
+    else begin
+      earlier_release = late_release != again_release;
+      late_first = pair_cycle[late * 4 + class_number] < pair_cycle[again * 4 + class_number];
+      if (earlier_release && !late_first)
+        check_failed($sformatf("cursor slot, class %0d, %0d slots, step %0d cycles after K's acceptance: A (release %h) published at %h ahead of K (release %h, published at %h)",
+                               class_number, wheel_slots, offset + 1, again_release, pair_publish[again * 4 + class_number],
+                               late_release, pair_publish[late * 4 + class_number]));
+      if (!earlier_release && late_first)
+        check_failed($sformatf("cursor slot, class %0d, %0d slots, step %0d cycles after K's acceptance: K published ahead of A, both released at %h, A queued first",
+                               class_number, wheel_slots, offset + 1, again_release));
+    end
+  endtask
+
+  task automatic cursor_slot_sweep(input integer class_number);
+    integer offset;
+    integer earlier;
+    reg     earlier_release;
+    fresh_core;
+    set_interval(class_number, wheel_slots - 1);
+    subscribe(class_number, instrument_range(64, 111));
+    ready_mode = 0;
+    earlier = 0;
+    for (offset = 0; offset < 16; offset = offset + 1) begin
+      cursor_slot_trial(class_number, 64 + 3 * offset, offset, earlier_release);
+      if (earlier_release)
+        earlier = earlier + 1;
+    end
+    $display("%s: cursor slot, class %0d, %0d slots: K released a tick before A in %0d of 16 tries",
+             test_name, class_number, wheel_slots, earlier);
+    if (earlier == 0)
+      check_failed($sformatf("bench: cursor slot, class %0d: K's release never came before A's", class_number));
+  endtask
+
   task automatic run_wheels;
     integer    k;
     integer    offset;
@@ -2760,6 +2881,7 @@ module mdp_slice_tb;
     stepping_latency_trial(4'b1111, 3, 40);
     for (k = 0; k < 4; k = k + 1)
       fresh_heads_trial(k);
+    cursor_slot_sweep(1);
     drain(20000);
   endtask
 
