@@ -378,6 +378,7 @@ module mdp_slice_tb;
   integer       order_count = 0;
   reg [1:0]     order_class [0:255];
   reg [7:0]     order_instrument [0:255];
+  reg [31:0]    order_cycle [0:255];
 
   initial begin : clear_pairs
     integer pair;
@@ -429,6 +430,7 @@ module mdp_slice_tb;
         if (order_record && order_count < 256) begin
           order_class[order_count] = egress_data[9:8];
           order_instrument[order_count] = egress_data[7:0];
+          order_cycle[order_count] = cycle;
           order_count = order_count + 1;
         end
         beat_index = 1;
@@ -2015,6 +2017,78 @@ module mdp_slice_tb;
       check_failed($sformatf("landing step, class %0d: %0d entries not published after 1,000 steps", class_number, model.owed_total));
   endtask
 
+  // The first entries after a core reset, with every cursor at slot 0 and
+  // the time base counting one tick a cycle. The classes of the mask
+  // subscribe to every instrument with interval 0, and count updates to idle
+  // instruments follow back to back, so every entry reaches its wheel a tick
+  // behind now. The time base is loaded so that the first
+  // release falls in slot first_slot. The delay from the load to the first
+  // release is taken from the first start of the run.
+  integer start_delay = -1;
+
+  task automatic reset_start_trial(input [3:0] mask, input integer count, input integer first_slot);
+    integer    c;
+    integer    k;
+    integer    latency;
+    integer    first_class;
+    integer    position;
+    reg [31:0] base;
+    reg [15:0] first_release;
+    reg [31:0] first_header;
+    fresh_core;
+    first_class = -1;
+    for (c = 3; c >= 0; c = c - 1)
+      if (mask[c]) begin
+        subscribe(c, ALL_INSTRUMENTS);
+        first_class = c;
+      end
+
+    base = (tick + 32'h0200) & ~(wheel_slots - 1);
+    base = base + ((first_slot - ((start_delay < 0) ? 6 : start_delay)) & (wheel_slots - 1));
+    order_count = 0;
+    order_record = 1'b1;
+    @(negedge core_clk);
+    tick_load = base;
+    loads_requested = loads_requested + 1;
+    tick_period = 1;
+    for (k = 0; k < count; k = k + 1)
+      update_queue.push_back(make_update(k, k % 16, price_serial + k, 20'hE8));
+    price_serial = price_serial + count;
+    wait_idle(count * 30 + 1000, "first entries after a core reset");
+    tick_period = 0;
+    order_record = 1'b0;
+
+    // Every class must start with instrument 0, the first entry
+    first_release = pair_release[first_class];
+    if (start_delay < 0)
+      start_delay = (first_release - base[15:0]) & 16'hFFFF;
+    else if ((first_release & (wheel_slots - 1)) != first_slot)
+      check_failed($sformatf("bench: start after core reset, classes %b: first release %h in slot %0d, not %0d",
+                             mask, first_release, first_release & (wheel_slots - 1), first_slot));
+    for (c = 0; c < 4; c = c + 1)
+      if (mask[c]) begin
+        position = -1;
+        for (k = order_count - 1; k >= 0; k = k - 1)
+          if (order_class[k] == c)
+            position = k;
+        if (position < 0)
+          check_failed($sformatf("start after core reset, classes %b: no header of class %0d", mask, c));
+        else if (order_instrument[position] != 0)
+          check_failed($sformatf("start after core reset, classes %b, %0d slots: class %0d first published instrument %0d (release %h) ahead of instrument 0 (release %h)",
+                                 mask, wheel_slots, c, order_instrument[position], pair_release[order_instrument[position] * 4 + c],
+                                 pair_release[c]));
+      end
+
+    // The first header within the latency of an entry already queued
+    first_header = (order_count > 0) ? order_cycle[0] : cycle;
+    latency = first_header - model.first_presented(first_release);
+    $display("%s: start after core reset, classes %b, %0d slots: first release %h (slot %0d), first header %0d cycles after time_base presented it",
+             test_name, mask, wheel_slots, first_release, first_release & (wheel_slots - 1), latency);
+    if (latency > 11)
+      check_failed($sformatf("start after core reset, classes %b, %0d slots: first header %0d cycles after time_base first presented the first release %h, at most 11",
+                             mask, wheel_slots, latency, first_release));
+  endtask
+
   // egress_ready low across more than 2^15 ticks of a fast time base
   task automatic run_long_stall;
     integer c;
@@ -2051,6 +2125,9 @@ module mdp_slice_tb;
     backlog_trials;
     for (c = 0; c < 4; c = c + 1)
       landing_step_trial(c);
+    reset_start_trial(4'b1111, 64, wheel_slots / 3);
+    for (c = 0; c < 4; c = c + 1)
+      reset_start_trial(4'b0001 << c, 8, wheel_slots - 1);
     drain(20000);
   endtask
 
