@@ -2021,9 +2021,9 @@ module mdp_slice_tb;
   // the time base counting one tick a cycle. The classes of the mask
   // subscribe to every instrument with interval 0, and count updates to idle
   // instruments follow back to back, so every entry reaches its wheel a tick
-  // behind now. The time base is loaded so that the first
-  // release falls in slot first_slot. The delay from the load to the first
-  // release is taken from the first start of the run.
+  // behind now. The time base is loaded so that the first release falls in
+  // slot first_slot, with the delay from the load to the first release
+  // measured in the first start of the run.
   integer start_delay = -1;
 
   task automatic reset_start_trial(input [3:0] mask, input integer count, input integer first_slot);
