@@ -2,10 +2,10 @@
 // instruments sorted by release tick, with its head, tail, head release and a
 // nonempty flag in flops and the next pointers in the link SRAM (row =
 // instrument). A flag per slot marks a head whose release still lies ahead of
-// now, so the slots with a due head are known in every cycle, and the cursor
-// jumps to the one whose tick is oldest counting from now+1. It stays on that
-// head until it is popped, and a pop that leaves others behind reads the next
-// head from the link SRAM in the following cycle.
+// now, so the slots with a due head are known in every cycle. A search finds
+// the one whose tick is oldest counting from now+1, taking in an append under
+// way, and the cursor follows it. The cursor's head is offered once the search
+// has found it first, and stays offered until its pop.
 module calendar_wheel #(
   parameter WHEEL_SLOTS = 64,
   parameter SLOT_BITS   = 6
@@ -34,7 +34,6 @@ module calendar_wheel #(
 
   reg  [SLOT_BITS-1:0]            cursor;
   reg                             refilling;
-  reg                             refilled;
   wire [WHEEL_SLOTS-1:0]          nonempty;
   wire [WHEEL_SLOTS-1:0]          ahead;
   wire [8*WHEEL_SLOTS-1:0]        slot_head;
@@ -191,24 +190,6 @@ module calendar_wheel #(
     end
   end
 
-  // Offer
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      offer_valid <= 1'b0;
-    end else begin
-      offer_valid <= cursor_nonempty & cursor_due & ~refilling & ~refilled & ~pop;
-    end
-  end
-
-  always @(posedge clk) begin
-    offer_inst <= cursor_head;
-    offer_release <= cursor_release;
-  end
-
-  // An append under way whose release is already behind now holds the
-  // cursor, so that no later head overtakes it
-  wire append_behind = append_valid & (append_release != now) & ~lies_ahead(append_release);
-
   // Head release still ahead of now, per slot. It is set when a head is
   // loaded ahead of now, and cleared when now reaches the slot's tick. A head
   // that has waited nearly a wrap reads as ahead again, so a cursor that
@@ -243,21 +224,29 @@ module calendar_wheel #(
 
       clock_gate u_ahead_gate (
         .clk         (clk),
-        .enable      ((|loaded) | (|(flags & reached)) | (|found)),
+        .enable      ((|loaded) | (|(flags & reached)) | (|found) | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (ahead_clk)
       );
 
       always @(posedge ahead_clk) begin
-        flags <= (loaded & {32{head_bus_ahead}}) | (~loaded & (flags | found) & ~reached);
+        if (!rst_n) begin
+          flags <= 32'b0;
+        end else begin
+          flags <= (loaded & {32{head_bus_ahead}}) | (~loaded & (flags | found) & ~reached);
+        end
       end
 
       assign ahead[32*group +: 32] = flags;
     end
   endgenerate
 
-  // Slots with a due head
-  wire [WHEEL_SLOTS-1:0] candidates = nonempty & ~(ahead & ~slots_reached);
+  // Slots with a due head. An append under way whose release is not ahead
+  // of now counts as due in its slot, since it reaches the wheel a cycle
+  // after its release was taken and may be older than every head.
+  wire append_due = append_valid & ~lies_ahead(append_release);
+  wire [WHEEL_SLOTS-1:0] appending = {{(WHEEL_SLOTS-1){1'b0}}, append_due} << append_slot;
+  wire [WHEEL_SLOTS-1:0] candidates = (nonempty & ~(ahead & ~slots_reached)) | appending;
 
   // First candidate counting from the slot of now+1, the oldest tick a due
   // head can have while the class keeps up. The low half of the search holds
@@ -292,25 +281,51 @@ module calendar_wheel #(
 
   wire                 search_found = node_any[1];
   wire [SLOT_BITS-1:0] search_slot = node_index[INDEX_BITS +: SLOT_BITS];
+  wire                 search_agrees = search_found & (search_slot == cursor_slot);
 
-  // The cursor stays while its head is due or offered. A refilled head can be
-  // of a later lap while another slot's head is older, so after a refill the
-  // head is not offered until a search has placed the cursor again.
-  wire cursor_move = search_found & (refilling | refilled | ~(cursor_nonempty & cursor_due)) & ~offer_valid & ~append_behind;
+  // Cursor placed by the last cycle's search. Nothing older than its head can
+  // appear in one cycle, since new releases are at least the last cycle's now.
+  reg placed;
+
+  // Offer. A head is offered once the search has found it first, in this
+  // cycle or the last, so a head that became due in place, or was appended
+  // or refilled where the cursor stands, waits for any older head. An offer
+  // then stands while its head reads as due, whatever the search finds,
+  // because entries overdue by WHEEL_SLOTS ticks or more move the search on
+  // as now advances.
+  wire cursor_ready = cursor_nonempty & cursor_due & ~refilling;
+  wire offer_placed = cursor_ready & placed;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      refilled <= 1'b0;
+      offer_valid <= 1'b0;
     end else begin
-      refilled <= (refilling | refilled) & ~cursor_move;
+      offer_valid <= cursor_ready & ~pop & (offer_valid | placed | search_agrees);
     end
   end
+
+  always @(posedge clk) begin
+    offer_inst <= cursor_head;
+    offer_release <= cursor_release;
+  end
+
+  // The cursor follows the search, except while its head is offered or
+  // about to be
+  wire cursor_move = search_found & ~offer_valid & ~offer_placed;
 
   always @(posedge clk) begin
     if (clear_busy) begin
       cursor <= {SLOT_BITS{1'b0}};
     end else if (cursor_move) begin
       cursor <= search_slot;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      placed <= 1'b0;
+    end else begin
+      placed <= cursor_move & ~clear_busy;
     end
   end
 
