@@ -103,11 +103,15 @@ module calendar_wheel #(
   wire [LAP_BITS-1:0] head_bus_lap = head_bus_release[15:SLOT_BITS];
   wire        head_bus_ahead = lies_ahead(head_bus_release);
 
+  // An append under way whose release is not ahead of now
+  wire append_due = append_valid & ~lies_ahead(append_release);
+
   // Slot registers. A head release keeps only its lap bits, since its low
   // bits are the slot number.
   wire [WHEEL_SLOTS-1:0] head_load;
   wire [WHEEL_SLOTS-1:0] tail_load;
   wire [WHEEL_SLOTS-1:0] slot_emptied;
+  wire [WHEEL_SLOTS-1:0] appending;
 
   genvar slot;
   generate
@@ -123,6 +127,7 @@ module calendar_wheel #(
       assign head_load[slot] = (refilling & at_cursor) | (append_starts & at_append);
       assign tail_load[slot] = append_valid & append_ready & at_append;
       assign slot_emptied[slot] = pop & ~cursor_multiple & at_cursor;
+      assign appending[slot] = append_due & at_append;
 
       clock_gate u_head_gate (
         .clk         (clk),
@@ -244,8 +249,6 @@ module calendar_wheel #(
   // Slots with a due head. An append under way whose release is not ahead
   // of now counts as due in its slot, since it reaches the wheel a cycle
   // after its release was taken and may be older than every head.
-  wire append_due = append_valid & ~lies_ahead(append_release);
-  wire [WHEEL_SLOTS-1:0] appending = {{(WHEEL_SLOTS-1){1'b0}}, append_due} << append_slot;
   wire [WHEEL_SLOTS-1:0] candidates = (nonempty & ~(ahead & ~slots_reached)) | appending;
 
   // First candidate counting from the slot of now+1, the oldest tick a due
