@@ -86,7 +86,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 # Clock tree to GDS, with the settings of flow/layout.mk
 LAYOUT = $(subst DESIGN_CONFIG=$(DESIGN_CONFIG),DESIGN_CONFIG=flow/layout.mk,$(ORFS))
 
-CTS_INPUTS = flow/layout.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_restitch.tcl flow/shift_hold.tcl flow/clock_arrival.tcl flow/check.tcl \
+CTS_INPUTS = flow/layout.mk flow/cts_prepare.tcl flow/cts.tcl flow/cts_balance.tcl flow/scan_restitch.tcl flow/shift_hold.tcl flow/clock_arrival.tcl flow/check.tcl \
 	$(SDC_FILE) $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 

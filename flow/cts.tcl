@@ -173,6 +173,9 @@ foreach entry $macro_hooks {
         [expr {[arrival [lindex $iterms 0]] - [arrival [$macro_gate findITerm CLK]]}]]
 }
 
+# Gated registers far from the mean (flow/cts_balance.tcl)
+source flow/cts_balance.tcl
+
 # Ungated registers
 # Registers without a clock gate hang on the tree's leaves and sit about a
 # gate's delay before the mean, port registers among them. Those of one leaf
