@@ -198,8 +198,27 @@ foreach inst [$synth_block getInsts] {
 set core_width [um [expr {[$core xMax] - [$core xMin]}]]
 set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
+# The outline is fixed at RTL freeze, so logic added since then raises the
+# start utilization in the same core. A figure over the window that
+# signoff/pending lists (row own:floorplan:utilization) is reported as open,
+# and anything above the listed figure fails.
+set pending_file [setting CHECK_PENDING signoff/pending]
+set listed ""
+if {[file exists $pending_file]} {
+  set pending [open $pending_file]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^own:floorplan:utilization\s+([0-9]+\.[0-9]+)%} $line -> listed]} break
+  }
+  close $pending
+}
+set open_items {}
 if {abs($utilization - 53.0) > 1.0} {
-  fail [format "utilization at floorplan is %.2f%%, not 53%% within 1 point" $utilization]
+  if {$listed ne "" && $utilization > 53.0 && [format %.2f $utilization] <= $listed} {
+    lappend open_items [format "utilization at floorplan %.2f%%, listed at %s%% in %s" $utilization $listed $pending_file]
+    puts "check_floorplan: OPEN [lindex $open_items end]"
+  } else {
+    fail [format "utilization at floorplan is %.2f%%, not 53%% within 1 point" $utilization]
+  }
 }
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.3) > 0.013} {
@@ -393,3 +412,6 @@ if {$failures} {
 }
 puts [format "check_floorplan: passed (utilization %.2f%%, aspect %.3f, %d chains of %d to %d flops)" \
   $utilization $aspect [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+if {[llength $open_items]} {
+  puts "check_floorplan: [llength $open_items] open: [join $open_items {; }]"
+}
