@@ -17,8 +17,11 @@ R21 to R25 are not review findings. The routed run ``second-pass`` found
 them in the layout, and run ``closure-pass`` shows each fix at sign-off (the
 class records in ``runs/`` give the figures before and after). R26 to R28 are
 faults of the wheel's cursor as it stood until then, following the time base
-one tick a cycle, each with a failing case at the ports. The cursor is now a
-search (``runs/wheel_cursor.rst``).
+one tick a cycle, each with a failing case at the ports. The cursor became a
+search (``runs/wheel_cursor.rst``). R29 and R30 are faults of that search
+cursor, where it stood and where it offered, again with failing cases at the
+ports. A head is now offered only once the search has found it first
+(``runs/search_offer.rst``).
 
 Every ``+test`` run named below passes in the sign-off of run ``closure-pass``,
 on the RTL and on the synthesized and final netlists.
@@ -52,9 +55,10 @@ on the RTL and on the synthesized and final netlists.
        gap.
      - serious
      - Every due head is a candidate of the cursor's search until it is
-       popped, so no entry can be left behind. The cursor does not move while
-       U4 holds an append of its class whose release is behind ``now``, and a
-       refilled head is offered only after a search.
+       popped, so no entry can be left behind. An append that U4 presents
+       with a release not ahead of ``now`` takes part in the search as a due
+       head of its slot, and a head is offered only once the search has found
+       it first (R29, R30).
      - |hazards|: the time base steps in each cycle of an append to an idle
        slot, and a slot holding two or more entries is popped across a tick
        edge
@@ -363,6 +367,44 @@ on the RTL and on the synthesized and final netlists.
      - moderate
      - As R26. Empty slots are never visited.
      - |bursty|: 128 snapshots in every round at one tick every 32 cycles
+   * - R29
+     - The search cursor stayed on its slot while the slot's head was due,
+       and offered it without a search. A head that became due in place, or
+       was appended where the cursor stood, overtook an older due head. With
+       ``INTERVAL`` 63 and the cursor waiting on A's slot (release T0+64), K
+       (release T0+63, in the slot before) was published after A when the
+       step to T0+64 reached the port about 7 cycles after K's acceptance.
+       After a core reset, a class's first entry (release in slot 63) was
+       published after the second (slot 0, where the cursor stood).
+     - serious
+     - The cursor follows the search in every cycle without an offer, and its
+       head is offered only once the search has found it first, in the same
+       cycle or the one before. The offer then stands until its pop.
+     - |wheels|: the failing case with the step 1 to 16 cycles after K's
+       acceptance; |long-stall|: the first entries after a core reset in
+       each class alone and in all four
+   * - R30
+     - An append in U4 with a release behind ``now`` held its class's
+       cursor. With a time base stepping every cycle every append is a tick
+       behind, so the cursor stood still in every cycle with an append: 114
+       to 125 snapshots in a 640-cycle round instead of 128, and no snapshot
+       for 43 cycles after the clear pass with all four classes appending.
+     - serious
+     - Such an append takes part in the search as a due head of its slot,
+       and holds nothing.
+     - |bursty|: 128 snapshots in every round at one tick a cycle;
+       |long-stall|: the four-class start after a core reset, first header
+       within 11 cycles
+
+An open question stays beside R29 and R30. With the time base stepping every
+cycle and a standing backlog, the longest wait of a pending entry grows
+without a bound, because entries due for ``WHEEL_SLOTS`` ticks or
+more fall to the end of the search order each time ``now`` passes their slot.
+The interface specification frees the order in that case and states no limit
+on waiting, so the testbench does not check one. A trial outside the
+testbench, with the bursty rounds at one tick a cycle, read a longest wait
+growing from 611 to 4,922 cycles over 20 rounds at 64 slots while 128
+snapshots a round went out (611 to 5,677 on the cursor before R29 and R30).
 
 Runs named above
 ================

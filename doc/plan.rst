@@ -224,8 +224,8 @@ Snapshot path
    * - Stage
      - Work
    * - S0
-     - Each wheel offers the head of the cursor's slot from flops,
-       when it is present, not being refilled and due.
+     - Each wheel offers the head of the cursor's slot from flops, when it
+       is present, not being refilled, due and found first by the search.
    * - S1
      - When ``snapshot_ready`` is high, no clear pass runs and no publication
        is in S2, the sweeper picks one offering class by round robin (the
@@ -259,21 +259,29 @@ slots with a due head. The one exception is a head that has waited nearly
 it sets the flag one cycle later, and the head becomes due again when ``now``
 reaches its tick.
 
-The cursor is a slot number. While its slot's head is due or offered, it
-stays there, so an offered head is popped before any other head of the class.
-Otherwise it jumps in one cycle to the first slot with a due head, counting
-from the slot of ``now+1``. A head refilled after a pop can be of a later lap
-while another slot holds an older due head, so a refilled head is offered
-only once a search has placed the cursor again, on the same slot or
-another. While the class keeps up, that is
-the oldest tick a due head can have, so heads leave in order of release. A
-search tree over ``2 x WHEEL_SLOTS`` bits (the candidates after ``now``'s slot,
-then all candidates) gives that slot. The cursor does not move while U4 holds
-an append of its class whose release is already behind ``now``, so that the
-entry is not overtaken by a head with a later release. A release computed in
-U3 is never behind ``now``, so U3 holds nothing. Nothing can be left behind
-the cursor however far ``now`` runs ahead, because every due head stays a
-candidate until it is popped.
+The cursor is a slot number. In every cycle without an offer it moves to the
+first slot with a due head, counting from the slot of ``now+1``. While the
+class keeps up, that is the oldest tick a due head can have, so heads leave in
+order of release. A search tree over ``2 x WHEEL_SLOTS`` bits (the candidates
+after ``now``'s slot, then all candidates) gives that slot. The cursor's head
+is offered once the search has found it first, in the same cycle or the one
+before, and the offer then stands until the pop. A head that becomes due in
+place, or that is appended or refilled where the cursor stands, is therefore
+offered only when no older head of its class is due. One cycle of delay is
+safe, because a release taken after a search is at least the ``now`` of that
+search. The offer is not withdrawn when the search moves on, because an entry
+that has been due for ``WHEEL_SLOTS`` ticks or more drops to the end of the
+search order as ``now`` passes its slot, and a cursor that followed it would
+never offer.
+
+A release is taken in U3 and reaches the wheel from U4 one cycle later, so
+with a time base that steps every cycle every append is already behind
+``now``. An append that U4 presents with a release that is not ahead of
+``now`` takes part in the search as a due head of its slot. The cursor can go
+to that slot before the entry lands, and no head with a later release is
+offered ahead of it. Nothing can be left behind the cursor however far
+``now`` runs ahead, because every due head stays a candidate until it is
+popped.
 
 For example, with ``WHEEL_SLOTS`` 64 and ``now`` at 0x1005, a head released
 at 0x1003 (slot 3) is found before one released at 0x1004 (slot 4), and a
@@ -283,10 +291,11 @@ heads are due.
 
 With the time base counting one tick a cycle, an entry released at T is
 popped at most 3 cycles after ``time_base`` first presents T: the time-base
-register, the cursor's jump and the offer register. After a pop the cursor
-moves on or is placed again in the next cycle, so the wheel can offer a head
-three cycles after a pop, and the sweeper, which pops at most every fifth
-cycle, is never left idle while due heads wait.
+register, the search and the offer register. After a pop the search places
+the cursor again in the next cycle, so the wheel can offer a head three cycles
+after a pop, or four when the head is an append that waited a cycle for the
+refill to free the head bus. The sweeper pops at most every fifth cycle, so
+one snapshot leaves every five cycles while due entries wait.
 
 Egress
 ------
@@ -815,9 +824,11 @@ core and is 1.3:1. With ``A`` the measured cell area in um2:
      - 53.03%
 
 The outline is fixed at RTL freeze from the measured row (``runs/rtl_freeze.rst``).
-The wheel's cursor search, added after the freeze, brings the synthesized
-cell area to 8,200 um2 (60,984 cells at ``d499e8a``), so the fixed core now
-starts at 53.93%.
+The wheel's cursor search, added after the freeze, and its repairs bring the
+synthesized cell area to 8,391 um2 (62,833 cells at ``53dbb8e``), so the
+fixed core now starts at 54.41%. That is over the one point that the
+floorplan check allows, and it stands as an open row of ``signoff/pending``
+(``runs/search_offer.rst``).
 Up to release 1.1 the flow derived it again from each synthesized netlist,
 which gave the same core until the memory clock gates of release 1.2 added
 area and made it one site narrower (run ``release-1.2-rc1``). From
