@@ -2915,6 +2915,160 @@ module mdp_slice_tb;
       check_failed($sformatf("bench: cursor slot, class %0d: K's release never came before A's", class_number));
   endtask
 
+  // An append that reaches its wheel a tick behind now, as a head with a
+  // later release becomes due in the next slot. With the time base stepping
+  // every cycle, A's release is taken in U3 as now and A reaches the wheels
+  // from U4 a tick later, the cycle in which B, queued earlier with its
+  // release a tick after A's, becomes due. A and B are subscribed in every
+  // class, so one round covers one slot of all four wheels.
+  localparam integer BEHIND_INTERVAL = 16;
+  localparam integer BEHIND_FIRST = 40;
+  localparam integer BEHIND_SECOND = 41;
+
+  task automatic behind_append_round(input integer slot, input integer delay, output integer hits);
+    integer    c;
+    integer    waited;
+    integer    left;
+    integer    first_before [0:3];
+    integer    second_before [0:3];
+    integer    first_pair;
+    integer    second_pair;
+    reg [31:0] base;
+    reg [31:0] push_tick;
+    reg [15:0] first_release;
+    reg [15:0] second_release;
+    hits = 0;
+
+    // Time base held at P, with A's release P + interval - 1 in the slot
+    tick_period = 0;
+    base = (tick + 2 * wheel_slots) & ~(wheel_slots - 1);
+    base = base + ((slot - BEHIND_INTERVAL + 1) & (wheel_slots - 1));
+    tick_load = base;
+    loads_requested = loads_requested + 1;
+    repeat (4) @(negedge core_clk);
+
+    // B is published at P and queued again for P + interval
+    for (c = 0; c < 4; c = c + 1)
+      second_before[c] = pair_snapshots[BEHIND_SECOND * 4 + c];
+    update_queue.push_back(make_update(BEHIND_SECOND, slot % 16, price_serial, 20'hC0));
+    price_serial = price_serial + 1;
+    waited = 0;
+    left = 4;
+    while (left != 0 && waited < 300) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+      left = 0;
+      for (c = 0; c < 4; c = c + 1)
+        if (pair_snapshots[BEHIND_SECOND * 4 + c] == second_before[c])
+          left = left + 1;
+    end
+    for (c = 0; c < 4; c = c + 1)
+      if (pair_snapshots[BEHIND_SECOND * 4 + c] == second_before[c] || pair_publish[BEHIND_SECOND * 4 + c] != base[15:0])
+        check_failed($sformatf("bench: append behind now, slot %0d: B not published at %h in class %0d", slot, base[15:0], c));
+    update_queue.push_back(make_update(BEHIND_SECOND, (slot + 1) % 16, price_serial, 20'hC1));
+    price_serial = price_serial + 1;
+    wait_accepted(accepted_updates + 1);
+    repeat (20) @(negedge core_clk);
+
+    // A is pushed so that its release is taken at P + interval - 1
+    for (c = 0; c < 4; c = c + 1) begin
+      first_before[c] = pair_snapshots[BEHIND_FIRST * 4 + c];
+      second_before[c] = pair_snapshots[BEHIND_SECOND * 4 + c];
+    end
+    tick_period = 1;
+    push_tick = base + BEHIND_INTERVAL - 1 - delay;
+    waited = 0;
+    while (tick != push_tick && waited < BEHIND_INTERVAL) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (tick != push_tick)
+      check_failed($sformatf("bench: append behind now, slot %0d: time base passed %h before A could be pushed", slot, push_tick[15:0]));
+    update_queue.push_back(make_update(BEHIND_FIRST, slot % 16, price_serial, 20'hC2));
+    price_serial = price_serial + 1;
+
+    waited = 0;
+    left = 8;
+    while (left != 0 && waited < 400) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+      left = 0;
+      for (c = 0; c < 4; c = c + 1)
+        left = left + (pair_snapshots[BEHIND_FIRST * 4 + c] == first_before[c]) +
+                      (pair_snapshots[BEHIND_SECOND * 4 + c] == second_before[c]);
+    end
+    tick_period = 0;
+
+    // A first in every class
+    for (c = 0; c < 4; c = c + 1) begin
+      first_pair = BEHIND_FIRST * 4 + c;
+      second_pair = BEHIND_SECOND * 4 + c;
+      first_release = pair_release[first_pair];
+      second_release = pair_release[second_pair];
+      if (pair_snapshots[first_pair] == first_before[c] || pair_snapshots[second_pair] == second_before[c])
+        check_failed($sformatf("bench: append behind now, slot %0d: A and B not published within 400 cycles in class %0d", slot, c));
+      else if (second_release != base[15:0] + BEHIND_INTERVAL || first_release != second_release - 16'd1)
+        check_failed($sformatf("bench: append behind now, slot %0d, class %0d: A released at %h and B at %h, expected %h and %h",
+                               slot, c, first_release, second_release, base[15:0] + BEHIND_INTERVAL - 1, base[15:0] + BEHIND_INTERVAL));
+      else if (pair_cycle[second_pair] < pair_cycle[first_pair])
+        check_failed($sformatf("append behind now, class %0d, %0d slots: B (release %h, slot %0d) published ahead of A (release %h, slot %0d), whose append reached the wheel as B became due",
+                               c, wheel_slots, second_release, second_release & (wheel_slots - 1),
+                               first_release, first_release & (wheel_slots - 1)));
+      else
+        hits = hits + 1;
+    end
+  endtask
+
+  task automatic behind_append_sweep;
+    integer    c;
+    integer    slot;
+    integer    hits;
+    integer    total;
+    integer    delay;
+    integer    waited;
+    integer    left;
+    integer    earlier [0:3];
+    reg [31:0] push_tick;
+    fresh_core;
+    for (c = 0; c < 4; c = c + 1) begin
+      set_interval(c, BEHIND_INTERVAL);
+      write_config(ADDRESS_SUBSCRIBE + 16 * c + BEHIND_FIRST / 16, 16'd3 << (BEHIND_FIRST % 16));
+    end
+    ready_mode = 0;
+
+    // Delay from pushing an idle update to the tick its release is taken at
+    for (c = 0; c < 4; c = c + 1)
+      earlier[c] = pair_snapshots[BEHIND_FIRST * 4 + c];
+    tick_period = 1;
+    repeat (4) @(negedge core_clk);
+    push_tick = tick;
+    update_queue.push_back(make_update(BEHIND_FIRST, 0, price_serial, 20'hC3));
+    price_serial = price_serial + 1;
+    waited = 0;
+    left = 4;
+    while (left != 0 && waited < 300) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+      left = 0;
+      for (c = 0; c < 4; c = c + 1)
+        left = left + (pair_snapshots[BEHIND_FIRST * 4 + c] == earlier[c]);
+    end
+    tick_period = 0;
+    delay = (pair_release[BEHIND_FIRST * 4] - push_tick[15:0]) & 16'hFFFF;
+    if (left != 0 || delay < 1 || delay > BEHIND_INTERVAL - 4) begin
+      check_failed($sformatf("bench: append behind now: release %0d ticks after the push, 1 to %0d expected", delay, BEHIND_INTERVAL - 4));
+      delay = 6;
+    end
+
+    total = 0;
+    for (slot = 0; slot < wheel_slots; slot = slot + 1) begin
+      behind_append_round(slot, delay, hits);
+      total = total + hits;
+    end
+    $display("%s: append a tick behind now as the next slot's head becomes due, %0d slots: A first in %0d of %0d slot-class pairs, release %0d ticks after the push",
+             test_name, wheel_slots, total, 4 * wheel_slots, delay);
+  endtask
+
   task automatic run_wheels;
     integer    k;
     integer    offset;
@@ -2959,6 +3113,7 @@ module mdp_slice_tb;
     for (k = 0; k < 4; k = k + 1)
       fresh_heads_trial(k);
     cursor_slot_sweep(1);
+    behind_append_sweep;
     drain(20000);
   endtask
 
