@@ -2937,12 +2937,14 @@ module mdp_slice_tb;
     reg [31:0] push_tick;
     reg [15:0] first_release;
     reg [15:0] second_release;
+    reg [15:0] due_tick;
     hits = 0;
 
     // Time base held at P, with A's release P + interval - 1 in the slot
     tick_period = 0;
     base = (tick + 2 * wheel_slots) & ~(wheel_slots - 1);
     base = base + ((slot - BEHIND_INTERVAL + 1) & (wheel_slots - 1));
+    due_tick = base[15:0] + BEHIND_INTERVAL;
     tick_load = base;
     loads_requested = loads_requested + 1;
     repeat (4) @(negedge core_clk);
@@ -3007,9 +3009,9 @@ module mdp_slice_tb;
       second_release = pair_release[second_pair];
       if (pair_snapshots[first_pair] == first_before[c] || pair_snapshots[second_pair] == second_before[c])
         check_failed($sformatf("bench: append behind now, slot %0d: A and B not published within 400 cycles in class %0d", slot, c));
-      else if (second_release != base[15:0] + BEHIND_INTERVAL || first_release != second_release - 16'd1)
+      else if (second_release != due_tick || first_release != due_tick - 16'd1)
         check_failed($sformatf("bench: append behind now, slot %0d, class %0d: A released at %h and B at %h, expected %h and %h",
-                               slot, c, first_release, second_release, base[15:0] + BEHIND_INTERVAL - 1, base[15:0] + BEHIND_INTERVAL));
+                               slot, c, first_release, second_release, due_tick - 16'd1, due_tick));
       else if (pair_cycle[second_pair] < pair_cycle[first_pair])
         check_failed($sformatf("append behind now, class %0d, %0d slots: B (release %h, slot %0d) published ahead of A (release %h, slot %0d), whose append reached the wheel as B became due",
                                c, wheel_slots, second_release, second_release & (wheel_slots - 1),
