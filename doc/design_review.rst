@@ -52,12 +52,13 @@ on the RTL and on the synthesized and final netlists.
        gap.
      - serious
      - Every due head is a candidate of the cursor's search until it is
-       popped, so no entry can be left behind. The cursor does not move while
-       U4 holds an append of its class whose release is behind ``now``, and a
-       refilled head is offered only after a search.
+       popped, so no entry can be left behind. An append in U4 whose release
+       is not ahead of ``now`` is a candidate in its slot, and a refilled
+       head is offered only after a search.
      - |hazards|: the time base steps in each cycle of an append to an idle
        slot, and a slot holding two or more entries is popped across a tick
-       edge
+       edge; |wheels|: in every slot of every class, an append a tick behind
+       ``now`` as the head of the next slot becomes due
    * - R3
      - Clock gates blocked the synchronous reset of gated banks. A flag group
        whose gate stayed closed during reset kept a pending flag, and that

@@ -268,18 +268,23 @@ only once a search has placed the cursor again, on the same slot or
 another. While the class keeps up, that is
 the oldest tick a due head can have, so heads leave in order of release. A
 search tree over ``2 x WHEEL_SLOTS`` bits (the candidates after ``now``'s slot,
-then all candidates) gives that slot. The cursor does not move while U4 holds
-an append of its class whose release is already behind ``now``, so that the
-entry is not overtaken by a head with a later release. A release computed in
-U3 is never behind ``now``, so U3 holds nothing. Nothing can be left behind
-the cursor however far ``now`` runs ahead, because every due head stays a
-candidate until it is popped.
+then all candidates) gives that slot. An append in U4 whose release is not
+ahead of ``now`` is also a candidate, in its slot. Its release was taken in U3
+a cycle earlier, so with the time base stepping it can lie a tick behind
+``now`` and be older than every head of the wheel, while a head released a
+tick later in the next slot becomes due in that same cycle. Without the
+append in the search, that head would be found and offered first. A release
+computed in U3 is never behind ``now``, so U3 takes no part. Nothing can be
+left behind the cursor however far ``now`` runs ahead, because every due head
+stays a candidate until it is popped.
 
 For example, with ``WHEEL_SLOTS`` 64 and ``now`` at 0x1005, a head released
 at 0x1003 (slot 3) is found before one released at 0x1004 (slot 4), and a
 head released at 0x1046 (slot 6) keeps its ahead flag until ``now`` reaches
 0x1046. If ``now`` then steps to 0x9005, every flag is cleared and all three
-heads are due.
+heads are due. If instead ``now`` steps from 0x1005 to 0x1006 as U4 appends
+an entry released at 0x1005, a head released at 0x1006 becomes due in the
+same cycle, and the search finds slot 5 first.
 
 With the time base counting one tick a cycle, an entry released at T is
 popped at most 3 cycles after ``time_base`` first presents T: the time-base
