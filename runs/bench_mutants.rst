@@ -333,3 +333,57 @@ The flags have no reset, and the argument holds from a reset on. A start with
 a flag at 1 on an empty slot, as the gate-level simulations' random starts
 give, would expose the fault, but the mutants are judged on the RTL from a
 start of zeros.
+
+Append a tick behind now (``calendar_wheel.v``, now caught)
+----------------------------------------------------------
+
+The draw on ``3785934`` left one more survivor, number 28: bit 37 of
+``appending`` stuck at 0 in the wheel of class 3. That bit puts an append in
+U4 whose release is not ahead of ``now`` into the cursor's search as a due
+head of slot 37. A release is taken in U3, so with the time base stepping
+every cycle the append reaches the wheel a tick behind ``now``. If a head
+released a tick later in the next slot becomes due in that cycle, the
+mutant's search finds that head, places the cursor on it and offers it, and
+the older entry is published second. No trial had an append arrive in the
+exact cycle in which a younger head becomes due.
+
+The new trial at the end of ``+test=wheels`` sets this up in every slot of
+every class. Instruments 40 (A) and 41 (B) are subscribed in all four classes
+with ``INTERVAL`` 16. The time base is held at P while B is published and
+queued again, so that B's entries are heads released at P + 16. The time base
+then steps every cycle, and A is pushed so that its release is taken at
+P + 15. A reaches the wheels in the cycle in which B becomes due, and must be
+published first in each class. P moves by one slot a round, and the delay
+from pushing an update to its release tick (7 ticks) is measured before the
+first round. A round whose releases are not P + 15 and P + 16 fails as not
+having reached the alignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Result of ``+test=wheels``
+   * - RTL, 32, 64 and 128 slots
+     - passes, A first in all 128, 256 and 512 slot-class pairs
+   * - search bit of slot 37 stuck at 0 in class 3 (copy of the wheel and
+       its instance)
+     - fails at 64 and 128 slots, ``append behind now, class 3, 64 slots:
+       B (release a026, slot 38) published ahead of A (release a025, slot
+       37), whose append reached the wheel as B became due``
+   * - slot 0 in class 0, slot 63 in class 1, slot 31 in class 2
+     - each fails in its own class at every size where the slot exists
+   * - slot 0, 37 or 127 in every class
+     - fails in all four classes
+   * - A pushed a cycle late (scratch copy of the testbench)
+     - fails every round, ``A released at 84ff and B at 8501, expected 8500
+       and 8501``
+
+The model's order check reports the same faults. The trial adds 8,600
+cycles to the run at 64 slots (50,780 to 59,411) and about 0.2 s. The twelve
+runs take 10.1 s at 64 slots.
+
+``signoff run signoff/mdp_slice.toml --only mutants`` on ``d7c0718`` (the RTL
+of ``3785934``): 28 of 30 caught over all modules and 19 of 20 in control
+logic. Mutant 28 is caught by ``+test=wheels``. The survivors are the three
+argued above, the bridge's ``request_seen`` reset value (8), the ahead flag
+kept through a head load (24) and the hold of the first skid entry (93).
