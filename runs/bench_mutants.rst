@@ -335,7 +335,7 @@ give, would expose the fault, but the mutants are judged on the RTL from a
 start of zeros.
 
 Append a tick behind now (``calendar_wheel.v``, now caught)
-----------------------------------------------------------
+-----------------------------------------------------------
 
 The draw on ``3785934`` left one more survivor, number 28: bit 37 of
 ``appending`` stuck at 0 in the wheel of class 3. That bit puts an append in
