@@ -61,7 +61,8 @@ on the RTL and on the synthesized and final netlists.
        it first (R29, R30).
      - |hazards|: the time base steps in each cycle of an append to an idle
        slot, and a slot holding two or more entries is popped across a tick
-       edge
+       edge; |wheels|: in every slot of every class, an append a tick behind
+       ``now`` as the head of the next slot becomes due
    * - R3
      - Clock gates blocked the synchronous reset of gated banks. A flag group
        whose gate stayed closed during reset kept a pending flag, and that

@@ -287,7 +287,9 @@ For example, with ``WHEEL_SLOTS`` 64 and ``now`` at 0x1005, a head released
 at 0x1003 (slot 3) is found before one released at 0x1004 (slot 4), and a
 head released at 0x1046 (slot 6) keeps its ahead flag until ``now`` reaches
 0x1046. If ``now`` then steps to 0x9005, every flag is cleared and all three
-heads are due.
+heads are due. If instead ``now`` steps from 0x1005 to 0x1006 as U4 appends
+an entry released at 0x1005, a head released at 0x1006 becomes due in the
+same cycle, and the search finds slot 5 first.
 
 With the time base counting one tick a cycle, an entry released at T is
 popped at most 3 cycles after ``time_base`` first presents T: the time-base
