@@ -86,7 +86,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 # Clock tree to GDS, with the settings of flow/layout.mk
 LAYOUT = $(subst DESIGN_CONFIG=$(DESIGN_CONFIG),DESIGN_CONFIG=flow/layout.mk,$(ORFS))
 
-CTS_INPUTS = flow/layout.mk flow/cts_prepare.tcl flow/cts.tcl flow/cts_balance.tcl flow/scan_restitch.tcl flow/shift_hold.tcl flow/clock_arrival.tcl flow/check.tcl \
+CTS_INPUTS = flow/layout.mk flow/cts_prepare.tcl flow/cts.tcl flow/cts_balance.tcl scripts/check_connectivity.tcl flow/scan_restitch.tcl flow/shift_hold.tcl flow/clock_arrival.tcl flow/check.tcl \
 	$(SDC_FILE) $(DESIGN_CONFIG) flow/config.mk
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb,$(CTS_INPUTS),$(FLOW_DONT_USE) $(NUM_CORES)))
 
@@ -95,6 +95,9 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(LAYOUT) do-cts
 	$(RUN) STAGE=4_cts RUN_SCRIPT=flow/check.tcl RUN_LOG_NAME_STEM=4_check
 	$(RUN) STAGE=4_cts RUN_SCRIPT=flow/clocks.tcl RUN_LOG_NAME_STEM=4_clocks
+	CONNECTIVITY_AFTER=$(RESULTS)/4_cts.odb openroad -no_init -exit scripts/check_connectivity.tcl \
+		> $(WORK_HOME)/logs/asap7/$(DESIGN_NAME)/base/4_connectivity.log 2>&1 \
+		|| { grep check_connectivity $(WORK_HOME)/logs/asap7/$(DESIGN_NAME)/base/4_connectivity.log; exit 1; }
 
 # Clock tree trial: the tree alone, no repair, on the placed database, then
 # the clock figures. make cts-trial TRIAL=name [TRIAL_CTS_ARGS="..."]

@@ -17,6 +17,14 @@ proc restitch_driver {net} {
   return NULL
 }
 
+proc restitch_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
 proc restitch_is_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
@@ -112,10 +120,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
   if {[llength $chain] == 0} { error "scan_restitch: chain $k has no flop" }
 
   # The tail is the first hop from the last flop's output towards scan_out
+  # that serves scan_out alone. A repeater whose output also has other loads
+  # carries the flop's function too, and must keep its input.
   set port [$block findBTerm "scan_out\[$k\]"]
   set net [$port getNet]
   set hop [list bterm $port]
-  while {[restitch_driver $net] ne "NULL" && [restitch_is_repeater [[restitch_driver $net] getInst]]} {
+  while {[restitch_driver $net] ne "NULL" && [restitch_is_repeater [[restitch_driver $net] getInst]]
+         && [restitch_load_count $net] == 1} {
     set input [[[restitch_driver $net] getInst] findITerm A]
     set hop [list iterm $input]
     set net [$input getNet]

@@ -36,6 +36,8 @@ check "SLVT share and utilization of the final database, memory views in its DEF
   openroad -no_init -exit scripts/check_final_cells.tcl
 check "floorplan, scan and memory views of the final database and netlist" final_floorplan "^check_floorplan: passed" \
   openroad -no_init -exit scripts/check_floorplan.tcl
+check "logic connectivity of the final database against the placed one" connectivity "^check_connectivity: passed" \
+  openroad -no_init -exit scripts/check_connectivity.tcl
 check "clock insertion, skew and port register offsets" clock "^clock_figures: passed" \
   openroad -no_init -exit scripts/clock_figures.tcl
 check "no withdrawn memory view in the final netlist, floorplan and final databases, and GDS" withdrawn "^check_withdrawn: passed" \

@@ -25,6 +25,7 @@ while read -r name check setting expected; do
     unknowns|latency) command="sh scripts/rtl_ports.sh $check" ;;
     cells) command="openroad -no_init -exit scripts/check_final_cells.tcl" ;;
     clock) command="openroad -no_init -exit scripts/clock_figures.tcl" ;;
+    connectivity) command="openroad -no_init -exit scripts/check_connectivity.tcl" ;;
     withdrawn) command="sh scripts/check_withdrawn.sh" ;;
     latency_rtl) command="sh scripts/latency.sh rtl" ;;
     latency_netlist) command="sh scripts/latency.sh netlist" ;;
