@@ -140,3 +140,38 @@ clock pin (about 18 ps). On ``wheel-cursor-2``'s tree it took the estimate
 from 67.9 to 51.3 ps. A first form that moved gates to other leaves also
 moved the ring domain's gates onto the core tree, and moved gates later than
 it predicted, so it was not kept.
+
+Scan chain ends on shared buffers
+=================================
+
+The working build of ``3785934`` routed clean and read a skew of 56.5 ps,
+but its four-state netlist simulation still read the sweeper's pop as
+unknown after the first snapshot, with the ahead flags now reset. The X came
+from wheel 0's ahead flag of slot 8, loaded from a head bus whose lap bits
+were driven by ``g_slot[44].tail_inst[7]``, a register never loaded. The
+final netlist had moved three cell inputs from ``u_conflation.append_release``
+bits 9 and 24 to wheel 0's tail registers of slots 44 and 3. The placed
+database was right, and the tree-stage database was not, with and without the
+gate balance (two tree-stage reruns of the same placed database).
+
+The cause was the chain restitching in the tree stage
+(``flow/scan_restitch.tcl``). Chains 4 and 5 of this netlist ended at those
+two ``append_release`` registers, and placement had put one buffer on each
+register's output that drove both the ``scan_out`` port buffer and functional
+loads::
+
+    scan_out[4] <- output597 (net loads 1) <- place12429 (net loads 2) <- u_conflation.append_release[9]
+
+The restitch walked back from the port through every repeater and took
+``place12429``'s input as the chain's tail, so connecting the new chain end
+there moved the functional loads with it. The tail now stops at the first
+repeater whose output serves ``scan_out`` alone (``a50be11``). Sign-off was
+not run on this build. The connectivity check below passes on
+``wheel-cursor-2``, whose chain ends had no shared buffer.
+
+``scripts/check_connectivity.tcl`` now holds every input of a logic cell to
+its source in the placed database, looking through buffers and delay cells,
+with the repairs' pin swaps and gate clones allowed. It runs after the tree
+stage and fails the stage, and it is an own check on the final database. It
+passes on ``wheel-cursor-2``'s final database, finds the three cells on the
+tree stage of ``3785934``, and finds the planted fault ``connect_rewire``.
