@@ -131,6 +131,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set hop [list iterm $input]
     set net [$input getNet]
   }
+  while {[restitch_driver $net] ne "NULL" && [restitch_is_repeater [[restitch_driver $net] getInst]]} {
+    set net [[[[restitch_driver $net] getInst] findITerm A] getNet]
+  }
   if {[restitch_driver $net] eq "NULL" || [[restitch_driver $net] getInst] ne [lindex $chain end]} {
     error "scan_restitch: scan_out\[$k\] is not driven by the last flop of chain $k"
   }
