@@ -353,7 +353,11 @@ released:
 
 The wheel's cursor became a search (``wheel_cursor.rst``): runs
 ``wheel-cursor`` and ``wheel-cursor-2``, the second signed off with two own
-checks missed.
+checks missed. The search's offer then followed the search, an append under
+way joined the search, the tree stage balanced the registers behind the
+clock gates, and the chain restitching stopped moving functional loads at
+shared chain ends (``search_offer.rst``): run ``search-offer`` signed off
+with every own check passing and the start utilization, 54.41%, open.
 
 Not run or not checked
 ======================

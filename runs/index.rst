@@ -256,3 +256,12 @@ run is in the file named in the first column.
      - 0 router violations; no judged DRC marker
      - 9,979
      - 60,962 synthesized
+   * - ``search-offer`` (search_offer.rst)
+     - ``make signoff SIGNOFF_ARGS=--record`` of ``ce9b374`` from a clean checkout (tree stage onwards again after the restitch fix); SIGNOFF PASS, own checks 10 of 10 (start utilization 54.41% open in ``signoff/pending``)
+     - +12.1 (func, SS, extracted)
+     - 0
+     - +2.9 ps at FF (func and shift)
+     - 0
+     - 0 router violations; no judged DRC marker
+     - 10,155
+     - 62,833 synthesized

@@ -175,3 +175,65 @@ with the repairs' pin swaps and gate clones allowed. It runs after the tree
 stage and fails the stage, and it is an own check on the final database. It
 passes on ``wheel-cursor-2``'s final database, finds the three cells on the
 tree stage of ``3785934``, and finds the planted fault ``connect_rewire``.
+
+Run search-offer
+================
+
+``make signoff SIGNOFF_ARGS=--record`` of ``ce9b374`` in a build folder that
+a clean checkout filled from synthesis (the tree stage and everything after
+it ran again once the restitch was mended). Sign-off: SIGNOFF PASS (28
+passed, the rest not applicable), and ``runs/signoff.csv`` is the record it
+wrote. The own checks pass 10 of 10, the floorplan check with its listed
+open figure. Figures that rest on the typical-only SRAM views are estimates.
+
+::
+
+    SIGNOFF PASS mdp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    check_connectivity: passed (56540 cells of 3_place.odb keep their sources in 4_cts.odb)
+    clock_figures: core_clk at 13020 register and 23 macro clock pins, insertion 239 to 293 ps (mean 270), skew 54 ps (89 ps late against early)
+    LATENCY 8 snapshots: pop to first egress beat at most 3 cycles (limit 8), depth read over at most 1 cycle, at least 16 of 16 banks in it
+    check_floorplan: OPEN utilization at floorplan 54.41%, listed at 54.41% in signoff/pending
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wheel-cursor-2`` (``d499e8a``)
+     - ``search-offer`` (``ce9b374``)
+   * - synthesized cells, cell area, start utilization
+     - 60,962, 8,200.1 um2, 53.93%
+     - 62,833, 8,390.9 um2, 54.41%
+   * - clock tree, flow's estimate: skew
+     - 67.9 ps
+     - 53.8 ps
+   * - global route: overflow, setup and hold (flow's view)
+     - 0, +19.3 ps, +10.0 ps
+     - 0, +14.2 ps, +10.0 ps
+   * - routed cells, cell area
+     - 65,298, 9,979 um2
+     - 67,082, 10,155 um2
+   * - setup at SS (sign-off)
+     - +13.7 ps
+     - +12.1 ps
+   * - hold at FF (sign-off)
+     - +7.6 ps
+     - +2.9 ps, ``scan_in[0]`` to a chain's first scan input
+   * - ``core_clk`` insertion and skew (own check, extracted)
+     - 233 to 315 ps, 82 ps (failed)
+     - 239 to 293 ps, 54 ps
+   * - four-state latency simulation of the final netlist
+     - failed (pop unknown)
+     - 3 cycles, passes
+   * - power at the workload (estimate)
+     - 65.9 mW
+     - 66.0 mW
+   * - IR drop VDD, VSS (estimate)
+     - 0.95%, 0.91%
+     - 0.96%, 0.69%
+
+The tree-stage balance reported 51 gates outside -28 to +20 ps of the mean,
+43 sized up, 8 behind a buffer and 12 still outside. The hold slack at FF
+fell from 7.6 to 2.9 ps at a scan input fed from ``scan_in[0]``. The flow's
+own view after the final stage, with its larger hold margins by class, read
+a worst hold slack of -2.8 ps; its endpoint was not looked up. ``make hold-cells`` was not run on this build, so the
+hold-repair cells are not split by class.
