@@ -286,13 +286,16 @@ module calendar_wheel #(
   wire [SLOT_BITS-1:0] search_slot = node_index[INDEX_BITS +: SLOT_BITS];
   wire                 search_agrees = search_found & (search_slot == cursor_slot);
 
-  // Cursor placed by the last cycle's search. Nothing older than its head can
-  // appear in one cycle, since new releases are at least the last cycle's now.
+  // Cursor placed by the last cycle's search on flags that were current for
+  // its slot. Nothing older than its head can appear in one cycle, since new
+  // releases are at least the last cycle's now. A search in a refill cycle
+  // ranks the cursor's slot by the popped head, so it places nothing there:
+  // the refilled head waits for a search that sees it.
   reg placed;
 
-  // Offer. A head is offered once the search has found it first, in this
-  // cycle or the last, so a head that became due in place, or was appended
-  // or refilled where the cursor stands, waits for any older head. An offer
+  // Offer. A head is offered once a search that saw it has found it first,
+  // in this cycle or the last, so a head that became due in place, or was
+  // appended or refilled where the cursor stands, waits for any older head. An offer
   // then stands while its head reads as due, whatever the search finds,
   // because entries overdue by WHEEL_SLOTS ticks or more move the search on
   // as now advances.
@@ -328,7 +331,7 @@ module calendar_wheel #(
     if (!rst_n) begin
       placed <= 1'b0;
     end else begin
-      placed <= cursor_move & ~clear_busy;
+      placed <= cursor_move & ~clear_busy & ~(refilling & search_agrees);
     end
   end
 
