@@ -3071,6 +3071,179 @@ module mdp_slice_tb;
              test_name, wheel_slots, total, 4 * wheel_slots, delay);
   endtask
 
+  // A head refilled into the cursor's slot after a pop, a lap later than the
+  // popped head, becomes due as the search of the refill cycle still ranks
+  // the slot by the popped head. K waits due in the next slot meanwhile; the
+  // refilled head must not overtake it. Instruments A, X, B and K of one
+  // class with interval WHEEL_SLOTS-1, T = T0 + WHEEL_SLOTS-1:
+  // A is published at T0 and queued again for T; X is published at T0 and
+  // its header held; B is queued at T0. At T+1 X leaves alone, B is published
+  // at T+1 with its header held, and B is queued again for T+64 (behind A in
+  // its slot), then K at T+1. Egress is released, and the time base steps to
+  // T+WHEEL_SLOTS some cycles later (from T+1, or in the second set from
+  // T+WHEEL_SLOTS-1, one tick). A, then K, then B.
+  localparam integer REFILL_A = 120;
+  localparam integer REFILL_X = 121;
+  localparam integer REFILL_B = 122;
+  localparam integer REFILL_K = 123;
+
+  task automatic wait_pair_count(input integer pair, input integer count, input integer limit, input string what);
+    integer waited;
+    waited = 0;
+    while (pair_snapshots[pair] < count && waited < limit) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (pair_snapshots[pair] < count)
+      check_failed($sformatf("bench: refill at the cursor: %s not published within %0d cycles", what, limit));
+  endtask
+
+  task automatic refill_cursor_trial(input integer class_number, input integer delay, input integer one_tick,
+                                     output reg ordered);
+    integer    waited;
+    integer    a_pair;
+    integer    x_pair;
+    integer    b_pair;
+    integer    k_pair;
+    integer    a_before;
+    integer    x_before;
+    integer    b_before;
+    integer    k_before;
+    reg [31:0] origin;
+    reg [15:0] t;
+    reg [15:0] b_due;
+    string     from_text;
+    from_text = "T+1";
+    if (one_tick)
+      from_text = "a tick before";
+    a_pair = REFILL_A * 4 + class_number;
+    x_pair = REFILL_X * 4 + class_number;
+    b_pair = REFILL_B * 4 + class_number;
+    k_pair = REFILL_K * 4 + class_number;
+    ordered = 1'b0;
+    origin = tick + 4 * wheel_slots;
+    t = origin[15:0] + wheel_slots - 1;
+    b_due = t + wheel_slots;
+    tick_load = origin;
+    loads_requested = loads_requested + 1;
+    repeat (4) @(negedge core_clk);
+
+    // 1. A is published at T0
+    ready_mode = 0;
+    a_before = pair_snapshots[a_pair];
+    update_queue.push_back(make_update(REFILL_A, 1, price_serial, 20'hD0));
+    wait_accepted(accepted_updates + 1);
+    wait_pair_count(a_pair, a_before + 1, 200, "A at T0");
+    if (pair_publish[a_pair] != origin[15:0])
+      check_failed($sformatf("bench: refill at the cursor: A published at %h, not at T0 %h", pair_publish[a_pair], origin[15:0]));
+
+    // 2. X is published at T0 and its header held
+    repeat (20) @(negedge core_clk);
+    ready_mode = 2;
+    update_queue.push_back(make_update(REFILL_X, 2, price_serial + 1, 20'hD1));
+    wait_accepted(accepted_updates + 1);
+    waited = 0;
+    while (!egress_valid && waited < 200) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (!egress_valid)
+      check_failed("bench: refill at the cursor: X never presented");
+
+    // 3. B is queued at T0, 4. A again for T
+    repeat (60) @(negedge core_clk);
+    update_queue.push_back(make_update(REFILL_B, 3, price_serial + 2, 20'hD2));
+    wait_accepted(accepted_updates + 1);
+    repeat (40) @(negedge core_clk);
+    update_queue.push_back(make_update(REFILL_A, 4, price_serial + 3, 20'hD3));
+    wait_accepted(accepted_updates + 1);
+
+    // 5. At T+1 egress takes X's five beats alone; B is published at T+1
+    repeat (40) @(negedge core_clk);
+    tick_load = origin + wheel_slots;
+    loads_requested = loads_requested + 1;
+    repeat (20) @(negedge core_clk);
+    b_before = pair_snapshots[b_pair];
+    x_before = pair_snapshots[x_pair];
+    ready_mode = 0;
+    waited = 0;
+    while (beat_index != 4 && waited < 100) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    ready_mode = 2;
+    if (beat_index != 4)
+      check_failed("bench: refill at the cursor: X's beats not taken");
+    waited = 0;
+    while (!(egress_valid && beat_index == 0) && waited < 200) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    if (pair_snapshots[x_pair] != x_before + 1 || !egress_valid || egress_data[7:0] != REFILL_B[7:0] ||
+        egress_data[47:32] != t + 16'd1)
+      check_failed($sformatf("bench: refill at the cursor: B's header not presented at %h after X alone", t + 16'd1));
+
+    // 6. B again for T+64, behind A in its slot, 7. K at T+1
+    repeat (40) @(negedge core_clk);
+    update_queue.push_back(make_update(REFILL_B, 5, price_serial + 4, 20'hD4));
+    wait_accepted(accepted_updates + 1);
+    repeat (40) @(negedge core_clk);
+    k_before = pair_snapshots[k_pair];
+    a_before = pair_snapshots[a_pair];
+    update_queue.push_back(make_update(REFILL_K, 6, price_serial + 5, 20'hD5));
+    price_serial = price_serial + 6;
+    wait_accepted(accepted_updates + 1);
+
+    // 8. Egress released, the time base at T+WHEEL_SLOTS delay cycles later
+    if (one_tick) begin
+      repeat (20) @(negedge core_clk);
+      tick_load = origin + 2 * wheel_slots - 2;
+      loads_requested = loads_requested + 1;
+      repeat (20) @(negedge core_clk);
+    end
+    else
+      repeat (40) @(negedge core_clk);
+    ready_mode = 0;
+    repeat (delay) @(negedge core_clk);
+    tick_load = origin + 2 * wheel_slots - 1;
+    loads_requested = loads_requested + 1;
+
+    wait_pair_count(b_pair, b_before + 2, 400, "B twice");
+    wait_pair_count(k_pair, k_before + 1, 400, "K");
+    wait_pair_count(a_pair, a_before + 1, 400, "A at T");
+    if (pair_release[a_pair] != t || pair_release[k_pair] != t + 16'd1 || pair_release[b_pair] != b_due)
+      check_failed($sformatf("bench: refill at the cursor, delay %0d: A released at %h, K at %h and B at %h; expected %h, %h and %h",
+                             delay, pair_release[a_pair], pair_release[k_pair], pair_release[b_pair],
+                             t, t + 16'd1, b_due));
+    else if (pair_cycle[a_pair] > pair_cycle[k_pair] || pair_cycle[k_pair] > pair_cycle[b_pair])
+      check_failed($sformatf("refill at the cursor, class %0d, %0d slots, time base at %h %0d cycles after egress rose from %s: published A (release %h) at %h, K (release %h) at %h, B (release %h) at %h, in cycles %0d, %0d and %0d; order A, K, B expected",
+                             class_number, wheel_slots, b_due, delay, from_text,
+                             pair_release[a_pair], pair_publish[a_pair], pair_release[k_pair], pair_publish[k_pair],
+                             pair_release[b_pair], pair_publish[b_pair],
+                             pair_cycle[a_pair], pair_cycle[k_pair], pair_cycle[b_pair]));
+    else
+      ordered = 1'b1;
+  endtask
+
+  task automatic refill_cursor_sweep(input integer class_number);
+    integer delay;
+    integer one_tick;
+    integer ordered_count;
+    reg     ordered;
+    fresh_core;
+    set_interval(class_number, wheel_slots - 1);
+    subscribe(class_number, instrument_range(REFILL_A, REFILL_K));
+    ordered_count = 0;
+    for (one_tick = 0; one_tick < 2; one_tick = one_tick + 1)
+      for (delay = 0; delay < 24; delay = delay + 1) begin
+        refill_cursor_trial(class_number, delay, one_tick, ordered);
+        if (ordered)
+          ordered_count = ordered_count + 1;
+      end
+    $display("%s: refill at the cursor, class %0d, %0d slots: A, K, B in order in %0d of 48 tries",
+             test_name, class_number, wheel_slots, ordered_count);
+  endtask
+
   task automatic run_wheels;
     integer    k;
     integer    offset;
@@ -3116,6 +3289,7 @@ module mdp_slice_tb;
       fresh_heads_trial(k);
     cursor_slot_sweep(1);
     behind_append_sweep;
+    refill_cursor_sweep(2);
     drain(20000);
   endtask
 
