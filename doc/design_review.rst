@@ -18,10 +18,10 @@ them in the layout, and run ``closure-pass`` shows each fix at sign-off (the
 class records in ``runs/`` give the figures before and after). R26 to R28 are
 faults of the wheel's cursor as it stood until then, following the time base
 one tick a cycle, each with a failing case at the ports. The cursor became a
-search (``runs/wheel_cursor.rst``). R29 and R30 are faults of that search
+search (``runs/wheel_cursor.rst``). R29 to R31 are faults of that search
 cursor, where it stood and where it offered, again with failing cases at the
-ports. A head is now offered only once the search has found it first
-(``runs/search_offer.rst``).
+ports. A head is now offered only once a search that saw it has found it
+first (``runs/search_offer.rst``, ``runs/refill_search.rst``).
 
 Every ``+test`` run named below passes in the sign-off of run ``search-offer``,
 on the RTL and on the synthesized and final netlists.
@@ -396,6 +396,20 @@ on the RTL and on the synthesized and final netlists.
      - |bursty|: 128 snapshots in every round at one tick a cycle;
        |long-stall|: the four-class start after a core reset, first header
        within 11 cycles
+   * - R31
+     - A head refilled into the cursor's slot after a pop was offered on the
+       search of the refill cycle, which still ranked the slot by the popped
+       head's flags. A refilled head a lap later than the popped one that
+       became due in the next cycle overtook an older due head of another
+       slot. With ``INTERVAL`` 63, B (release T+64, refilled behind A's pop)
+       was published ahead of K (release T+1) when the time base stepped to
+       T+64 three cycles after egress rose, at 32, 64 and 128 slots.
+     - serious
+     - A search in a refill cycle that finds the cursor's slot places nothing
+       there; the refilled head is offered only once the next cycle's search,
+       which sees it, finds it first.
+     - |wheels|: the failing case with the last step 0 to 23 cycles after
+       egress rises, from T+1 and from T+63
 
 An open question stays beside R29 and R30. With the time base stepping every
 cycle and a standing backlog, the longest wait of a pending entry grows

@@ -264,12 +264,16 @@ first slot with a due head, counting from the slot of ``now+1``. While the
 class keeps up, that is the oldest tick a due head can have, so heads leave in
 order of release. A search tree over ``2 x WHEEL_SLOTS`` bits (the candidates
 after ``now``'s slot, then all candidates) gives that slot. The cursor's head
-is offered once the search has found it first, in the same cycle or the one
-before, and the offer then stands until the pop. A head that becomes due in
-place, or that is appended or refilled where the cursor stands, is therefore
-offered only when no older head of its class is due. One cycle of delay is
-safe, because a release taken after a search is at least the ``now`` of that
-search. The offer is not withdrawn when the search moves on, because an entry
+is offered once a search that saw that head has found it first, in the same
+cycle or the one before, and the offer then stands until the pop. A head that
+becomes due in place, or that is appended or refilled where the cursor stands,
+is therefore offered only when no older head of its class is due. One cycle of
+delay is safe, because a release taken after a search is at least the ``now``
+of that search. In the cycle after a pop that leaves entries in its slot, the
+slot's flags still belong to the popped head while the next one is loaded, so
+a search of that cycle that finds the cursor's slot places nothing there: the
+refilled head is offered only once the search of the next cycle, which sees
+it, finds it first. The offer is not withdrawn when the search moves on, because an entry
 that has been due for ``WHEEL_SLOTS`` ticks or more drops to the end of the
 search order as ``now`` passes its slot, and a cursor that followed it would
 never offer.
