@@ -50,7 +50,6 @@ if {![regexp {lu_table_template\(template_1\)\s*\{\s*variable_1 : total_output_n
         $structure -> index]} {
   error "structure: no load template"
 }
-set loads [lmap entry [split $index ,] { format %.2f [string trim $entry] }]
 
 # End of the group whose opening brace is at index open
 proc group_end {text open} {
@@ -90,13 +89,13 @@ proc check_group {clock type edge values} {
 # load, plus the change that write_timing_model's gate model gives from that
 # load (with the output pin's own capacitance) to each load of the table;
 # the change in delay takes the SDC's cell derate of the side.
-proc interpolate {values capacitance} {
-  set count [llength $::loads]
+proc interpolate {loads values capacitance} {
+  set count [llength $loads]
   for {set index 1} {$index < $count - 1} {incr index} {
-    if {$capacitance <= [lindex $::loads $index]} break
+    if {$capacitance <= [lindex $loads $index]} break
   }
-  set x0 [lindex $::loads [expr {$index - 1}]]
-  set x1 [lindex $::loads $index]
+  set x0 [lindex $loads [expr {$index - 1}]]
+  set x1 [lindex $loads $index]
   set y0 [lindex $values [expr {$index - 1}]]
   set y1 [lindex $values $index]
   expr {$y0 + ($y1 - $y0) * ($capacitance - $x0) / ($x1 - $x0)}
@@ -106,6 +105,8 @@ proc edge_group {name clock edge figures side} {
   set type [dict get {rise rising fall falling} $edge]_edge
   if {![dict exists $::gate_models $name $clock $type]} { error "$name: no $type arc from $clock in the structure" }
   set gate [dict get $::gate_models $name $clock $type]
+  lassign [dict get $::gate_templates $name $clock $type] template index
+  set loads [lmap entry [split $index ,] { format %.2f [string trim $entry] }]
   set reference [expr {[dict get $::pin_capacitance $name] + $::load}]
   set text "      timing() {\n        related_pin : \"$clock\";\n        timing_type : $type;\n"
   foreach rf {rise fall} {
@@ -114,10 +115,10 @@ proc edge_group {name clock edge figures side} {
     foreach kind {cell transition} group [list cell_$rf ${rf}_transition] figure [list $delay $slew] {
       if {![dict exists $gate $group]} { error "$name: no $group table from $clock in the structure" }
       set table [dict get $gate $group]
-      set at_reference [interpolate $table $reference]
+      set at_reference [interpolate $loads $table $reference]
       set scale [expr {$kind eq "cell" ? [dict get $::derates $side] : 1.0}]
       set values [lmap value $table { format %.3f [expr {max(0.0, $figure + $scale * ($value - $at_reference))}] }]
-      append text "        $group\(template_1) {\n          index_1(\"$::index\");\n          values(\"[join $values {, }]\");\n        }\n"
+      append text "        $group\($template) {\n          index_1(\"$index\");\n          values(\"[join $values {, }]\");\n        }\n"
     }
   }
   append text "      }\n"
@@ -215,6 +216,7 @@ proc write_model {file library constraints side} {
 set edges {}
 set pin_capacitance {}
 set gate_models {}
+set gate_templates {}
 foreach {name body} [pin_sections $structure] {
   foreach {- clock type edge} [regexp -all -inline {related_pin : "(\w+)";\s+timing_type : (setup|hold)_(rising|falling);} $body] {
     dict set edges $name $type $clock $edge
@@ -228,7 +230,12 @@ foreach {name body} [pin_sections $structure] {
       set arc [string range $body $timing $close]
       set cursor $close
       if {![regexp {related_pin : "(\w+)";\s+timing_type : ((?:rising|falling)_edge);} $arc -> clock type]} continue
-      foreach {- group values} [regexp -all -inline {(cell_rise|cell_fall|rise_transition|fall_transition)\(template_1\)\s*\{\s*index_1\("[^"]+"\);\s*values\("([^"]+)"\);} $arc] {
+      # Each output's tables use the load template of its own driver
+      foreach {- group template index values} [regexp -all -inline {(cell_rise|cell_fall|rise_transition|fall_transition)\((template_\d+)\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);} $arc] {
+        if {[dict exists $gate_templates $name $clock $type] && [dict get $gate_templates $name $clock $type] ne [list $template $index]} {
+          error "structure: $name has tables on two load templates"
+        }
+        dict set gate_templates $name $clock $type [list $template $index]
         dict set gate_models $name $clock $type $group [lmap value [split $values ,] { string trim $value }]
       }
     }
