@@ -23,7 +23,7 @@ cursor, where it stood and where it offered, again with failing cases at the
 ports. A head is now offered only once a search that saw it has found it
 first (``runs/search_offer.rst``, ``runs/refill_search.rst``).
 
-Every ``+test`` run named below passes in the sign-off of run ``search-offer``,
+Every ``+test`` run named below passes in the sign-off of run ``refill-search``,
 on the RTL and on the synthesized and final netlists.
 
 .. list-table::

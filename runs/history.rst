@@ -358,6 +358,10 @@ way joined the search, the tree stage balanced the registers behind the
 clock gates, and the chain restitching stopped moving functional loads at
 shared chain ends (``search_offer.rst``): run ``search-offer`` signed off
 with every own check passing and the start utilization, 54.41%, open.
+A head refilled where the cursor stood was still offered on the popped
+head's flags; the search of a refill cycle now places nothing at the
+cursor's slot (``refill_search.rst``), and run ``refill-search`` signed off
+with every own check passing and the start utilization, 54.54%, open.
 
 Not run or not checked
 ======================

@@ -265,3 +265,12 @@ run is in the file named in the first column.
      - 0 router violations; no judged DRC marker
      - 10,155
      - 62,833 synthesized
+   * - ``refill-search`` (refill_search.rst)
+     - ``make flow`` of ``45babfe`` from a clean checkout, ``make signoff SIGNOFF_ARGS=--record`` on that build at ``6a4a9a7``; SIGNOFF PASS, own checks 10 of 10 (start utilization 54.54% open in ``signoff/pending``)
+     - +16.3 (func, SS, extracted)
+     - 0
+     - +3.1 ps at FF (shift), +5.5 ps (func)
+     - 0
+     - 0 router violations; no judged DRC marker
+     - 10,296
+     - 63,521 synthesized

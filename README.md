@@ -9,18 +9,20 @@ classes. It is one flat block with 22 SRAM macros on the rebanked memories, so
 the withdrawn 256x128 SRAM is not instantiated, and the flow deletes its views
 from its own copy of the kit.
 
-![Routed layout](runs/search_offer_layout.png)
+![Routed layout](runs/refill_search_layout.png)
 
-The routed layout of run `search-offer` (supply nets hidden): depth banks in
+The routed layout of run `refill-search` (supply nets hidden): depth banks in
 the north and south rows at the east end, link SRAMs at the north-west,
 ingest buffer and last-publish SRAM on the west edge, logic in the middle
-band. Its congestion map is `runs/search_offer_congestion.png`.
+band. Its congestion map is `runs/refill_search_congestion.png`.
 
 ## Targets and results
 
-The figures are from run `search-offer`, `make signoff SIGNOFF_ARGS=--record`
-of `ce9b374` from a clean checkout (`runs/search_offer.rst`; later commits
-change documents only). Sign-off gives SIGNOFF PASS (28 passed, the rest not applicable), and the own checks pass
+The figures are from run `refill-search`: `make flow` of `45babfe` from a clean
+checkout, then `make signoff SIGNOFF_ARGS=--record` on that build at
+`6a4a9a7`, whose changes since `45babfe` (bench, `signoff/pending`,
+documents) ran no stage again (`runs/refill_search.rst`; later commits change
+documents and run records only). Sign-off gives SIGNOFF PASS (28 passed, the rest not applicable), and the own checks pass
 10 of 10, the floorplan check with its listed open figure. That tree is not a release: release 1.1 (`3454478`) is the last one,
 and its figures are in `runs/release_1_1.rst`. Sign-off figures are in
 `build/signoff/full/report.json` (paths in
@@ -37,30 +39,30 @@ places.
 | due pop to first egress beat without contention, and snapshot read, on the RTL and the final netlist | at most 8 cycles, one-cycle read | 3 cycles and one 16-bank read in 8 of 8 uncontended snapshots, on both | own checks `latency_rtl`, `latency_netlist` |
 | withdrawn `fakeram_256x128` in the netlist, floorplan or GDS | none | none in the final netlist, the floorplan and final databases or the GDS, 16 `fakeram_256x64` depth banks in each | own check `withdrawn` |
 | `WHEEL_SLOTS` | 32 to 128, planned 64 | 64 (the bench also at 32 and 128) | run `wheel-slots`, `make bench-slots` |
-| standard cells | about 52,000 planned | 62,833 synthesized (56,375 logic cells without buffers and ties), 62,620 placed (plus 2,440 taps), 67,082 routed; hold-repair cells not counted in this run | sign-off `size`; `3_report.log`; own check `final_cells` |
-| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | +12.1 ps, `g_wheel[3]`'s `cursor[3]` to the enable of the first clock gate's copy 3 in conflation | sign-off `slack` setup/func/SS |
-| `core_clk` setup at TT and FF | met | +233.4 ps (TT), +304.7 ps (FF) | sign-off `slack` setup/func/TT, FF |
-| `core_clk` hold at FF, 8 ps uncertainty | met | +2.9 ps, `scan_in[0]` to the scan input of `u_ingest_buffer.stored_count[1]` (a chain's first link, in both modes) | sign-off `slack` hold/func/FF |
-| `core_clk` hold at SS and TT | met | +24.7 ps (SS), +11.0 ps (TT) | sign-off `slack` hold/func/SS, TT |
+| standard cells | about 52,000 planned | 63,521 synthesized (57,003 logic cells without buffers and ties), 63,596 placed, 68,321 routed, 2,337 of them hold-repair cells | sign-off `size`; `3_report.log`; own check `final_cells`; `make hold-cells` |
+| `core_clk` setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | +16.3 ps, `now[5]` to the enable of a copy of `g_wheel[3]`'s ahead-flag gate (group 1) | sign-off `slack` setup/func/SS |
+| `core_clk` setup at TT and FF | met | +182.5 ps (TT), +262.4 ps (FF) | sign-off `slack` setup/func/TT, FF |
+| `core_clk` hold at FF, 8 ps uncertainty | met | +5.5 ps, `scan_in[15]` to the scan input of `u_depth_store.g_capture[7].slice_data[54]` (a chain's first link) | sign-off `slack` hold/func/FF |
+| `core_clk` hold at SS and TT | met | +26.6 ps (SS), +16.4 ps (TT) | sign-off `slack` hold/func/SS, TT |
 | `ring_clk` | 10 ns (100 MHz), asynchronous to `core_clk` | 56 crossings, each listed with its scheme | sign-off `crossings` |
-| scan shift mode | 100 MHz, setup and hold met | setup +4.67 ns at SS, hold +2.9 ps at FF and +24.7 ps at SS (the path above) | sign-off `slack` setup/shift/SS, hold/shift/* |
+| scan shift mode | 100 MHz, setup and hold met | setup +4.67 ns at SS, hold +3.1 ps at FF (`ring_rst_n` to `u_ring_bridge.request_seen`) and +26.6 ps at SS | sign-off `slack` setup/shift/SS, hold/shift/* |
 | scan chains | 16, balanced within 5% | 16 chains of 818 to 819 flops, shifted through in simulation | own checks `scan`, `final_floorplan` |
 | clock gating | throughout | 1,786 clock gates after cloning (1,045 copies) and 23 macro clock gates | `4_1_cts.log` |
-| port budgets (ingest 470 ps, egress 590 ps, time base 650 ps, ring 4.5 ns) | met | met at SS, TT and FF in both modes, output setup +151.0 ps (SS) and output hold +39.0 ps (FF) at the worst corners | sign-off `slack` |
+| port budgets (ingest 470 ps, egress 590 ps, time base 650 ps, ring 4.5 ns) | met | met at SS, TT and FF in both modes, output setup +177.9 ps (SS) and output hold +38.2 ps (FF) at the worst corners | sign-off `slack` |
 | clock entry | southwest corner pin | `core_clk` on M5 at (1.98, 0.14) um | `6_final.def` |
-| clock insertion and skew at every register and macro clock pin | at most 350 ps and 80 ps | 239.0 to 293.2 ps, skew 54.3 ps (SS, extracted) | `6_clocks.log`; own check `clock` |
-| port registers from the mean arrival | within 30 ps | 21.4 ps over 406 port registers (flow), 19.0 ps at SS (sign-off) | `6_clocks.log`; sign-off `clocks` |
-| clock slew | at most 60 ps at TT | 54.8 ps | sign-off `clocks` |
-| data slew | at most 320 ps | 0 pins over, worst 273.0 ps at SS | sign-off `electrical` |
-| SLVT share of cells | at most 25% | 7.9% (5,329 of 67,082) | own check `final_cells` |
-| outline | rectangle, 1.3:1 landscape, 53% at the start, fixed at RTL freeze, die at most 41,436 um2 | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um; 54.41% at the start (open row of `signoff/pending`; 53.03% at RTL freeze), 58.9% after routing | own check `final_floorplan`; sign-off `goals`; `runs/rtl_freeze.rst` |
+| clock insertion and skew at every register and macro clock pin | at most 350 ps and 80 ps | 233.6 to 289.5 ps, skew 55.9 ps (SS, extracted) | `6_clocks.log`; own check `clock` |
+| port registers from the mean arrival | within 30 ps | 21.7 ps over 407 port registers (flow), 18.8 ps at SS (sign-off) | `6_clocks.log`; sign-off `clocks` |
+| clock slew | at most 60 ps at TT | 56.3 ps | sign-off `clocks` |
+| data slew | at most 320 ps | 0 pins over, worst 283.8 ps at SS | sign-off `electrical` |
+| SLVT share of cells | at most 25% | 9.2% (6,285 of 68,321) | own check `final_cells` |
+| outline | rectangle, 1.3:1 landscape, 53% at the start, fixed at RTL freeze, die at most 41,436 um2 | die 231.822 x 178.740 um (41,435.9 um2), core 229.662 x 176.580 um; 54.54% at the start (open row of `signoff/pending`; 53.03% at RTL freeze), 59.3% after routing | own check `final_floorplan`; sign-off `goals`; `runs/rtl_freeze.rst` |
 | pin edges | ingest west, egress east, time base and ring south | as specified (scan north) | `6_final.def`; own check `final_floorplan` |
 | layers | signals on M1 to M7, grid on M8 and M9 | 0 nets above M7, straps on M8 and M9, M1 and M2 rails, M5 stripes each inside its macro | sign-off `routing`; own check `final_floorplan`; `flow/pdn.tcl` |
-| static IR drop per rail, 2 mW per depth macro, 1 mW per other macro | within 2.5% | VDD 0.96% (6.72 mV at the ingest buffer), VSS 0.69% (estimate) | sign-off `ir` |
-| routing | no overflow, no violation | 0 overflow, 0 violations, no short, 0 of 68,275 signal nets open | `5_1_grt.log`; sign-off `routing` |
-| DRC | no class of error beyond a stock block's | none beyond the rules that stock blocks break (54,916 markers in 20 rules, not judged), on the 87 of 432 windows that the deck ran | sign-off `drc` |
+| static IR drop per rail, 2 mW per depth macro, 1 mW per other macro | within 2.5% | VDD 0.96% (6.70 mV at the ingest buffer), VSS 0.77% (estimate) | sign-off `ir` |
+| routing | no overflow, no violation | 0 overflow, 0 violations, no short, 0 of 69,504 signal nets open | `5_1_grt.log`; sign-off `routing` |
+| DRC | no class of error beyond a stock block's | none beyond the rules that stock blocks break (54,261 markers in 21 rules, not judged), on the 87 of 432 windows that the deck ran | sign-off `drc` |
 | LVS | clean | passes (the kit has no LVS deck, so the GDS metal is traced to the cells' pins) | sign-off `lvs` |
-| power at the workload | no limit | 66.0 mW, 52.9 mW of it in the macros (estimate) | sign-off `power` |
+| power at the workload | no limit | 66.1 mW, 52.9 mW of it in the macros (estimate) | sign-off `power` |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 items, each from four starts | sign-off `gatesim` |
 | coverage, mutants | 90% of lines and branches, 85% of 30, 70% of 20 | 99.5% and 99.5%, 28 of 30, 19 of 20 | sign-off `coverage`, `mutants`; `runs/bench_mutants.rst` |
 
@@ -72,26 +74,29 @@ planned size, not a second estimate, so the table gives the planned 52,000.
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review (`doc/design_review.rst`, R1 to R30, each with its test or run), the
+review (`doc/design_review.rst`, R1 to R31, each with its test or run), the
 full-size RTL (frozen at `53686ce`, `runs/rtl_freeze.rst`, and repaired since
 in the wheel's cursor), the reference model and the testbench with twelve
 runs, the func and shift constraints, the flow from synthesis to GDS with
-scan (16 chains, lockup latches), the sign-off of run `search-offer`, where
+scan (16 chains, lockup latches), the sign-off of run `refill-search`, where
 every check passes or does not apply (the kit has no antenna rules, and
 nothing is frozen, rebuilt or a hardened block), the own checks on it, the
 hand-off views (each read back, `runs/views.rst`) and the integration notes
 (`doc/integration.rst`, still release 1.1's figures).
 
 The wheel's cursor is a search (`runs/wheel_cursor.rst`, design review R26
-to R28), and its offer follows the search (`runs/search_offer.rst`, R29 and
-R30). In every cycle without an offer the cursor moves to the oldest due head
-counted from `now+1`, a head is offered only once the search has found it
-first, and an append that U4 presents with a release not ahead of `now`
+to R28), and its offer follows the search (`runs/search_offer.rst`,
+`runs/refill_search.rst`, R29 to R31). In every cycle without an offer the
+cursor moves to the oldest due head counted from `now+1`, a head is offered
+only once a search that saw it has found it first (a search in a refill cycle
+places nothing at the cursor's slot, whose flags are still the popped
+head's), and an append that U4 presents with a release not ahead of `now`
 takes part in the search instead of holding the cursor. The bench holds the
-failing cases of R29 and R30 (release order at a waiting cursor, the first
+failing cases of R29 to R31 (release order at a waiting cursor, the first
 entries after a core reset, the bursty rounds at one tick a cycle, an append
-a tick behind `now` in every slot of every class), all twelve runs pass at
-64 slots, and `make bench-slots` runs them at 32 and 128. The tree stage now
+a tick behind `now` in every slot of every class, a head refilled at the
+cursor a lap later than the popped one), all twelve runs pass at 64 slots,
+and `make bench-slots` runs them at 32 and 128. The tree stage now
 balances the registers behind the clock gates (`flow/cts_balance.tcl`),
 which took the routed `core_clk` skew from 82.1 ps (run `wheel-cursor-2`) to
 54.3 ps, and the wheels' ahead flags reset, for the four-state netlist
@@ -101,7 +106,7 @@ changes; it is mended (`ce9b374`), and a connectivity check of every cell's
 sources now runs after the tree stage and on the final database.
 
 `signoff/pending` has one row, the project's own: the start utilization in
-the fixed outline is 54.41% (8,391 um2 of synthesized cells), over the 53%
+the fixed outline is 54.54% (8,447 um2 of synthesized cells), over the 53%
 within one point that the floorplan check allows. The outline is fixed at
 RTL freeze (53.03% then) with the die at its limit, and the cursor's repairs
 added logic. The floorplan check reports the listed figure as open and fails
@@ -117,22 +122,27 @@ class: in release 1.1 the 23 macro clock pins took 52.6 of 107.6 mW. The
 first candidate build, run `release-1.2-rc1` of `6c5363c`, signed off but
 moved its outline and 394 pins, and one early-model read-back missed its
 bound (`egress_ready` hold 53.4 ps pessimistic at SS, bound 40 ps);
-`runs/release_1_2.rst` gives the figures and the trials. Run `search-offer`
+`runs/release_1_2.rst` gives the figures and the trials. Run `refill-search`
 carries the memory clock gates too, so its power is release 1.2's kind
 (estimate).
 
-Open, and the weak points that pass (figures of run `search-offer` unless
+Open, and the weak points that pass (figures of run `refill-search` unless
 named):
 
-- Hold at FF keeps 2.9 ps in both modes at the first link of a scan chain
-  from `scan_in[0]`; setup at SS keeps 12.1 ps, at a wheel's cursor into a
-  clock gate's enable in conflation. A change to the routed block spends these
-  first.
-- `make hold-cells` and `make views-faults` were not run on this build.
-- The start utilization in the fixed outline is 54.41%, the open row above.
+- Hold at FF keeps 3.1 ps in shift mode (`ring_rst_n` to the ring bridge's
+  held request) and 5.5 ps in func mode (a chain's first link from
+  `scan_in[15]`); setup at SS keeps 16.3 ps, at `now` into a wheel's
+  ahead-flag gate enable. A change to the routed block spends these first.
+- `make views` first stopped on this build at the shift-mode timing model
+  at FF (an output on a second load template of the structure); the model
+  script now keeps each output's own template (`03a37e9`), and `make views`
+  and `make views-faults` (9 faults caught, 0 missed) then passed on the
+  same build, with `doc/integration.rst`'s regenerated tables left
+  uncommitted (`runs/refill_search.rst`).
+- The start utilization in the fixed outline is 54.54%, the open row above.
   Equivalent forms of the repaired search logic synthesized between 8,282
-  and 8,421 um2 (`runs/search_offer.rst`), and none of them under the
-  8,226 um2 that 54% allows.
+  and 8,421 um2 before the refill repair (`runs/search_offer.rst`), and none
+  of them under the 8,226 um2 that 54% allows.
 - With the time base stepping every cycle and a standing backlog, the
   longest wait of a pending entry grows without a bound, because entries
   due for `WHEEL_SLOTS` ticks or more fall to the end of the search order
