@@ -22,7 +22,8 @@ The figures are from run `refill-search`: `make flow` of `45babfe` from a clean
 checkout, then `make signoff SIGNOFF_ARGS=--record` on that build at
 `6a4a9a7`, whose changes since `45babfe` (bench, `signoff/pending`,
 documents) ran no stage again (`runs/refill_search.rst`; later commits change
-documents and run records only). Sign-off gives SIGNOFF PASS (28 passed, the rest not applicable), and the own checks pass
+documents and run records only, besides the views' model script of
+`03a37e9`, with which `make views` passed on the same build). Sign-off gives SIGNOFF PASS (28 passed, the rest not applicable), and the own checks pass
 10 of 10, the floorplan check with its listed open figure. That tree is not a release: release 1.1 (`3454478`) is the last one,
 and its figures are in `runs/release_1_1.rst`. Sign-off figures are in
 `build/signoff/full/report.json` (paths in
