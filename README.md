@@ -209,7 +209,7 @@ withdrawn `fakeram_256x128` views from the copy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants; the flow through detailed placement; the early sign-off on the placed database; the floorplan and scan check with its planted faults (11 minutes, 642 s, on a fresh clone of `8ea5602`, with an empty home folder) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants; the flow through detailed placement; the early sign-off on the placed database; the floorplan and scan check with its planted faults (12 minutes, 694 s, on a fresh clone of `00e6783`, with an empty home folder) |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make cts`, `make grt`, `make route`, `make final` | the later stages, each from the database of the one before and run again only when the content of its inputs changes (detailed routing takes about 1.5 hours at twelve threads) |
 | `make signoff` | the flow to GDS, the whole sign-off (`build/signoff/full`), the own checks and the views, about 4 hours from a clean checkout at twelve threads; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, the figures that later runs are held to |
