@@ -831,10 +831,10 @@ core and is 1.3:1. With ``A`` the measured cell area in um2:
 
 The outline is fixed at RTL freeze from the measured row (``runs/rtl_freeze.rst``).
 The wheel's cursor search, added after the freeze, and its repairs bring the
-synthesized cell area to 8,391 um2 (62,833 cells at ``53dbb8e``), so the
-fixed core now starts at 54.41%. That is over the one point that the
+synthesized cell area to 8,447 um2 (63,521 cells at ``45babfe``), so the
+fixed core now starts at 54.54%. That is over the one point that the
 floorplan check allows, and it stands as an open row of ``signoff/pending``
-(``runs/search_offer.rst``).
+(``runs/search_offer.rst``, ``runs/refill_search.rst``).
 Up to release 1.1 the flow derived it again from each synthesized netlist,
 which gave the same core until the memory clock gates of release 1.2 added
 area and made it one site narrower (run ``release-1.2-rc1``). From
